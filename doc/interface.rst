@@ -1,0 +1,578 @@
+Umpqua-OFE interface specification
+===================================
+
+Umpqua-OFE (``ofe_top``) sends prebuilt TCP order frames on up to 32 sessions, four on each of eight
+egress ports, when the decision block fires a trigger. Each frame leaves speculatively, and its last
+beat is held until the risk gate commits or kills it. A killed frame leaves with ``eg_tuser`` set on its
+last beat, so the MAC poisons its FCS. This document gives everything that can be seen at the block's
+ports and registers, to the cycle where the ports allow it. The structure behind it is in the
+implementation plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1062.5 MHz (941.18 ps)
+   * - ``clk_tx``
+     - in
+     - 1
+     -
+     - Egress clock from the MAC subsystem, 390.625 MHz (2560 ps), asynchronous to ``clk_core``
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan shift clock, 100 MHz, used only when ``scan_mode`` is high
+   * - ``core_rst_n``, ``cfg_rst_n``, ``tx_rst_n``
+     - in
+     - 1 each
+     - async
+     - Active-low resets of the clk_core, clk_cfg and clk_tx domains
+   * - ``trig_valid``, ``trig_data``
+     - in
+     - 1, 256
+     - clk_core
+     - Trigger, valid only (no ready)
+   * - ``vd_valid``, ``vd_kill``, ``vd_mask``
+     - in
+     - 1, 1, 32
+     - clk_core
+     - Verdict from the risk gate, one mask bit per session
+   * - ``st_inflight``
+     - out
+     - 32
+     - clk_core
+     - Bit s is high while session s is owed a verdict
+   * - ``eg_tdata``
+     - out
+     - 512
+     - clk_tx
+     - Port p uses bits ``[64p+63:64p]``
+   * - ``eg_tvalid``, ``eg_tready``, ``eg_tlast``, ``eg_tuser``
+     - out, in, out, out
+     - 8 each
+     - clk_tx
+     - AXI4-Stream handshake, last beat and poison of port p on bit p
+   * - ``axil_*``
+     - in/out
+     -
+     - clk_cfg
+     - AXI4-Lite slave, 16-bit byte address, 32-bit data, no PROT
+   * - ``cfg_phase``
+     - out
+     - 1
+     - clk_core
+     - High in the clk_core cycle that ends with a rising edge of clk_cfg
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static
+     - Test mode select and scan shift enable, both low in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan_clk
+     - Scan chain ends; ``scan_out`` is low outside scan shift
+
+clk_cfg is the block's own divide-by-2 of clk_core and is not a port. The AXI4-Lite master runs on its own
+divided clock, kept in step by ``cfg_phase``: the master's rising edges are the clk_core rising edges that
+end a cycle in which ``cfg_phase`` is high, and every ``axil_*`` signal changes and is sampled only there.
+
+Trigger
+-------
+
+A trigger is one cycle of ``trig_valid`` high. The block captures it at edge E0 and never stalls it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Session mask; session s belongs to port s/4 and is session s mod 4 within it
+   * - 39:32
+     - Template select; 0 to 3 choose one of the session's four templates, other values reject the trigger
+   * - 103:40
+     - Price (64 bits)
+   * - 135:104
+     - Quantity (32 bits)
+   * - 143:136
+     - Side (8 bits)
+   * - 255:144
+     - Client tag (14 bytes)
+
+Session s is accepted at edge E1 when all of these hold in the cycle between E0 and E1:
+
+- mask bit s is set;
+- bit s of ``SESSION_ENABLE`` is set;
+- session s is IDLE;
+- the template select is below 4;
+- port s/4 is ready (``PORT_STATUS`` bit s/4): its clk_core logic and its clk_tx logic are out of reset,
+  and the egress side has finished the flush that follows a clk_core reset;
+- the trigger guard that follows a clk_core reset has ended (``PORT_STATUS`` bit 8 low).
+
+Every other selected session is dropped, which adds one to ``DROP_COUNT``, and its ``st_inflight`` bit
+stays low. An accepted session enters QUEUED at E1 and its ``st_inflight`` bit rises at E2.
+
+Frames
+------
+
+A frame is always 128 bytes, sent as 16 beats of 8 bytes. Byte ``8b+i`` of the frame travels in beat b
+on ``eg_tdata[64p+8i+7:64p+8i]`` of port p. ``eg_tlast`` is high on beat 15 only, and ``eg_tuser``
+is high only on a beat 15 whose session was not committed.
+
+The frame is the session's template with patched fields. Template t of session s is the 16 words at
+addresses ``{s mod 4, t, b}`` (bits 7:6, 5:4 and 3:0) of the template bank of port s/4, word b giving
+beat b. Templates hold untagged Ethernet II, a 20-byte IPv4 header and a 20-byte TCP header, followed
+by the TCP payload from byte 54. Every patched byte is zero in the template, and the template's IPv4
+and TCP checksums are computed over that image. Multi-byte fields are written most significant byte
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 18 to 19
+     - IPv4 identification
+     - ``IPID[s]``
+   * - 24 to 25
+     - IPv4 header checksum
+     - Template checksum updated by the IPv4 identification
+   * - 38 to 41
+     - TCP sequence number
+     - ``SEQ[s]``
+   * - 42 to 45
+     - TCP acknowledgment number
+     - Bits 31:0 of session word 0
+   * - 48 to 49
+     - TCP window
+     - Bits 47:32 of session word 0
+   * - 50 to 51
+     - TCP checksum
+     - Template checksum updated by every patched TCP field
+   * - op to op+7
+     - Price
+     - Trigger bits 103:40
+   * - oq to oq+3
+     - Quantity
+     - Trigger bits 135:104
+   * - os
+     - Side
+     - Trigger bits 143:136
+   * - ot to ot+13
+     - Client tag
+     - Trigger bits 255:144
+   * - Others
+     - Template
+     - Template byte unchanged
+
+The payload offsets op, oq, os and ot come from the descriptor of the trigger's template select. Each
+field must lie within bytes 54 to 127 and must not overlap another field; otherwise the frame's content
+is not specified.
+
+Both checksums are updated by one's complement addition. With S the sum, as an integer, of the 16-bit
+addends below, the folded sum F is 0 when S is 0 and ``((S - 1) mod 65535) + 1`` otherwise, and the
+field is written as the bitwise complement of F.
+
+- IPv4 header checksum: the complement of the template's checksum and ``IPID[s]``.
+- TCP checksum: the complement of the template's checksum, the two halves of the sequence number, the
+  two halves of the acknowledgment number, the window, and for each payload field byte x at frame offset
+  o, the addend ``x * 256`` when o is even and x when o is odd.
+
+The frame's sequence number, identification and session word 0 are read when the frame starts, and the
+descriptor is read at the same time, so a later change affects only later frames.
+
+Frame order
+~~~~~~~~~~~
+
+A port sends one frame at a time. It finishes the sessions accepted at an earlier edge before those of a
+later one, and takes the sessions accepted at one edge in ascending order. A session that is KILLED in the
+cycle in which its frame would start is skipped: nothing is sent for it, and it is released at once as
+not sent.
+
+Each beat is written into the port's egress FIFO in one clk_core cycle while the FIFO has room. In an
+idle port (no session queued, no frame in progress, FIFO and output stage empty) the pipeline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - E0
+     - The trigger is captured
+   * - E1
+     - Accepted sessions enter QUEUED
+   * - E2
+     - The frame starts: beat 0 is read from the template bank
+   * - E3
+     - Beat 0 is patched
+   * - E4
+     - Beat 0 is written into the egress FIFO, and the session enters WAITING unless a verdict has already
+       been captured for it
+
+The trigger latency is E4 minus E0, exactly 4 clk_core cycles, against a limit of 5. Beats 1 to 15 follow
+one per cycle while the FIFO has room, except that beat 15 is written only after the session has left
+QUEUED and WAITING. It is then written at most three clk_core edges after the edge at which the session
+left those states, and the session is released at the edge that writes it. The next queued frame of the
+port starts at the earliest in the cycle after the previous frame's beat 15 has been read from its bank.
+
+Egress
+~~~~~~
+
+The output stage on clk_tx registers every ``eg_*`` output. A beat written into an empty FIFO of an idle
+port appears with ``eg_tvalid`` high after the third rising clk_tx edge that comes strictly after the
+clk_core write edge. Edges that coincide count as clk_tx first, so a clk_tx edge at the same time as the
+write edge is not one of the three. Beats then follow at every clk_tx edge at which the previous one is
+taken (``eg_tvalid`` and ``eg_tready`` high), so with ``eg_tready`` held high a frame takes 16 clk_tx
+cycles from its first beat to its last, inclusive. ``eg_tvalid``, ``eg_tdata``, ``eg_tlast`` and
+``eg_tuser`` hold while ``eg_tready`` is low.
+
+The FIFO depth is ``EGRESS_FIFO_DEPTH`` beats, legal from 4 to 8. Line rate needs at least 4: a slot
+taken at clk_tx edge R is seen free in clk_core after two synchronizer flops and at most one cycle of
+phase (R plus up to 3 clk_core cycles), is refilled two cycles later through the template read and the
+patch stage (R plus up to 5 cycles, 4.71 ns), and the written pointer reaches the output stage through
+two clk_tx flops. The refilled beat is then taken at R plus 4 clk_tx cycles (10.24 ns) when the write
+lands at least one setup time before R plus 2 clk_tx cycles (5.12 ns), which leaves 0.41 ns.
+
+Sessions
+--------
+
+Each session has one state machine in the scoreboard, with these states (encoding in ``SESSION_STATE``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Meaning
+     - ``st_inflight``
+   * - IDLE
+     - 0
+     - No frame
+     - low
+   * - QUEUED
+     - 1
+     - Accepted, frame not started
+     - high
+   * - WAITING
+     - 2
+     - Beat 0 written, no verdict yet
+     - high
+   * - COMMITTED
+     - 3
+     - Commit captured, frame not released
+     - low
+   * - KILLED
+     - 4
+     - Kill captured, or an expired session's verdict or guard time seen, frame not released
+     - low
+   * - EXPIRED
+     - 5
+     - Timed out or abandoned, verdict still owed, frame not released
+     - high
+   * - RELEASED
+     - 6
+     - Frame released, verdict still owed
+     - high
+
+Code 7 is never held. ``st_inflight[s]`` is a register loaded at every edge from the state that the
+session held in the cycle before that edge, so it follows the state by one cycle. Each rise of
+``st_inflight[s]`` is owed exactly one verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Event at an edge
+     - To
+   * - IDLE
+     - Acceptance
+     - QUEUED
+   * - QUEUED, WAITING
+     - Verdict selecting the session, ``vd_kill`` low
+     - COMMITTED
+   * - QUEUED, WAITING
+     - Verdict selecting the session, ``vd_kill`` high
+     - KILLED
+   * - QUEUED
+     - Beat 0 written, no verdict at this edge
+     - WAITING
+   * - WAITING
+     - Timer reaches the limit, no verdict at this edge
+     - EXPIRED
+   * - QUEUED, WAITING
+     - clk_tx reset seen in clk_core, no verdict at this edge
+     - EXPIRED
+   * - COMMITTED
+     - Release
+     - IDLE, and the session advances
+   * - KILLED
+     - Release
+     - IDLE
+   * - EXPIRED
+     - Verdict selecting the session, or the guard time
+     - KILLED
+   * - EXPIRED
+     - Release
+     - RELEASED
+   * - EXPIRED
+     - Release together with a verdict or the guard time
+     - IDLE
+   * - RELEASED
+     - Verdict selecting the session, or the guard time
+     - IDLE
+
+A verdict captured at an edge acts at that edge. A verdict that selects a session in IDLE, COMMITTED or
+KILLED is ignored and adds one to ``IGNORED_VERDICTS`` for each such session. A verdict for an EXPIRED or
+RELEASED session is consumed without effect on its frame, which was or will be poisoned. A verdict at the
+edge at which a session would expire wins. A session accepted at E1 cannot take a verdict captured at E1,
+which is ignored for it.
+
+The verdict timer of a session is cleared at every entry to WAITING and to EXPIRED, and counts clk_core
+cycles in WAITING, EXPIRED and RELEASED. A session expires at the edge 34 cycles after the edge that wrote
+its beat 0, unless a verdict has been captured by then. The limit is set by the MAC: beat 0 is taken at the
+earliest one clk_tx cycle after its write, so beat 15 must be written within 14 clk_tx cycles (35.84 ns,
+38.08 clk_core cycles) of beat 0. Expiry at 34 cycles and the write three edges later leave 1.08 cycles.
+The guard time (``GUARD_TIME``, in clk_core cycles) counts from the entry to EXPIRED.
+
+A frame is released at the edge that writes its beat 15, or when it is skipped or abandoned. A committed
+frame's release advances its session: ``SEQ[s]`` grows by the descriptor's payload length (modulo 2^32)
+and ``IPID[s]`` by one (modulo 2^16). No other release changes them. A session released at edge R can be
+accepted again by a trigger captured at R or later.
+
+Commit record
+~~~~~~~~~~~~~
+
+Each release writes a commit record into session words 1 to 3 within 32 clk_core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 31:0
+     - TCP acknowledgment number (written by software)
+   * - 0
+     - 47:32
+     - TCP window (written by software)
+   * - 0
+     - 63:48
+     - Reserved, written by software and not used
+   * - 1
+     - 31:0
+     - Sequence number of the frame (for a frame not sent, the one it would have used)
+   * - 1
+     - 47:32
+     - IPv4 identification of the frame, likewise
+   * - 1
+     - 63:48
+     - Zero
+   * - 2
+     - 63:0
+     - Client tag, trigger bits 255:192
+   * - 3
+     - 47:0
+     - Client tag, trigger bits 191:144
+   * - 3
+     - 55:48
+     - Template select
+   * - 3
+     - 63:56
+     - Outcome: 1 sent and committed, 2 sent and poisoned, 3 not sent because killed before its start,
+       4 not sent because a clk_tx reset abandoned it
+
+Clocks and resets
+-----------------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own clock. Each must be
+held low for at least 24 clk_core cycles (22.6 ns), which covers more than 8 clk_tx cycles and 12 clk_cfg
+cycles; this lets every synchronizer into another clock see it. After power-up all three must be applied.
+The resets may be applied alone or together, in any order and overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Every session returns to IDLE and ``st_inflight`` falls, without any record. Frames in progress,
+       queued sessions, ``DROP_COUNT`` and ``IGNORED_VERDICTS`` are cleared. The egress FIFO pointers are
+       kept. Each port's output stage closes a frame whose first beat it has presented with beats of zero
+       data, the last with ``eg_tlast`` and ``eg_tuser``, and discards every other beat in the FIFO. Writes
+       resume only after the output stage has reported this flush back. Triggers are dropped until
+       ``GUARD_TIME`` cycles after the release, so that a verdict still owed for a forgotten frame cannot
+       land on a new one. ``clk_cfg``, ``cfg_phase``, the configuration registers, ``SEQ``, ``IPID`` and
+       the memories are not affected.
+   * - ``cfg_rst_n``
+     - The AXI4-Lite slave and the configuration registers return to their reset values, so
+       ``SESSION_ENABLE`` becomes 0. clk_cfg stops low and ``cfg_phase`` stays low while the reset lasts,
+       and restart together after it. Traffic already accepted continues.
+   * - ``tx_rst_n``
+     - ``eg_tvalid`` falls at once. Every egress FIFO is emptied and every frame in progress or queued is
+       abandoned: its session is released with outcome 4 and without advance. A session that was QUEUED or
+       WAITING moves to EXPIRED or RELEASED, keeping ``st_inflight`` high until its verdict or guard time.
+       Triggers are dropped for a port until its egress side is out of reset.
+
+During ``core_rst_n`` and ``cfg_rst_n`` the AXI4-Lite slave accepts no address. ``vd_*`` is ignored
+during ``core_rst_n``. ``eg_tready`` is ignored during ``tx_rst_n``.
+
+The clk_tx reset reaches the clk_core logic through one synchronizer, asserted and released in step with
+clk_core, and that one registered copy drives acceptance, abandonment, release and the write pointers, so
+every clk_core unit sees it in the same cycle.
+
+AXI4-Lite
+---------
+
+The slave serves one access at a time. It accepts a write when both its address and its data are present,
+in either order, and answers it on ``axil_b*``. It accepts a read on ``axil_ar*`` and answers it on
+``axil_r*``. When a write and a read are both pending, the write is served first. ``axil_wstrb`` is
+ignored, so every write writes all 32 bits. Every response is OKAY (0), except that an access accepted
+before a clk_core reset and cut by it is answered SLVERR (2), with read data zero; whether such a write
+took effect is not specified. A write to a read-only or unused address is ignored, and a read of an
+unused address returns zero. A write takes effect in clk_core before its response, and a read samples
+after its address is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``BLOCK_ID``
+     - RO
+     - 0x4F464531
+     - Identifies the block
+   * - 0x0004
+     - ``SESSION_ENABLE``
+     - RW
+     - 0 (cfg)
+     - Bit s enables session s for acceptance
+   * - 0x0008
+     - ``GUARD_TIME``
+     - RW
+     - 1024 (cfg)
+     - Bits 15:0, guard time in clk_core cycles
+   * - 0x000C
+     - ``PORT_STATUS``
+     - RO
+     -
+     - Bits 7:0, port ready; bit 8, trigger guard after a clk_core reset
+   * - 0x0010
+     - ``DROP_COUNT``
+     - RO
+     - 0 (core)
+     - Dropped session selections, wrapping at 2^32
+   * - 0x0014
+     - ``IGNORED_VERDICTS``
+     - RO
+     - 0 (core)
+     - Ignored verdict selections, wrapping at 2^32
+   * - 0x0040 + 4k
+     - ``SESSION_STATE[k]``
+     - RO
+     - 0 (core)
+     - k = 0 to 3; bits 4j+2:4j hold the state code of session 8k+j
+   * - 0x0100 + 8t
+     - ``DESC_OFFSETS[t]``
+     - RW
+     - none
+     - t = 0 to 3; bits 6:0 op, 14:8 oq, 22:16 os, 30:24 ot (byte offsets in the frame)
+   * - 0x0104 + 8t
+     - ``DESC_LENGTH[t]``
+     - RW
+     - none
+     - Bits 15:0, TCP payload length added to the sequence number on commit
+   * - 0x0200 + 8s
+     - ``SEQ[s]``
+     - RW
+     - none
+     - s = 0 to 31; next TCP sequence number of session s
+   * - 0x0204 + 8s
+     - ``IPID[s]``
+     - RW
+     - none
+     - Bits 15:0, next IPv4 identification of session s
+   * - 0x4000 + 32s + 8w + 4h
+     - Session word
+     - RW (w = 0), RO
+     - none
+     - Half h (0 low, 1 high) of word w of session s in its session bank
+   * - 0x8000 + 2048p + 8a + 4h
+     - Template word
+     - RW
+     - none
+     - Half h of word a (0 to 255) of port p's template bank
+
+A write of a template word's low half is held in a staging register that all banks share. A write of the
+high half writes the whole word, with the staged low half, so software writes the low half first. Reads
+return either half directly. Writes to session words 1 to 3 are ignored.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Template bank
+     - Frame read and AXI4-Lite access in one cycle
+     - The frame read goes first, and the access waits for a cycle without one. A template word written
+       while a frame that uses it is being read may appear in that frame old or new.
+   * - Session bank read port
+     - Frame starts of the bank's four ports and AXI4-Lite reads
+     - Frame starts first, in ascending port order, then AXI4-Lite.
+   * - Session bank write port
+     - Commit records of the four ports and AXI4-Lite writes of word 0
+     - Records first, in ascending port order, then AXI4-Lite.
+   * - Session word
+     - Read and write of one word in one cycle
+     - The read returns the word as it was before the write.
+   * - Session word 0
+     - AXI4-Lite write and a frame start of that session
+     - Order free: the frame uses the old or the new value.
+   * - ``SEQ[s]``, ``IPID[s]``
+     - AXI4-Lite write and a committed release of the session at one edge
+     - The write wins, and the advance is lost. At other times the order is free, so software writes them
+       only while the session is IDLE and disabled.
+   * - ``SESSION_ENABLE``, descriptors
+     - AXI4-Lite write and a trigger or frame start
+     - Order free within the access; a change affects acceptance and frame starts after the response.
+   * - Session state
+     - Verdict and expiry at one edge
+     - The verdict wins.
+   * - Session state
+     - Release and acceptance
+     - A trigger captured at the release edge or later can be accepted; one captured earlier is dropped.
+   * - Session state
+     - Verdict and acceptance at E1
+     - The verdict is ignored for the session being accepted.
+   * - Session state
+     - Verdict and clk_tx reset at one edge
+     - The verdict wins; the frame is then abandoned and released as not sent.
+
+Scan
+----
+
+With ``scan_mode`` high every flip-flop runs on ``scan_clk``, and with ``scan_en`` also high the 16 scan
+chains shift from ``scan_in[c]`` to ``scan_out[c]``. Chain lengths and their order are given with the
+netlist. Both inputs must be low in operation.
