@@ -1,0 +1,172 @@
+Umpqua-OFE design review
+========================
+
+The plan was reviewed by reading it against the requirements and working concrete cases through it,
+and nothing was run in the review itself. Cases R1 to R14 come from the first reading and F1 to F6 from
+a second one. Each fix now stands in the interface specification or the implementation plan. High
+marks a wrong frame, a hung session or a missed target, medium a fault that costs function or margin
+in some cases, and low an inconvenience with a simple rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A trigger fires sessions 0 to 3 of port 0. With the verdict timer started at acceptance, beat 15 of
+       the first frame caps the limit near 40 cycles, yet the later frames can take verdicts up to about
+       cycles 88, 131 and 175, so a commit for session 1 at cycle 60 was ignored.
+     - High
+     - QUEUED state. WAITING is entered at the session's own beat 0 write, which clears the timer, and
+       the limit (34 cycles) counts from there.
+     - ``test=verdicts``, SBY proof (timer zero at every entry to WAITING)
+   * - R2
+     - Session 5 times out at cycle 41, is released at 44 and accepted again at 45. The late commit for
+       the first frame arrives at 50 and commits the second one, whose real kill at 60 is then ignored.
+     - High
+     - Every rise of ``st_inflight[s]`` is owed exactly one verdict. An expired session keeps its status
+       high until the verdict or ``GUARD_TIME``.
+     - ``test=verdicts``, SBY proof, Murphi message model
+   * - R3
+     - A kill with mask 0xF at cycle 20 skips sessions 1 to 3 of port 0. Release and the record followed
+       only a beat 15 write, so the three stayed KILLED and dropped every later trigger.
+     - Medium
+     - One release event at a beat 15 write, a skip or an abandonment, with its outcome, and a not-sent
+       record for a frame that did not leave.
+     - ``test=order`` (kill of four queued sessions, new trigger, record readback)
+   * - R4
+     - Triggers at cycles 0, 1 and 2 select sessions 0, 1 and 2 of port 0. Two trigger slots stay taken
+       until about cycle 33, so the third trigger was dropped although its session was IDLE.
+     - Medium
+     - One trigger slot for each session, so acceptance depends only on the session.
+     - ``test=order``
+   * - R5
+     - The first ``eg_tvalid`` follows the FIFO write by two to three clk_tx cycles, which places the
+       write only within about 2.7 clk_core cycles, and a trigger queued behind a frame waits 33 cycles
+       or more.
+     - Medium
+     - The interface gives the exact clk_tx edge count from write to ``eg_tvalid``. The testbench
+       times triggers into idle ports only, and an RTL assertion bounds the latency.
+     - ``test=latency``, goal ``bench_max_trigger_latency_cycles`` at most 5
+   * - R6
+     - Two FIFOs, two clk_tx blocks and two crossbars (about 5,500 cells, 814 um2) filled a channel of
+       about 22.6 x 42 um (947 um2) to 86% before hold buffers, beside 278 bank pins, while the region
+       above the band was about 30% full.
+     - High
+     - The band is raised off the south edge, the FIFOs and clk_tx blocks take a full-width strip below
+       it, and the channels keep only the crossbars and bank-pin hold buffers (planned at 23%).
+     - Placed density and congestion map at global route, CI floorplan check
+   * - R7
+     - 5% derates on about 325 ps of clock path cost about 32 ps, so the verdict path has 269 ps
+       (307 ps with the +40 ps offset), not 301 ps (341 ps). A status register capturing the verdict's
+       next state had about 233 ps, and the +40 ps group with 25 ps tolerance can land 65 ps off the
+       mean, outside the 47 ps port window.
+     - High
+     - Budgets restated with OCV. ``st_inflight`` comes from a register at the mean loaded one cycle
+       after the state. The scoreboard group is listed under ``[[timing.offset]]``, and the clk_core
+       mean is aimed at 325 ps.
+     - Placed timing at SS on ``vd_*`` and ``st_*``, clock-tree script at each corner
+   * - R8
+     - With the divider at the clk_core mean, 300 ps to its clock pin, about 82 ps of clock to output
+       at SS and one buffer level give 427 ps on clk_cfg against a limit of 420 ps. A two-level tree
+       gives about 485 ps and up to 120 ps of skew on core-to-cfg paths.
+     - Medium
+     - The divider clock pin is a scheduled offset near the root (about -170 ps at SS), and the clk_cfg
+       sinks are aimed at the clk_core mean.
+     - Clock-tree script at each corner
+   * - R9
+     - At depth 4 a slot freed at clk_tx edge R must be refilled and seen by R plus four clk_tx cycles.
+       The synchronizers each way and the E2 to E4 write leave 0.41 ns, so one added stage or a
+       registered flag stretches a frame to about 20 clk_tx cycles.
+     - Medium
+     - No stage between E2 and E4, flags decoded from the synchronized pointers, and a minimum depth of
+       4 derived in the interface and never undercut.
+     - FIFO test at every depth with the clk_tx phase swept, ``frame_tx_cycles`` in ``test=workload``
+   * - R10
+     - About 876 bank inputs at about five buffers each, with the scan shift repair, come to about
+       7,700 hold buffers, near 80% of the 8% budget, and the sizing rule would then push the FIFO depth
+       to 4.
+     - Medium
+     - About 8,000 hold buffers counted in the estimate, bank clock pins scheduled 60 ps early, and the
+       depth set by line rate first.
+     - Hold-buffer script after routing
+   * - R11
+     - The locked ``cells = 100000`` lets the size check pass a netlist of up to 150,000 cells against a
+       planned 50,000.
+     - Medium
+     - No change. The bar is twice the estimate because synthesis settings alone move the count by
+       half. The planned size is held by setting ``EGRESS_FIFO_DEPTH`` at the first synthesis.
+     - Cell count of the first synthesis in runs/
+   * - R12
+     - With write pointer 3 and read pointer 1 at depth 8, a clk_core reset alone cleared the write
+       pointer, and the read side sent seven stale slots and closed a spliced frame with a good FCS. A
+       clk_tx reset alone cleared the read pointer at write pointer 13, and the write side overwrote
+       unread slots.
+     - High
+     - Both pointers are reset only by the clk_tx reset, in both clocks. A clk_core reset alone keeps
+       them, and ``ofe_tx`` closes an open frame with poisoned beats.
+     - ``test=resets`` (each reset alone in mid-frame, at minimum length, in each cycle of a pointer
+       crossing)
+   * - R13
+     - A clk_core reset held the divider, which froze the AXI4-Lite slave with ``bvalid`` high while
+       the master kept its own divided clock, and the divider could restart in the opposite phase.
+     - Medium
+     - The divider and ``cfg_phase`` are reset only by the clk_cfg reset, brought into clk_core.
+     - ``test=axil`` (clk_core reset during traffic, ``cfg_phase`` and every response checked)
+   * - R14
+     - ``fakeram_256x64`` has no write mask, so a write of one 32-bit half overwrote the other half of
+       the template word.
+     - Low
+     - A staging register holds the low half, and the high half writes the word.
+     - ``test=axil`` (template loads and readback)
+   * - F1
+     - Session 2 is WAITING at cycle 30 when a clk_tx reset abandons its frame and frees it. It is
+       accepted again at cycle 60, and the commit owed for the first frame, arriving at cycle 62,
+       releases the new order.
+     - High
+     - QUEUED and WAITING move to EXPIRED and then RELEASED, with ``st_inflight`` high until the verdict
+       or guard time. After a clk_core reset alone, triggers are dropped for ``GUARD_TIME``.
+     - ``test=resets``, SBY proof (one verdict for each status rise), Murphi message model
+   * - F2
+     - A clk_core reset arrives after beats 0 to 5 of a frame have been written. The output stage sent
+       those six beats, and the first ten beats of the next frame followed them as one 16-beat frame
+       with a good FCS.
+     - High
+     - The output stage closes a started frame with poisoned zero beats and discards the rest of the
+       FIFO. Writes resume only after the flush is reported back through a synchronizer.
+     - ``test=resets``
+   * - F3
+     - Session 7 expires 34 cycles after its beat 0 write, and beat 15 is written and released three
+       edges later while the verdict is still owed. EXPIRED waited for the verdict and then for a release
+       that had already passed, so the session never returned to IDLE.
+     - High
+     - EXPIRED and RELEASED record the release and the verdict or guard time separately, and the
+       session returns to IDLE after both, in either order.
+     - SBY proof (covers of both orders), ``test=verdicts``, Murphi message model
+   * - F4
+     - ``tx_rst_n`` reached the clk_core units asynchronously. Falling just before an edge, it could be
+       seen by the fire unit, which abandoned the frame, and missed by the scoreboard, which moved the
+       session to WAITING, after which no release came.
+     - High
+     - One synchronized registered copy in clk_core, asserted and released at clk_core edges, drives
+       acceptance, abandonment, release and the write pointers.
+     - ``test=resets`` (clk_tx reset in each phase against clk_core), sign-off crossing check
+   * - F5
+     - Session 3 of port 0 is committed in QUEUED from a trigger at cycle 0 while sessions 0 to 2 are
+       retriggered in every frame time. In ascending order session 3 stays behind each new trigger, and
+       its committed order never leaves.
+     - Medium
+     - A port finishes the sessions of an earlier trigger first, in ascending order within one trigger.
+     - ``test=order``, Murphi pipeline model
+   * - F6
+     - At an FF-to-SS tree delay ratio of 0.6, the divider pin planned at -170 ps lands near -102 ps at
+       FF, 68 ps from a single planned value, and the bank pins at -60 ps land near -36 ps, which leaves
+       the bank-input hold at FF 24 ps larger than planned.
+     - Medium
+     - Each scheduled group has a planned arrival for each corner, derived from the tree delay there.
+       The bank-input hold and the hold-buffer budget are recomputed from the FF values.
+     - Clock-tree script at SS and FF, hold-buffer script

@@ -1,0 +1,609 @@
+Umpqua-OFE implementation plan
+==============================
+
+Umpqua-OFE (``ofe_top``) fires prebuilt TCP order frames on up to 32 sessions, four on each of eight
+egress ports. A trigger is captured at the north edge and broadcast to eight fire units, one for each
+port. Each fire unit reads a 128-byte template from its own template bank, patches it through a byte
+crossbar and an incremental checksum unit, and writes 64-bit beats into an asynchronous FIFO that feeds
+its MAC on clk_tx. A central scoreboard holds every session's state until the risk gate's verdict, and
+two session banks hold the per-session TCP words and the commit records. An AXI4-Lite slave on the
+divided clock clk_cfg loads the templates and the configuration.
+
+The block is implemented flat in ASAP7 as one level with ten SRAM macros and about 50,000 instances.
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. What can be seen at the ports and
+registers is fixed by the interface specification, and this plan gives the structure behind it.
+
+Units
+-----
+
+Every module stands in its own file. SRAMs, clock muxes, clock gates, the clock divider, the reset
+synchronizers and the bit synchronizers are used only through wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+     - Estimated cells each
+   * - ``ofe_trig_in``
+     - 1
+     - Trigger capture register and broadcast to the ports
+     - 600
+   * - ``ofe_scoreboard``
+     - 1
+     - 32 session state machines, verdict timers, ``SEQ`` and ``IPID``, status register
+     - 4,500
+   * - ``ofe_fire``
+     - 8
+     - A trigger slot for each of the port's four sessions, frame order, beat sequencer, template and
+       session reads, release events and commit records
+     - 1,700
+   * - ``ofe_xbar``
+     - 8
+     - Byte crossbar of 8 lanes, each lane the template byte or a field byte
+     - 1,200
+   * - ``ofe_csum``
+     - 8
+     - Incremental IPv4 header and TCP checksums
+     - 800
+   * - ``ofe_egress_fifo``
+     - 8
+     - Asynchronous FIFO of 64 data bits with last and poison, Gray pointers
+     - 1,300 at depth 8
+   * - ``ofe_tx``
+     - 8
+     - AXI4-Stream master on clk_tx, closes a frame cut by a clk_core reset
+     - 200
+   * - ``ofe_tmpl_bank``
+     - 8
+     - Wrapper of ``fakeram_256x64``, write staging, frame reads before AXI4-Lite accesses
+     - 200
+   * - ``ofe_sess_bank``
+     - 2
+     - Wrapper of ``fakeregfile_64x64``, arbitration of four ports and AXI4-Lite
+     - 400
+   * - ``ofe_axil``
+     - 1
+     - AXI4-Lite slave, configuration registers, requests into clk_core
+     - 2,500
+   * - ``ofe_clk_rst``
+     - 1
+     - Clock muxes, divider, ``cfg_phase``, reset synchronizers
+     - 100
+
+The units add up to about 51,700 cells at depth 8, of which about 17,000 are flip-flops. Each FIFO
+entry costs about 125 cells, 1,000 over the eight ports, so depth 4 gives about 47,700.
+
+Pipeline
+--------
+
+Edge E0 is the clk_core edge that captures the trigger in ``ofe_trig_in``. In an idle port the frame
+goes through these edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - E0
+     - ``ofe_trig_in`` captures the trigger at the north edge
+   * - E1
+     - The scoreboard moves the accepted sessions to QUEUED, and each port loads their trigger slots
+   * - E2
+     - The template bank latches the address of beat 0, and its data arrives 218 ps later
+   * - E3
+     - The crossbar output register holds the patched beat 0
+   * - E4
+     - Beat 0 is written into the egress FIFO, and the session enters WAITING
+
+The trigger latency is four cycles against the limit of five. The spare cycle can be spent only before
+E2 on the broadcast, because E2 to E4 is also the refill path of the FIFO loop below, and spending it
+changes the pipeline in the interface specification.
+
+Beat b is read at E2+b, patched at E3+b and written at E4+b while the FIFO has room. The fire unit
+issues a read only for a slot that will be free at the write, counting the two beats in the read and
+patch stages, so the stages between E2 and E4 never stall. The fixed fields fall in beats 2 (IPv4
+identification), 3 (IPv4 checksum), 4 and 5 (sequence number), 5 (acknowledgment) and 6 (window and
+TCP checksum), and the payload fields in beats 6 to 15. Because the TCP checksum leaves in beat 6, the
+checksum unit sums the payload fields from the trigger slot and the descriptor before E2 and adds the
+session word 0 fields when the session bank returns them.
+
+A port finishes the sessions accepted at an earlier edge before those of a later one, in ascending
+order within one edge. Each port keeps the acceptance order of its four trigger slots, so sustained
+retriggering of low sessions cannot starve an older one.
+
+Egress FIFO loop
+----------------
+
+Each FIFO holds ``EGRESS_FIFO_DEPTH`` beats. Its Gray pointers cross through two-flop synchronizers
+in each direction, and full and empty are decoded directly from the synchronized pointers. No register
+is added between E2 and E4, because the refill loop at line rate has no cycle to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the MAC takes a slot at clk_tx edge R
+     - Time after R
+   * - Read pointer through two clk_core flops, with up to one cycle of phase
+     - 3 clk_core cycles (2.82 ns)
+   * - Template read and patch, E2 to E4
+     - 5 clk_core cycles (4.71 ns)
+   * - Written pointer through two clk_tx flops, refilled beat presented
+     - Taken at R plus ``EGRESS_FIFO_DEPTH`` clk_tx cycles
+
+With depth D the write must land one setup time before R plus D - 2 clk_tx cycles. Depth 4 gives
+5.12 ns against 4.71 ns, which leaves 0.41 ns, and depth 3 gives 2.56 ns, which fails. The minimum
+depth is therefore 4, and the depth is never set below it.
+
+At depth 4 the 0.41 ns must also hold both pointer crossings and the arrival difference of the two
+clocks at the FIFO. Each pointer crossing (clock to output and wire) is bounded to 120 ps, and with
+two synchronizer setup times and up to 80 ps between the clk_core and clk_tx arrivals the loop closes.
+At depth 5 and above the loop has at least one more clk_tx cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Template bank
+     - ``fakeram_256x64``, 16.72 x 42.0 um, single port, no write mask, pins on its west (42 um) edge in M4
+     - 8, one for each port
+     - 16 templates of 16 beats, four for each session of the port
+   * - Session bank
+     - ``fakeregfile_64x64``, 8.36 x 28.0 um, one read and one write port, bit write mask
+     - 2
+     - Bank 0 holds sessions 0 to 15 (ports 0 to 3), bank 1 sessions 16 to 31, four words each
+
+Both banks run on clk_core. The project keeps its own simulation model of ``fakeregfile_64x64``,
+because the kit model does not match the macro ports. Both Liberty views are typical only, so sign-off
+derates their arcs and checks by 10%, and every figure that rests on them is an estimate.
+
+Template words are written through one staging register shared by all banks. The low half is held, and
+the write of the high half writes the whole word. A frame read takes the template bank before an
+AXI4-Lite access. A port reads at most ten beats back to back (the FIFO fill and the two stages in
+flight), then one beat in about 2.7 cycles at line rate, so an access waits for a few cycles at most.
+
+The read port of a session bank serves the frame starts of its four ports in ascending port order and
+then AXI4-Lite reads. After a trigger to all four ports the last read of word 0 is at E5, and the
+acknowledgment is patched into beat 5 in the cycle that ends at E8, so word 0 arrives with a cycle
+to spare.
+
+The write port serves commit records first, in ascending port order, and then AXI4-Lite writes of word
+0. A record takes three writes (words 1 to 3). Each fire unit captures the record into a record buffer
+at the release edge, because the session can be accepted again at the next edge and reload its trigger
+slot. At line rate with commits only, four ports write about 0.28 words a cycle.
+Releases can come much faster. A clk_tx reset releases up to 16 sessions of one bank at one edge
+(48 words), and a trigger to every session of a bank that kills three of four per port before their
+start releases 16 sessions in every frame time of about 43.5 cycles, which asks for 1.1 words a cycle.
+Neither case fits the 32-cycle bound for commit records in the interface specification, section
+Commit record.
+
+Scoreboard
+----------
+
+The scoreboard holds one state machine for each session, with the states, codes and transitions of
+the interface specification, section Sessions. The state register takes only legal codes, which is
+asserted in the RTL and proved. Each session has a 16-bit timer, cleared at every entry to WAITING and
+to EXPIRED, which counts to 34 in WAITING and to ``GUARD_TIME`` in EXPIRED and RELEASED. EXPIRED and
+RELEASED record the release and the verdict or guard time as separate events, and the session returns
+to IDLE after both, in either order.
+
+The verdict acts at its capture edge. ``vd_valid``, ``vd_kill`` and ``vd_mask`` go from the pins
+through the mask, merge and next-state logic straight into the state registers, which is the verdict
+path in the timing budgets. The registered state then fans out to the kill logic of the eight fire
+units in the next cycle. ``st_inflight`` comes from a status register at the domain mean, loaded one
+cycle after the state register, so the status path starts at a register and not at the verdict.
+
+A fire unit writes beat 15 only after its session has left QUEUED and WAITING, with the poison flag
+unless the session is COMMITTED, and then sends one release event with the outcome. A skipped or
+abandoned frame sends the same event with a not-sent outcome. A committed release advances ``SEQ[s]``
+by the descriptor's payload length and ``IPID[s]`` by one. These adds are single-cycle loops on
+scoreboard registers that act on the registered release events, so they stay off the verdict path.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup and hold uncertainty
+     - Sinks
+   * - clk_core
+     - Port, chip PLL
+     - 941.18 ps
+     - 28.2 ps, 8 ps
+     - Scoreboard, fire units, crossbars, checksums, FIFO write sides, banks, divider
+   * - clk_cfg
+     - Divide-by-2 of clk_core
+     - 1882.35 ps
+     - 56.5 ps, 8 ps
+     - AXI4-Lite slave and configuration registers
+   * - clk_tx
+     - Port, MAC subsystem
+     - 2560 ps
+     - 76.8 ps, 8 ps
+     - FIFO read sides, output stages
+   * - scan_clk
+     - Port, tester
+     - 10 ns
+     - 300 ps, 8 ps
+     - Every flip-flop, in scan shift only
+
+Each clock root has a scan mux at the west edge, selected by ``scan_mode``. The divider toggles on
+clk_core and drives clk_cfg through the cfg clock mux, and clk_cfg is defined as a generated clock on
+that mux output. clk_core and clk_cfg are timed together without exceptions. ``cfg_phase`` is a clk_core
+register at the mean, reset with the divider. A path from the divider output into a clk_core register
+such as this one launches from the early divider clock and needs about 90 ps of added delay for hold
+at FF, which a few buffers on that path give.
+
+Only the egress FIFOs and the reset synchronizers cross between clk_core and clk_tx.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized into
+     - Drives
+   * - ``core_rst_n``
+     - clk_core
+     - Sessions, frames in progress, ``DROP_COUNT``, ``IGNORED_VERDICTS``, the trigger guard, and the
+       flush requests to the output stages
+   * - ``cfg_rst_n``
+     - clk_core, clk_cfg
+     - Divider and ``cfg_phase`` (clk_core), AXI4-Lite slave and registers (clk_cfg)
+   * - ``tx_rst_n``
+     - clk_tx, clk_core
+     - Output stages and read pointers (clk_tx), acceptance, abandonment, release and write pointers
+       (clk_core)
+
+In its own clock a reset passes a synchronizer of two flops with an asynchronous reset, so it is
+asserted at once and released on the second edge. Into another clock it passes a plain two-flop bit
+synchronizer, so both of its edges are synchronous there, and the minimum reset length lets that
+synchronizer see it. Synchronizers stay off the scan chains. Behind them the logic uses
+synchronous resets, because the ASAP7 library has no scan flop with an asynchronous reset, and datapath
+registers have no reset.
+
+The clk_tx reset enters clk_core through one bit synchronizer followed by one register, and that single
+registered copy drives acceptance, abandonment, release and the write pointers. It is asserted and
+released at clk_core edges, so every clk_core unit sees it in the same cycle. On the clk_tx side
+``eg_tvalid`` is gated by the reset synchronizer output, which falls as soon as ``tx_rst_n`` does, so the
+outputs drop at once although their registers have no asynchronous reset. The FIFO pointers on both
+sides are reset only by the clk_tx reset, and writes stay held until the read side is out of reset.
+
+A clk_core reset leaves the FIFO pointers as they are. Each port has a flush request register in
+clk_core, set by the reset, which crosses to clk_tx through a bit synchronizer. The output stage then
+closes a frame whose first beat it has presented with zero beats up to beat 15, with ``eg_tlast`` and
+``eg_tuser`` on the last, moves its read pointer to the synchronized write pointer, which is stable
+because the write side is held, and raises flush done. Flush done comes back through a bit synchronizer
+and clears the request, and the port becomes ready (``PORT_STATUS`` bit p) once flush done has fallen
+again. A clk_tx reset clears the request as well, since it resets the pointers anyway.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after the first global
+placement. There are 16 chains, and no chain crosses a clock domain, so no lockup latches are needed.
+Clock gates take ``scan_en`` on their test enable. In shift mode ``scan_mode`` and ``scan_en`` are held
+high by case analysis, every flop runs on scan_clk through the root muxes, and every port is timed
+against scan_clk.
+
+The chains are divided by flop count. With about 17,000 scan flops, clk_tx holds about 650 (output
+stages and read sides) and clk_cfg a few hundred, so each takes one chain, and clk_core takes 14 chains
+of about 1,100 flops, balanced to within 10%. The two small chains are shorter than the others. The
+longest chain sets the shift time, about 11 us a load at 100 MHz.
+
+Size
+----
+
+The cell counts above are estimates. The first synthesis replaces them, and ``EGRESS_FIFO_DEPTH``
+(legal 4 to 8, planned 8) is then set to the depth whose count comes nearest 50,000 instances, since
+every depth from 4 keeps line rate. By the estimates, depth 6 (about 49,700) comes nearest. If the
+design is still far from 50,000, the planned size is corrected and no function is cut. The counts of
+each synthesis are recorded in runs/.
+
+Floorplan
+---------
+
+The standard cells are estimated at 9,000 um2, and the macros take 6,086 um2 (8 x 702.2 plus 2 x
+234.1). At 54% starting utilization, counting macros, the core needs 15,086 / 0.54 = 27,937 um2, which
+at 2:1 is 236.4 x 118.2 um. On the row and site grid (0.27 and 0.054 um) this is 438 rows by 4,380
+sites, a core of 236.52 x 118.26 um at 53.9%. The first synthesis sets the exact outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+     - Estimated density
+   * - Egress strip
+     - Full width, 18.9 um (70 rows) above the south core edge
+     - Eight FIFOs and ``ofe_tx`` blocks, each under its port's pins
+     - 2,390 um2 in 4,470 um2, 54%
+   * - Template-bank band
+     - Full width, 42 um, above the strip
+     - Eight template banks and four channels
+     - 
+   * - Channel
+     - 25.7 x 42 um, four of them
+     - Two crossbars and the hold buffers of two banks' pins
+     - 250 um2 in 1,080 um2, 23%
+   * - Upper region
+     - Full width, 57.4 um, above the band
+     - Session banks, fire units, checksums, scoreboard, trigger register, AXI4-Lite slave, clock entry
+     - 5,700 um2 in 13,100 um2, 44%
+
+The densities take 0.36 um2 for a scan flop (SDFHx1) and about 0.08 um2 for other cells, which
+matches the 9,000 um2 estimate. The strip is raised to 70 rows, more than the 15 um minimum, because a
+FIFO at depth 8 is mostly flops and would reach 67% at 15 um.
+
+Within the band the banks stand in pairs. Port 2k stands in MY with its pins east and port 2k+1 in R0
+with its pins west, so the pins of a pair face each other across one channel. The backs abut between
+pairs, and ports 0 and 7 stand against the west and east core edges, so the channel width is
+(236.52 - 8 x 16.72) / 4 = 25.7 um. The channel must stay at least 22 um wide if the outline changes, for the two
+crossbars, the pin-side hold buffers and pin access to 278 bank pins. Each fire unit and checksum unit
+sits in the column above its bank.
+
+The session banks sit directly above the band, bank 0 over the seam between ports 1 and 2 (centred
+over ports 0 to 3) and bank 1 over the seam between ports 5 and 6. The scoreboard and the trigger
+register sit at the middle of the north edge. The AXI4-Lite slave and the clock entry with its muxes
+and divider sit at the west edge, just above the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Placement
+   * - North
+     - ``vd_*``, ``st_*``, ``trig_*``
+     - ``vd_*`` and ``st_*`` at the middle, ``trig_*`` on both sides of them
+   * - South
+     - ``eg_*``
+     - Each port's 68 pins under its own bank column
+   * - West
+     - Clocks, resets, ``axil_*``, ``cfg_phase``, ``scan_*``
+     - Above the band, clocks and resets lowest
+   * - East
+     - None
+     -
+
+Power grid and IR drop
+----------------------
+
+The cell rails on M1, with M2 followpins, are tied by vertical M5 straps to horizontal straps on M8,
+and vertical straps on M9 cross those. The M8 and M9 straps are the block's supply pins. Each bank has
+a macro grid of M5 straps over its M4 supply pins, joined to the M8 straps. Signal routing uses M1 to
+M7 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Planned pitch of a VDD and VSS pair
+   * - M1, M2
+     - Horizontal, on the rows
+     - 0.54 um
+   * - M5
+     - Vertical
+     - 5.4 um
+   * - M8
+     - Horizontal
+     - 10.8 um (40 rows)
+   * - M9
+     - Vertical
+     - 14.4 um
+
+Static IR drop is held to 3% per rail, 21 mV at the 0.7 V typical supply of the power analysis. The
+analysis counts 1.5 mW for each template bank and 0.6 mW for each session bank (13.2 mW in all), both
+estimates, and takes the cell power from the workload run. Each net is fed over its M9 pins, so every
+M9 strap is a feed point along its whole length. The M9 pitch is below the 16.72 um bank width, so at
+least one VDD and one VSS strap cross every template bank, which at 1.5 mW in 702 um2 is the densest
+load. The measured drop is recorded in runs/.
+
+Timing budgets
+--------------
+
+Port delays count from the mean clock arrival at the registers, and the clk_core mean is aimed at
+325 ps, the insertion that the neighbours build. A path inside the block has the period, less the
+outside budget, the setup uncertainty and the on-chip variation. 5% derates on about 325 ps of clock
+path, late on launch and early on capture, cost about 32.5 ps. The SRAM arcs take 10%, so the 218 ps
+read becomes 240 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Taken outside or by the macro
+     - Left inside at SS
+   * - ``trig_*`` to the capture register
+     - 45% of clk_core
+     - 457 ps
+   * - ``vd_*`` to the scoreboard state and timer registers
+     - 65% of clk_core
+     - 269 ps, 307 ps with the +40 ps offset
+   * - Status register to ``st_*``
+     - 65% of clk_core
+     - 269 ps
+   * - Template bank clock to the crossbar register
+     - 240 ps access
+     - 704 ps with the bank clock at -60 ps, 641 ps at the mean
+   * - E1 registers to the bank inputs
+     - 55 ps setup
+     - 768 ps
+   * - Scoreboard state to the fire units and the status register
+     - 
+     - 838 ps
+   * - ``eg_*`` in and out
+     - 40% of clk_tx
+     - 1,427 ps
+   * - ``axil_*`` in and out
+     - 50% of clk_cfg
+     - 852 ps
+   * - ``cfg_phase`` out
+     - 50% of clk_core
+     - 410 ps
+
+SLVT cells are used only where these budgets need them (the verdict, status and trigger paths, the
+broadcast and the single-cycle loops) and stay at or below 25% of the cells.
+
+Clock tree and skew schedule
+----------------------------
+
+Outside the scheduled offsets every domain has an insertion delay of 300 to 350 ps and a skew of at
+most 80 ps. The clk_core and clk_tx means are aimed at 325 ps. The clk_cfg sinks are aimed at the
+clk_core mean, so core-to-cfg paths see no added skew, and their insertion stays under 420 ps. clk_core
+enters at the west edge, passes its scan mux and is driven to the centre of the core before it
+branches. clk_tx enters at the west edge and runs along the egress strip.
+
+Each scheduled group has a planned arrival at SS and at FF, and must land within 25 ps of both. An
+offset built of buffers and wire shrinks at FF, so the FF values take an FF-to-SS delay ratio of 0.6.
+This ratio is an assumption that the measured tree replaces after clock-tree synthesis. The Liberty
+tables give about 0.5 for buffers and flops alone (BUFx2 and DFFHQNx1 at light load), and wire delay,
+which does not scale with the cell corner, raises it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS, against the mean and absolute
+     - FF, against the mean and absolute
+     - Reason
+   * - clk_core mean
+     - 0, 325 ps
+     - 0, 195 ps
+     - Reference of every port budget
+   * - Divider clock pin
+     - -170 ps, 155 ps
+     - -102 ps, 93 ps
+     - Taken near the root, so the clk_cfg tree reaches the clk_core mean under 420 ps
+   * - Scoreboard state and timer registers
+     - +40 ps, 365 ps
+     - +24 ps, 219 ps
+     - Adds 38 ps to the verdict path
+   * - Template and session bank clock pins
+     - -60 ps, 265 ps
+     - -36 ps, 159 ps
+     - Removes most of the 55 ps hold on bank inputs and helps the template read
+
+At the divider, 155 ps to its clock pin and about 82 ps of clock to output at SS leave about 88 ps for
+the clk_cfg mux and tree to reach 325 ps, and 95 ps below the 420 ps ceiling. The scoreboard group is
+listed under ``[[timing.offset]]`` in the sign-off configuration, because its 25 ps tolerance can
+carry it past the 47 ps window that sign-off allows port registers around the mean.
+
+The bank offset is rechecked at FF, where hold is set. A bank input needs the 55 ps hold of the
+derated view plus 8 ps of uncertainty. With the launch register at the mean, early derate on launch
+and late derate on capture, the data path must take 82.5 ps without the offset and 44.7 ps with the
+bank pins 36 ps early, so the offset removes about 38 ps at FF (32 ps at a ratio of 0.5). A DFFHQNx1
+gives about 37 ps from clock to output at FF, so most bank inputs need one or two buffers instead of
+about five. At
+SS the same offset lowers the need to 32.5 ps, which the launch register alone meets. The +40 ps group
+adds 24 ps of hold at FF on the paths into it, the ``vd_*`` inputs among them.
+
+Each further offset is added to this schedule with its reason and its FF arrival, and the hold that it
+costs at FF counts against the hold-buffer budget. The measured arrivals at both corners replace the
+planned ones in the hand-off.
+
+Hold buffers
+------------
+
+Hold buffers must stay under 8% of the standard-cell area, 720 um2 of the 9,000 um2 estimate. The
+smallest buffer that the flow allows is BUFx2_ASAP7_75t_R at 0.0729 um2, because the don't-use list
+takes out the xp cells and the HB hold buffers with them, so the budget is about 9,900 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Planning estimate
+     - With the FF arrivals
+   * - Bank inputs (876)
+     - 4,400, about five each
+     - 900 to 1,750, one or two each
+   * - Scan shift
+     - 3,600
+     - 3,600
+   * - Tree and repair
+     - 2,000
+     - 2,000
+   * - Total
+     - 10,000, 729 um2, 8.1%
+     - 6,500 to 7,350, 474 to 536 um2, 5.3% to 6.0%
+
+The planning estimate alone leaves no margin. The FF arrivals of the bank clock pins bring the estimate
+back under the budget, and the hold-buffer script measures the real figure after routing.
+
+Verification
+------------
+
+The interface specification and a SystemVerilog reference model come before the RTL. The top-level
+testbench is self-checking and written from the specification by someone other than the RTL's author.
+It compares every egress beat and every commit record with the model, and has at most twelve runs that
+take under 40 seconds together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Sustained traffic on every port, prints ``FIGURE frame_tx_cycles`` and gives the power activity
+   * - ``test=latency``
+     - Triggers into idle ports, prints ``FIGURE trigger_latency_cycles`` for those alone and reports
+       queueing delay apart
+   * - ``test=verdicts``
+     - Verdicts at E1, at expiry, after expiry, late for later frames of one trigger, and with a
+       timeout, a new trigger and the late verdict
+   * - ``test=order``
+     - Back-to-back triggers on one port, skips after kills, and an older trigger finishing under
+       sustained retriggering
+   * - ``test=resets``
+     - Each reset alone in mid-traffic, all three together, each at its minimum length, in each cycle
+       of a pointer crossing, and an access in the first cycle after each reset
+   * - ``test=axil``
+     - Every register, template loads and readback, SLVERR after a clk_core reset, and clk_core reset
+       during AXI4-Lite traffic
+
+The testbench cannot see a FIFO write, so it uses the clk_tx edge count of the interface specification,
+section Egress, to place the write edge from the first ``eg_tvalid``. An assertion in the RTL bounds
+the same latency.
+
+The FIFO is tested alone with ``ofe_tx`` at every depth from 4 to 8, at line rate, with the clk_tx
+phase swept in 16 steps across one clk_core period. It checks 16 clk_tx cycles a frame and the
+three-edge rule from write to ``eg_tvalid``.
+
+The session state machine is proved with SBY: legal codes only, the timer zero at every entry to
+WAITING and to EXPIRED, bounded WAITING, exactly one verdict owed for each rise of ``st_inflight``,
+IDLE only after both release and verdict or guard time, and a cover for every state and transition.
+An undecided proof counts as a failure.
+
+Two Murphi models are checked before the scoreboard RTL, at one port with two sessions and two
+triggers, the smallest size at which requests collide. The message model holds triggers, verdicts,
+releases and the clk_tx reset, and treats an unexpected message as an error. The pipeline model follows
+the fire unit that reads the session state at frame start and writes it at release, cycle by cycle.
+They check that each status rise owes one verdict, that ``SEQ`` advances only on a committed release,
+the frame order, and freedom from deadlock. Expiry and the guard time are free events in both, and
+AXI4-Lite is left out. Each counterexample becomes a testbench case.
+
+Mutants and coverage run in sign-off. A scan shift simulation pushes a pattern through each of the 16
+chains of the final netlist, and a short four-state simulation checks that no control output is
+unknown after reset. A short script counts SLVT cells and hold-buffer area, and the clock-tree script
+reports the insertion, skew and scheduled arrivals at each corner.
+
+Sign-off
+--------
+
+The block is signed off by the machine's ``signoff`` command with the locked limits, together with the
+scan shift simulation, the four-state simulation and the scripts above. CI runs the lock, design and
+testbench checks, the flow through global placement and an equivalence check of its netlist, and the
+early sign-off checks. A miss that is not yet fixed stands in signoff/pending with its figure.
