@@ -356,7 +356,11 @@ accepted again by a trigger captured at R or later.
 Commit record
 ~~~~~~~~~~~~~
 
-Each release writes a commit record into session words 1 to 3 within 32 clk_core cycles.
+Each release writes a commit record into session words 1 to 3. A release never waits for its record.
+Each port holds at most one pending record for each of its sessions, and a later release of the same
+session replaces a record not yet written. The session banks write pending records of their four ports in
+turn, three words each, so a record is written within 48 clk_core cycles of its release unless a later
+release of that session has replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +547,8 @@ Where requests meet
      - Frame starts first, in ascending port order, then AXI4-Lite.
    * - Session bank write port
      - Commit records of the four ports and AXI4-Lite writes of word 0
-     - Records first, in ascending port order, then AXI4-Lite.
+     - Records first, one record of three words for each port in turn, then AXI4-Lite, which waits while
+       records are pending.
    * - Session word
      - Read and write of one word in one cycle
      - The read returns the word as it was before the write.
