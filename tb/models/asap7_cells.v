@@ -1,0 +1,42 @@
+// behavioural models of the kit cells that the clock wrappers instantiate, for the project's own
+// simulations; the kit's own models delay their inputs through timing checks, which Verilator drops
+
+module INVx1_ASAP7_75t_R (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
+
+module ICGx2_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
