@@ -238,12 +238,14 @@ Clocks and resets
      - 300 ps, 8 ps
      - Every flip-flop, in scan shift only
 
-Each clock root has a scan mux at the west edge, selected by ``scan_mode``. The divider toggles on
-clk_core and drives clk_cfg through the cfg clock mux, and clk_cfg is defined as a generated clock on
-that mux output. clk_core and clk_cfg are timed together without exceptions. ``cfg_phase`` is a clk_core
-register at the mean, reset with the divider. A path from the divider output into a clk_core register
-such as this one launches from the early divider clock and needs about 90 ps of added delay for hold
-at FF, which a few buffers on that path give.
+Each clock root has a scan mux at the west edge, selected by ``scan_mode``. The divider is a clock gate
+on clk_core whose enable register toggles every cycle, so the gate passes every other clk_core pulse.
+clk_cfg is defined as a generated clock on the gate's output, rising and falling with the first and
+second edges of clk_core and rising again with its fifth, and then passes the cfg clock mux. A gate is
+used rather than a toggle flop because its output rises in the same simulation step as clk_core, so
+transfers between the two clocks behave in simulation as they do in silicon. clk_core and clk_cfg are
+timed together without exceptions. ``cfg_phase`` is the gate's enable register itself, on clk_core, so
+no clock is sampled as data.
 
 Only the egress FIFOs and the reset synchronizers cross between clk_core and clk_tx.
 
@@ -483,7 +485,7 @@ which does not scale with the cell corner, raises it.
      - 0, 325 ps
      - 0, 195 ps
      - Reference of every port budget
-   * - Divider clock pin
+   * - Divider gate clock pin
      - -170 ps, 155 ps
      - -102 ps, 93 ps
      - Taken near the root, so the clk_cfg tree reaches the clk_core mean under 420 ps
@@ -496,8 +498,8 @@ which does not scale with the cell corner, raises it.
      - -36 ps, 159 ps
      - Removes most of the 55 ps hold on bank inputs and helps the template read
 
-At the divider, 155 ps to its clock pin and about 82 ps of clock to output at SS leave about 88 ps for
-the clk_cfg mux and tree to reach 325 ps, and 95 ps below the 420 ps ceiling. The scoreboard group is
+At the divider, 155 ps to the gate's clock pin and the gate's own delay at SS leave the rest of the
+170 ps for the clk_cfg mux and tree to reach 325 ps, with 95 ps below the 420 ps ceiling. The scoreboard group is
 listed under ``[[timing.offset]]`` in the sign-off configuration, because its 25 ps tolerance can
 carry it past the 47 ps window that sign-off allows port registers around the mean.
 
