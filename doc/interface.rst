@@ -200,8 +200,8 @@ Frame order
 
 A port sends one frame at a time. It finishes the sessions accepted at an earlier edge before those of a
 later one, and takes the sessions accepted at one edge in ascending order. A session that is KILLED in the
-cycle in which its frame would start is skipped: nothing is sent for it, and it is released at once as
-not sent.
+cycle in which its frame would start is skipped: nothing is sent for it, and it is released as not sent
+without delay, unless the port's previous record is still pending (see Commit record).
 
 Each beat is written into the port's egress FIFO in one clk_core cycle while the FIFO has room. In an
 idle port (no session queued, no frame in progress, FIFO and output stage empty) the pipeline is:
@@ -356,11 +356,11 @@ accepted again by a trigger captured at R or later.
 Commit record
 ~~~~~~~~~~~~~
 
-Each release writes a commit record into session words 1 to 3. A release never waits for its record.
-Each port holds at most one pending record for each of its sessions, and a later release of the same
-session replaces a record not yet written. The session banks write pending records of their four ports in
-turn, three words each, so a record is written within 48 clk_core cycles of its release unless a later
-release of that session has replaced it.
+Each release writes a commit record into session words 1 to 3. A port holds one record at a time, so a
+release waits until the bank has taken the port's previous record. The session banks take pending records
+of their four ports in turn, three words each, so a record is taken within 12 clk_core cycles. A frame
+lasts longer than that, so a beat 15 write never waits for a record, and only a skip or an abandonment
+that follows another release of the port can wait.
 
 .. list-table::
    :header-rows: 1
