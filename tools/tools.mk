@@ -1,0 +1,21 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools. The flow's own scripts name none
+# of these tools; they are OpenROAD Tcl, which the layout tool runs.
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES..
+SYNTHESIZE = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# a layout step: one Tcl script, run to its end
+LAYOUT = THREADS=$(THREADS) BUILD_DIR=$(BUILD) $(LAYOUT_TOOL) -exit
+
+# equivalence: the reference from the RTL, the job, then the proof
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP)
+EQUIV_RUN = $(EQUIV_TOOL) --config
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version
+
+# a simulation run: file list, top module, seed
+SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
