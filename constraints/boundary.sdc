@@ -1,0 +1,3 @@
+# every input is driven by the neighbour's BUFx4, every output sees 10 fF
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
