@@ -1,0 +1,156 @@
+TOP := ofe_top
+BUILD := build/$(TOP)
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python
+export FLOW_HOME
+
+include tools/tools.mk
+
+RTL_FILES := rtl/ofe_pkg.sv $(filter-out rtl/ofe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+.DEFAULT_GOAL := help
+.PHONY: help synth floorplan place ci ci-flow eqcheck early floorplan-check floorplan-check-bad flow-check-bad \
+  image reports depth-counts validate FORCE
+.DELETE_ON_ERROR:
+
+help:
+	@echo "Targets:"
+	@echo "  synth                synthesis of $(TOP) into $(BUILD)/synth.v"
+	@echo "  floorplan            outline, macros, pins, guides and power grid ($(BUILD)/pdn.odb)"
+	@echo "  place                scan, global placement, chains and detailed placement ($(BUILD)/placed.def)"
+	@echo "  ci-flow              synthesis through global placement and stitching, with the flow's checks"
+	@echo "  eqcheck              the CI flow's last netlist against the RTL, scan enable held low"
+	@echo "  early                sign-off's early checks on the placed DEF"
+	@echo "  floorplan-check      the placed design against the floorplan and scan targets"
+	@echo "  floorplan-check-bad  the same check on a broken layout, which must fail"
+	@echo "  flow-check-bad       the flow's check on broken constraints and layout, which must fail"
+	@echo "  image                pictures of the placed design ($(BUILD)/placed.png, placed_units.png)"
+	@echo "  reports              worst paths by clock and where each unit landed ($(BUILD)/reports)"
+	@echo "  depth-counts         cell counts at each egress FIFO depth from 4 to 8"
+	@echo "  validate             sign-off's reading of signoff/$(TOP).toml"
+	@echo "  ci                   all of the above that CI runs"
+	@echo "Variables: THREADS=$(THREADS) (threads of each tool run)"
+
+# A stage is redone when the content of its inputs changes: each stamp holds their checksums and the command,
+# and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define run_logged
+	@mkdir -p $(BUILD)/logs
+	@echo "$(1)"
+	@$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; rm -f $@; exit 1; }
+endef
+
+# synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl
+
+$(BUILD)/stamps/synth: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTHESIZE))
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth
+	$(call run_logged,synth,$(SYNTHESIZE) $(BUILD) constraints/func.sdc $(RTL_FILES))
+	@grep -E 'FLOW-040' $(BUILD)/logs/synth.log || true
+
+synth: $(BUILD)/synth.v
+
+# layout stages, each a script of its own that saves a database
+STAGES := floorplan pdn scan_insert place_global scan_stitch place_detail
+floorplan_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl flow/geometry.tcl flow/regions.tcl flow/pins.tcl
+pdn_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl flow/geometry.tcl
+scan_insert_INPUTS := $(BUILD)/pdn.odb flow/scan_insert.tcl flow/scan_procs.tcl
+place_global_INPUTS := $(BUILD)/scan_insert.odb flow/place_global.tcl
+scan_stitch_INPUTS := $(BUILD)/place_global.odb flow/scan_stitch.tcl flow/scan_procs.tcl
+place_detail_INPUTS := $(BUILD)/scan_stitch.odb flow/place_detail.tcl
+
+define layout_stage
+$(BUILD)/stamps/$(1): $$($(1)_INPUTS) $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$$(call stamp,$$($(1)_INPUTS) $(FLOW_COMMON) $(CONSTRAINTS),$$(LAYOUT))
+
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	$$(call run_logged,$(1),$$(LAYOUT) flow/$(1).tcl)
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+floorplan: $(BUILD)/pdn.odb
+
+place: $(BUILD)/place_detail.odb
+
+# checks of the flow: constraints that match nothing, unconstrained endpoints, macros and supplies
+$(BUILD)/checks/flow_%: $(BUILD)/%.odb flow/check_flow.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	$(call run_logged,check_flow_$*_func,STAGE=$* MODE=func $(LAYOUT) flow/check_flow.tcl)
+	$(call run_logged,check_flow_$*_shift,STAGE=$* MODE=shift $(LAYOUT) flow/check_flow.tcl)
+	@touch $@
+
+ci-flow: $(BUILD)/checks/flow_scan_stitch
+	@echo "ci-flow: synthesis through stitched global placement passes its checks"
+
+floorplan-check: $(BUILD)/place_detail.odb
+	$(call run_logged,check_floorplan,STAGE=place_detail $(LAYOUT) flow/check_floorplan.tcl)
+	@tail -1 $(BUILD)/logs/check_floorplan.log
+
+# Each bad case breaks a copy of the layout in the check's own session; the check has to fail, and say why.
+floorplan-check-bad: $(BUILD)/place_detail.odb
+	@mkdir -p $(BUILD)/logs
+	@if STAGE=place_detail CHECK_CASE=tests/cases/floorplan_bad_layout $(LAYOUT) flow/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "floorplan-check-bad: the check passed a broken layout"; exit 1; fi
+	@while read -r expected; do \
+	  grep -q "FAIL: .*$$expected" $(BUILD)/logs/check_floorplan_bad.log || \
+	    { echo "floorplan-check-bad: no failure on '$$expected'"; exit 1; }; done < tests/cases/floorplan_bad_layout/expected
+	@echo "floorplan-check-bad: the broken layout fails as expected"
+
+flow-check-bad: $(BUILD)/scan_stitch.odb
+	@mkdir -p $(BUILD)/logs
+	@if STAGE=scan_stitch MODE=func CHECK_CASE=tests/cases/floorplan_bad_flow $(LAYOUT) flow/check_flow.tcl \
+	    > $(BUILD)/logs/check_flow_bad.log 2>&1; then \
+	  echo "flow-check-bad: the check passed broken constraints"; exit 1; fi
+	@while read -r expected; do \
+	  grep -q "FAIL: .*$$expected" $(BUILD)/logs/check_flow_bad.log || \
+	    { echo "flow-check-bad: no failure on '$$expected'"; exit 1; }; done < tests/cases/floorplan_bad_flow/expected
+	@echo "flow-check-bad: the broken case fails as expected"
+
+# equivalence of the stitched netlist with the RTL
+eqcheck: $(BUILD)/checks/flow_scan_stitch
+	$(call run_logged,eqcheck,tools/equivalence.sh $(BUILD) $(TOP) $(RTL_FILES))
+	@tail -3 $(BUILD)/logs/eqcheck.log
+
+early: $(BUILD)/place_detail.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
+
+validate:
+	signoff validate signoff/$(TOP).toml
+
+image: $(BUILD)/place_detail.odb
+	$(PYTHON_EXE) flow/image.py $(BUILD)/placed.def $(BUILD)/placed.png
+	$(PYTHON_EXE) flow/image.py $(BUILD)/placed.def $(BUILD)/placed_units.png units
+
+reports: $(BUILD)/place_detail.odb
+	$(call run_logged,report_paths,STAGE=place_detail $(LAYOUT) flow/report_paths.tcl)
+	$(call run_logged,unit_report,STAGE=place_detail $(LAYOUT) flow/unit_report.tcl)
+	@cat $(BUILD)/reports/place_summary.rpt
+
+# cell counts at each FIFO depth, from copies of the RTL
+DEPTHS := 4 5 6 7 8
+depth-counts: $(foreach depth,$(DEPTHS),$(BUILD)/depth/$(depth)/synth.v)
+	@for depth in $(DEPTHS); do printf "depth %s: " $$depth; grep -h '^cells\|^registers\|^area' \
+	  $(BUILD)/depth/$$depth/results.rpt | tr '\n' ' '; echo; done
+
+$(BUILD)/depth/%/synth.v: $(SYNTH_INPUTS)
+	@mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	sed -i 's/EGRESS_FIFO_DEPTH = [0-9]*/EGRESS_FIFO_DEPTH = $*/' $(@D)/rtl/ofe_pkg.sv
+	$(SYNTHESIZE) $(@D) constraints/func.sdc $(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) > $(@D)/synth.log 2>&1
+
+ci: validate ci-flow eqcheck flow-check-bad place floorplan-check floorplan-check-bad early
+
+FORCE:
+
+-include mk/*.mk

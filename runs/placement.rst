@@ -1,0 +1,80 @@
+Placement guides and timing at placement
+========================================
+
+The design was taken through floorplan, grid, scan insertion, global placement, chain stitching and detailed
+placement with setup repair. Timing is at SS with ideal clocks, OCV derates of 5% (10% on the SRAMs) and the
+setup uncertainty of each clock. The figures are in ``runs.csv``.
+
+Fences
+------
+
+The first layout (place-fenced) fenced every unit: the channels, the egress strip, the scoreboard and trigger
+register, the AXI4-Lite slave, the clock entry, and a column above each bank for the fire unit, checksum and
+bank logic. Global placement keeps every cell that is not a member out of a region, so the 12,509 cells
+without a unit name (mostly the inverters behind the flops) were pressed into the gaps, and the columns,
+sized by their members' area, overlapped the north guide. Global routing reported::
+
+    44% of the die asks for more than detailed routing can fill, up to 537% near (177.8, 111.7) um
+
+and clk_core missed by 350 ps. With only the channels and the egress strip fenced (place-free) clk_core met
+by 18.6 ps. The fire units of ports 3 and 4 then sat beside the scoreboard rather than above their banks,
+and the AXI4-Lite slave sat at the middle of the die, 130 um from its pins. Fencing the slave and the clock
+entry along the west edge, each box from its own cell area at 50% density (place-west), put them beside
+their pins and cost clk_core 67 ps. Routability-driven global placement (place-routable) then gave
+-34.9 ps with no overflow left after global routing. The flow keeps these settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Guides
+     - clk_core WNS (ps)
+     - clk_cfg WNS (ps)
+     - TNS (ps)
+   * - place-fenced
+     - every unit
+     - -350.0
+     - -278.5
+     - -164,743
+   * - place-free
+     - channels, egress strip
+     - +18.6
+     - -170.4
+     - -508
+   * - place-west
+     - and the west edge
+     - -48.8
+     - -253.5
+     - -1,714
+   * - place-routable
+     - same, routability-driven
+     - -34.9
+     - -251.9
+     - -1,449
+   * - place-r2
+     - same, scoreboard RTL updated
+     - -4.95
+     - -200.8
+     - -607
+
+Remaining misses
+----------------
+
+In place-r2 three clk_core endpoints miss, all in the checksum units, by up to 4.95 ps
+(``g_port[1].u_csum.price_pair_q[15]``, ``g_port[0].u_csum.tag_pair_q[49]``,
+``g_port[5].u_csum.tag_pair_q[15]``). In place-routable the worst was ``u_sb.seq_q[24]`` at -34.9 ps. Both run
+from ``g_port[p].u_fire.read_sess_q`` through the session word select and then a chain of full adders (17 FAx1
+in a row ahead of ``price_pair_q[32]``, a chain of FAx1, MAJx2 and AO32x1 ahead of ``seq_q``).
+
+Three clk_cfg endpoints miss by about 200 ps: the outputs ``axil_awready``, ``axil_wready`` and
+``axil_arready``. Each is an AND of the clk_core reset synchronizer's output
+(``u_clk_rst.u_core_rst_sync.sync_q2``), so it is launched on every clk_core edge and has to meet the clk_cfg
+output budget of 941 ps from the clk_core edge half a clk_cfg period before the capture. No placement can
+mend this. The ready outputs need a clk_cfg register, or a reset seen in clk_cfg.
+
+Unchecked
+---------
+
+Hold at the FF corner, the clock tree and detailed routing come after this stage and were not run. The
+overflow of place-free and place-west was not recorded: the congestion report of place-fenced was still in
+place and was read by mistake, and the flow now deletes it before each global route.

@@ -1,0 +1,53 @@
+Scan chains and equivalence
+===========================
+
+Scan flops are swapped in after the grid, stitched by location after global placement, and held to their
+targets by ``make floorplan-check``. In place-r2 all 23,601 plain flops with a scan twin became scan flops,
+1,299 inferred clock gates took ``scan_en`` on their test input, and 84 flops stayed off the chains: the
+reset synchronizers, whose flops have an asynchronous reset and no scan twin, the bit synchronizers that
+carry a raw reset into another clock, and the first stage of every other synchronizer.
+
+Balance
+-------
+
+No chain may mix clocks, and each clock needs a chain of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Scan flops
+     - Chains
+     - Length
+   * - clk_core
+     - 22,462
+     - 14
+     - 1,604 to 1,605
+   * - clk_tx
+     - 736
+     - 1
+     - 736
+   * - clk_cfg
+     - 403
+     - 1
+     - 403
+
+The clk_core chains are balanced to one flop, but the 16 chains as a whole are not within 10%: the clk_cfg
+chain is 403 flops against 1,605. Of all ways to share 16 chains among the three clocks, this one leaves the
+least spread (74.9%), and the check holds the chains to that. Balance within 10% would need more flops on
+clk_cfg and clk_tx or fewer chains on clk_core.
+
+The scan enable has a buffer tree after repair: 1,208 nets, none with more than 46 loads.
+
+Equivalence
+-----------
+
+``make eqcheck`` proved the stitched netlist of the CI flow (after global placement, with its port buffers,
+repairs and scan flops) equal to the RTL with ``scan_en`` held at 0 and ``scan_out`` taken off both sides.
+The checker reported::
+
+    Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free ... inputs held at constants:
+    scan_en=0 ... boxes, compared at their pins alone: 10
+
+It took 28 s. Chains were not flushed in simulation, so shift mode itself is unchecked beyond the trace of
+the floorplan check.

@@ -1,0 +1,51 @@
+include = "signoff/ofe_top.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port*.u_fifo.wr_gray_q", "g_port*.u_fifo.rd_gray_q", "g_port*.u_tx.flush_done_q"]
+reason = "egress FIFO Gray pointers and the flush report, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port*.u_fifo.storage_q"]
+reason = "egress FIFO words, read in clk_tx only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "tx_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously, into their reset synchronizers and into bit synchronizers of the other clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "tx_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flop runs on scan_clk and the resets are inputs timed against it"
+
+[files]
+synth = "build/ofe_top/synth.v"
+def = "build/ofe_top/final.def"
+gds = "build/ofe_top/final.gds"
