@@ -432,7 +432,9 @@ The resets may be applied alone or together, in any order and overlap.
        WAITING moves to EXPIRED or RELEASED, keeping ``st_inflight`` high until its verdict or guard time.
        Triggers are dropped for a port until its egress side is out of reset.
 
-During ``core_rst_n`` and ``cfg_rst_n`` the AXI4-Lite slave accepts no address. ``vd_*`` is ignored
+During ``cfg_rst_n`` the AXI4-Lite slave accepts no address. It sees ``core_rst_n`` at clk_cfg edges, so
+it accepts no address from the second clk_cfg edge after ``core_rst_n`` falls until the reset ends, and an
+access accepted at the first is answered SLVERR. ``vd_*`` is ignored
 during ``core_rst_n``. ``eg_tready`` is ignored during ``tx_rst_n``.
 
 The clk_tx reset reaches the clk_core logic through one synchronizer, asserted and released in step with

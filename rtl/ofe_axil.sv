@@ -207,10 +207,10 @@ module ofe_axil (
     end
   end
 
-  // ready is dropped at once by either reset, so no address is taken while one is asserted
-  assign axil_awready = awready_q & ~core_rst & ~cfg_rst;
-  assign axil_wready = awready_q & ~core_rst & ~cfg_rst;
-  assign axil_arready = arready_q & ~core_rst & ~cfg_rst;
+  // the core reset is taken from its clk_cfg copy, so the ready outputs leave from clk_cfg registers alone
+  assign axil_awready = awready_q & ~core_rst_seen_q & ~cfg_rst;
+  assign axil_wready = awready_q & ~core_rst_seen_q & ~cfg_rst;
+  assign axil_arready = arready_q & ~core_rst_seen_q & ~cfg_rst;
   assign axil_bvalid = state_q == WRITE_RESP;
   assign axil_bresp = resp_q;
   assign axil_rvalid = state_q == READ_RESP;

@@ -1,7 +1,7 @@
 package ofe_pkg;
 
   // sizing
-  localparam int EGRESS_FIFO_DEPTH = 8;
+  localparam int EGRESS_FIFO_DEPTH = 4;
 
   localparam int PORTS = 8;
   localparam int SESSIONS = 32;
