@@ -226,7 +226,7 @@ idle port (no session queued, no frame in progress, FIFO and output stage empty)
 The trigger latency is E4 minus E0, exactly 4 clk_core cycles, against a limit of 5. Beats 1 to 15 follow
 one per cycle while the FIFO has room, except that beat 15 is written only after the session has left
 QUEUED and WAITING. It is then written at most three clk_core edges after the edge at which the session
-left those states, and the session is released at the edge that writes it. The next queued frame of the
+left those states, provided the FIFO has room, and the session is released at the edge that writes it. The next queued frame of the
 port starts at the earliest in the cycle after the previous frame's beat 15 has been read from its bank.
 
 Egress
@@ -316,9 +316,15 @@ session held in the cycle before that edge, so it follows the state by one cycle
    * - QUEUED, WAITING
      - clk_tx reset seen in clk_core, no verdict at this edge
      - EXPIRED
+   * - QUEUED, WAITING
+     - clk_tx reset seen in clk_core together with the release of the abandoned frame, no verdict
+     - RELEASED
    * - COMMITTED
-     - Release
+     - Release of a sent frame
      - IDLE, and the session advances
+   * - COMMITTED
+     - Release of a frame not sent
+     - IDLE
    * - KILLED
      - Release
      - IDLE
@@ -346,10 +352,14 @@ cycles in WAITING, EXPIRED and RELEASED. A session expires at the edge 34 cycles
 its beat 0, unless a verdict has been captured by then. The limit is set by the MAC: beat 0 is taken at the
 earliest one clk_tx cycle after its write, so beat 15 must be written within 14 clk_tx cycles (35.84 ns,
 38.08 clk_core cycles) of beat 0. Expiry at 34 cycles and the write three edges later leave 1.08 cycles.
-The guard time (``GUARD_TIME``, in clk_core cycles) counts from the entry to EXPIRED.
+The guard time (``GUARD_TIME``, in clk_core cycles) counts from the entry to EXPIRED. It must be longer
+than the risk gate's longest latency from a rise of ``st_inflight`` to its verdict, because a clk_tx reset
+can expire a session in the cycle in which its status rises, and the same bound protects new frames after
+a clk_core reset.
 
-A frame is released at the edge that writes its beat 15, or when it is skipped or abandoned. A committed
-frame's release advances its session: ``SEQ[s]`` grows by the descriptor's payload length (modulo 2^32)
+A frame is released at the edge that writes its beat 15, or when it is skipped or abandoned. A port
+releases at most one session at an edge. The release of a committed frame that was sent advances its
+session: ``SEQ[s]`` grows by the descriptor's payload length (modulo 2^32)
 and ``IPID[s]`` by one (modulo 2^16). No other release changes them. A session released at edge R can be
 accepted again by a trigger captured at R or later.
 
@@ -436,6 +446,12 @@ During ``cfg_rst_n`` the AXI4-Lite slave accepts no address. It sees ``core_rst_
 it accepts no address from the second clk_cfg edge after ``core_rst_n`` falls until the reset ends, and an
 access accepted at the first is answered SLVERR. ``vd_*`` is ignored
 during ``core_rst_n``. ``eg_tready`` is ignored during ``tx_rst_n``.
+
+A session advances when its beat 15 is written into the FIFO, not when the MAC takes it. A clk_tx reset
+empties the FIFOs and a clk_core reset discards the beats that the output stage has not started, so either
+can lose a committed frame whose session has already advanced, and its record then says outcome 1.
+After a clk_core or clk_tx reset, software must therefore load ``SEQ`` and ``IPID`` of every session again
+before it enables sessions.
 
 The clk_tx reset reaches the clk_core logic through one synchronizer, asserted and released in step with
 clk_core, and that one registered copy drives acceptance, abandonment, release and the write pointers, so
