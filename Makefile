@@ -12,7 +12,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan place ci ci-flow eqcheck early floorplan-check floorplan-check-bad flow-check-bad \
+.PHONY: help synth floorplan place ci function-checks ci-flow eqcheck early floorplan-check floorplan-check-bad flow-check-bad \
   image reports depth-counts validate FORCE
 .DELETE_ON_ERROR:
 
@@ -149,7 +149,24 @@ $(BUILD)/depth/%/synth.v: $(SYNTH_INPUTS)
 	sed -i 's/EGRESS_FIFO_DEPTH = [0-9]*/EGRESS_FIFO_DEPTH = $*/' $(@D)/rtl/ofe_pkg.sv
 	$(SYNTHESIZE) $(@D) constraints/func.sdc $(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) > $(@D)/synth.log 2>&1
 
-ci: validate ci-flow eqcheck flow-check-bad place floorplan-check floorplan-check-bad early
+# the function checks of sign-off that need only the sources
+function-checks:
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff-function -j $(THREADS)
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+# The README's test command. Every step runs even after a failure, and the closing line counts them.
+CI_STEPS := validate function-checks fifo-test ci-flow eqcheck flow-check-bad place floorplan-check \
+  floorplan-check-bad early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: make $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 FORCE:
 
