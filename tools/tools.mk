@@ -19,3 +19,9 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) 
 
 # a simulation run: file list, top module, seed
 SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# simulation on two threads; a gate-level run leaves out the cells' specify blocks and gives the netlist,
+# which sets none, a time unit
+SIM_THREADS = --threads 2 --build-threads 2
+SIM_RTL_RUN = $(call SIM_RUN,$(1),$(2),$(3)) $(SIM_THREADS)
+SIM_GATE_RUN = $(call SIM_RUN,$(1),$(2),$(3)) $(SIM_THREADS) -nospecify --timescale 1ns/1ps
