@@ -136,7 +136,7 @@ Scan
      - Mode
    * - 0
      - 0
-     - Operation. Both must be held low, and ``scan_out`` is low.
+     - Operation. Both must be held low, and ``scan_out`` carries no function.
    * - 1
      - 1
      - Scan shift. Every flip-flop runs on ``scan_clk``, and the 16 chains shift from ``scan_in[c]`` to

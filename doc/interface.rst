@@ -83,7 +83,8 @@ Ports
      - in, out
      - 16 each
      - scan_clk
-     - Scan chain ends; ``scan_out`` is low outside scan shift
+     - Scan chain ends; ``scan_out[c]`` follows the last flip-flop of chain c and carries no function in
+       operation
 
 clk_cfg is the block's own divide-by-2 of clk_core and is not a port. The AXI4-Lite master runs on its own
 divided clock, kept in step by ``cfg_phase``: the master's rising edges are the clk_core rising edges that
