@@ -346,14 +346,14 @@ A verdict captured at an edge acts at that edge. A verdict that selects a sessio
 KILLED is ignored and adds one to ``IGNORED_VERDICTS`` for each such session. A verdict for an EXPIRED or
 RELEASED session is consumed without effect on its frame, which was or will be poisoned. A verdict at the
 edge at which a session would expire wins. A session accepted at E1 cannot take a verdict captured at E1,
-which is ignored for it.
+which is ignored for it and counted in ``IGNORED_VERDICTS``.
 
 The verdict timer of a session is cleared at every entry to WAITING and to EXPIRED, and counts clk_core
 cycles in WAITING, EXPIRED and RELEASED. A session expires at the edge 34 cycles after the edge that wrote
 its beat 0, unless a verdict has been captured by then. The limit is set by the MAC: beat 0 is taken at the
 earliest one clk_tx cycle after its write, so beat 15 must be written within 14 clk_tx cycles (35.84 ns,
 38.08 clk_core cycles) of beat 0. Expiry at 34 cycles and the write three edges later leave 1.08 cycles.
-The guard time (``GUARD_TIME``, in clk_core cycles) counts from the entry to EXPIRED. It must be longer
+The guard time (``GUARD_TIME``, in clk_core cycles, where 0 acts as 1) counts from the entry to EXPIRED. It must be longer
 than the risk gate's longest latency from a rise of ``st_inflight`` to its verdict, because a clk_tx reset
 can expire a session in the cycle in which its status rises, and the same bound protects new frames after
 a clk_core reset.
@@ -502,12 +502,12 @@ after its address is accepted.
      - ``DROP_COUNT``
      - RO
      - 0 (core)
-     - Dropped session selections, wrapping at 2^32
+     - Dropped session selections, wrapping at 2^32, counted three edges after the drop
    * - 0x0014
      - ``IGNORED_VERDICTS``
      - RO
      - 0 (core)
-     - Ignored verdict selections, wrapping at 2^32
+     - Ignored verdict selections, wrapping at 2^32, counted three edges after the verdict
    * - 0x0040 + 4k
      - ``SESSION_STATE[k]``
      - RO
