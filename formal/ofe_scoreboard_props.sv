@@ -16,6 +16,12 @@ module ofe_scoreboard_props #(
   input logic [ofe_pkg::PORTS-1:0][1:0]              beat0_sess,
   input logic [ofe_pkg::PORTS-1:0]                   rel_valid,
   input logic [ofe_pkg::PORTS-1:0][1:0]              rel_sess,
+  input logic [ofe_pkg::PORTS-1:0]                   rel_sent,
+  input logic [ofe_pkg::SESSIONS-1:0]                seq_write,
+  input logic [ofe_pkg::SESSIONS-1:0]                ipid_write,
+  input logic [ofe_pkg::PORTS-1:0]                   adv_seq_q,
+  input logic [ofe_pkg::PORTS-1:0]                   adv_ipid_q,
+  input logic [ofe_pkg::PORTS-1:0][1:0]              adv_sess_q,
   input logic [ofe_pkg::SESSIONS-1:0][2:0]           state_q,
   input logic [ofe_pkg::SESSIONS-1:0][TIMER_WIDTH-1:0] timer_q
 );
@@ -47,17 +53,40 @@ module ofe_scoreboard_props #(
     end
   end
 
-  // the guard time must fit the timer
+  // the guard time must fit the timer, and is a setting that holds still
   always_comb begin
     assume (guard_time <= 16'(GUARD_MAX));
   end
 
+  logic [15:0] guard_time_prev;
+
+  always_ff @(posedge clk) begin
+    guard_time_prev <= guard_time;
+  end
+
+  always_comb begin
+    if (!init_q) begin
+      assume (guard_time == guard_time_prev);
+    end
+  end
+
   logic prev_tx;
   logic prev_kill;
+  logic prev_rst;
 
   always_ff @(posedge clk) begin
     prev_tx <= tx_rst_core;
     prev_kill <= vd_kill;
+    prev_rst <= core_rst;
+  end
+
+  // a sent frame is released only at its beat 15 write, which the clk_tx reset blocks
+  for (genvar p = 0; p < ofe_pkg::PORTS; p++) begin : g_sent
+    always_comb begin
+      if (rel_sent[p]) begin
+        assume (rel_valid[p] & ~tx_rst_core);
+      end
+    end
   end
 
   for (genvar s = 0; s < SESSIONS; s++) begin : g_session
@@ -73,10 +102,16 @@ module ofe_scoreboard_props #(
     logic       pay;
     logic       rise;
     logic       fall;
+    logic       sent;
+    logic       seq_advance;
+    logic       ipid_advance;
 
     logic [2:0]  prev_state;
     logic        prev_verdict;
     logic        prev_release;
+    logic        prev_sent;
+    logic        prev_seq_write;
+    logic        prev_ipid_write;
     logic        prev_accept;
     logic        prev_beat0;
     logic        prev_guard;
@@ -91,16 +126,22 @@ module ofe_scoreboard_props #(
     assign verdict = vd_valid & vd_mask[s];
     assign released = rel_valid[PORT] & (rel_sess[PORT] == INDEX);
     assign beat0 = beat0_valid[PORT] & (beat0_sess[PORT] == INDEX);
+    assign sent = released & rel_sent[PORT];
+    assign seq_advance = adv_seq_q[PORT] & (adv_sess_q[PORT] == INDEX);
+    assign ipid_advance = adv_ipid_q[PORT] & (adv_sess_q[PORT] == INDEX);
     assign guard_due = ((state == EXPIRED) | (state == RELEASED)) & ((dwell + 1'b1) >= (TIMER_WIDTH + 1)'(guard_time));
     assign pay = ~core_rst & ((verdict & active) | guard_due);
     assign rise = settled_q & st_inflight[s] & ~prev_inflight;
     assign fall = settled_q & ~st_inflight[s] & prev_inflight;
 
-    // releases come only for a frame that can be released
+    // releases come only for a frame that can be released, and a sent one only after its verdict or expiry
     always_comb begin
       if (released) begin
         assume ((state == COMMITTED) | (state == KILLED) | (state == EXPIRED)
                 | (((state == QUEUED) | (state == WAITING)) & tx_rst_core));
+      end
+      if (sent) begin
+        assume ((state == COMMITTED) | (state == KILLED) | (state == EXPIRED));
       end
     end
 
@@ -109,6 +150,9 @@ module ofe_scoreboard_props #(
       prev_state <= state;
       prev_verdict <= verdict;
       prev_release <= released;
+      prev_sent <= sent;
+      prev_seq_write <= seq_write[s];
+      prev_ipid_write <= ipid_write[s];
       prev_accept <= accept[s];
       prev_beat0 <= beat0;
       prev_guard <= guard_due;
@@ -189,6 +233,19 @@ module ofe_scoreboard_props #(
         if (settled_q && prev_state == EXPIRED && prev_release && !prev_verdict && !prev_guard) begin
           a_expired_release: assert (state == RELEASED);
         end
+        if (settled_q && prev_state == EXPIRED && prev_release && (prev_verdict || prev_guard)) begin
+          a_expired_release_paid: assert (state == IDLE);
+        end
+
+        // clk_tx reset, alone or with the release of the abandoned frame
+        if (settled_q && (prev_state == QUEUED || prev_state == WAITING) && prev_tx && !prev_verdict) begin
+          a_tx_abandon: assert (state == (prev_release ? RELEASED : EXPIRED));
+        end
+
+        // the advance follows, one edge later, exactly the sent releases of a committed session, and a
+        // register write at the release edge cancels it
+        a_seq_advance: assert (seq_advance == (!prev_rst && prev_state == COMMITTED && prev_sent && !prev_seq_write));
+        a_ipid_advance: assert (ipid_advance == (!prev_rst && prev_state == COMMITTED && prev_sent && !prev_ipid_write));
       end
     end
 
@@ -214,7 +271,9 @@ module ofe_scoreboard_props #(
           c_expire: cover (prev_state == WAITING && state == EXPIRED && !prev_tx);
           c_tx_queued: cover (prev_state == QUEUED && state == EXPIRED);
           c_tx_waiting: cover (prev_state == WAITING && state == EXPIRED && prev_tx);
-          c_release_committed: cover (prev_state == COMMITTED && state == IDLE);
+          c_release_committed: cover (prev_state == COMMITTED && state == IDLE && prev_sent);
+          c_release_committed_unsent: cover (prev_state == COMMITTED && state == IDLE && !prev_sent);
+          c_advance_cancelled: cover (prev_state == COMMITTED && prev_sent && prev_seq_write);
           c_release_killed: cover (prev_state == KILLED && state == IDLE);
           c_verdict_expired: cover (prev_state == EXPIRED && state == KILLED && prev_verdict);
           c_guard_expired: cover (prev_state == EXPIRED && state == KILLED && !prev_verdict);

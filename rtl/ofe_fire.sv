@@ -29,6 +29,11 @@ module ofe_fire (
   output logic              rel_valid,
   output logic [1:0]        rel_sess,
   output logic [15:0]       rel_len,
+  output logic              rel_sent,
+
+  // acceptance is held off while abandoned sessions remain
+  input  logic              fifo_ready,
+  output logic              port_ready,
 
   // egress FIFO write side
   input  logic              can_issue,
@@ -130,7 +135,6 @@ module ofe_fire (
   // sessions held by the port, and those cut by a clk_tx reset
   logic [3:0] present_q;
   logic [3:0] abandon_q;
-  logic [3:0] abandon_record_q;
 
   logic halt;
   logic closing;
@@ -147,22 +151,12 @@ module ofe_fire (
   assign cur_state = sess_state[read_sess_q];
   assign start_cycle = read_valid_q && read_beat_q == 4'd0;
 
-  // abandoned records are taken one at a time into the buffer
-  logic       abandon_fill;
-  logic [1:0] abandon_fill_sess;
-
-  always_comb begin
-    abandon_fill_sess = '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (abandon_record_q[i])
-        abandon_fill_sess = 2'(i);
-    end
-  end
-
-  assign record_free = !rec_busy_q && (abandon_record_q == '0) && !closing;
+  // A skip or an abandonment waits for the previous record, and for a beat 15 still in the write pipeline,
+  // which will need the buffer at its own release.
+  assign record_free = !rec_busy_q && !closing;
   assign frame_start = !halt && start_cycle && cur_state != KILLED && can_issue;
-  assign abandon_fill = !rec_busy_q && (abandon_record_q != '0) && !closing && !frame_start;
   assign skip = !halt && start_cycle && cur_state == KILLED && record_free;
+  assign port_ready = fifo_ready && (abandon_q == '0);
 
   always_comb begin
     issue = 1'b0;
@@ -170,7 +164,7 @@ module ofe_fire (
       if (read_beat_q == 4'd0)
         issue = frame_start;
       else if (read_beat_q == 4'd15)
-        issue = settled[read_sess_q] && record_free;
+        issue = settled[read_sess_q];
       else
         issue = 1'b1;
     end
@@ -230,6 +224,20 @@ module ofe_fire (
       queue_q[k] <= take_head ? merged[(k + 1) % 4] : merged[k];
   end
 
+  // lowest abandoned session that has settled
+  logic [3:0] abandon_ready;
+  logic [1:0] abandon_sess;
+
+  assign abandon_ready = abandon_q & settled;
+
+  always_comb begin
+    abandon_sess = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (abandon_ready[i])
+        abandon_sess = 2'(i);
+    end
+  end
+
   // next template read
   logic       read_valid_d;
   logic [1:0] read_sess_d;
@@ -241,8 +249,9 @@ module ofe_fire (
     read_sess_d = read_sess_q;
     read_tsel_d = read_tsel_q;
     read_beat_d = read_beat_q;
-    if (tx_rst_core) begin
+    if (halt) begin
       read_valid_d = 1'b0;
+      read_sess_d = abandon_sess;
     end else if (take_head) begin
       read_valid_d = 1'b1;
       read_sess_d = head_sess;
@@ -279,7 +288,7 @@ module ofe_fire (
   logic [31:0] frame_ack_q;
   logic [15:0] frame_window_q;
 
-  assign seq_sel = abandon_fill ? abandon_fill_sess : read_sess_q;
+  assign seq_sel = read_sess_q;
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
@@ -337,84 +346,65 @@ module ofe_fire (
   assign beat0_sess = s2_sess_q;
 
   // releases: beat 15 written, head skipped, or abandoned after a clk_tx reset
-  logic [3:0] abandon_ready;
-  logic [3:0] abandon_pick;
-  logic [1:0] abandon_sess;
   logic       abandon_release;
+  logic [3:0] release_mask;
 
   assign release_frame = wr_en && s2_beat_q == 4'd15;
-  assign abandon_ready = abandon_q & settled;
 
-  always_comb begin
-    abandon_pick = '0;
-    abandon_sess = '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (abandon_ready[i]) begin
-        abandon_pick = 4'b0001 << i;
-        abandon_sess = 2'(i);
-      end
-    end
-  end
-
-  assign abandon_release = abandon_pick != '0 && !release_frame && !skip;
+  // Abandonments run only while the port is halted, so they never meet a skip or a beat 15 write. The read
+  // pointer is idle then and points at the session to release, which keeps one select on the trigger slots.
+  assign abandon_release = abandon_q[read_sess_q] && settled[read_sess_q] && record_free;
 
   always_comb begin
     rel_valid = release_frame || skip || abandon_release;
-    rel_sess = abandon_sess;
-    rel_len = '0;
-    if (release_frame) begin
-      rel_sess = s2_sess_q;
-      rel_len = rec_len_q;
-    end else if (skip) begin
-      rel_sess = read_sess_q;
-    end
+    rel_sent = release_frame;
+    rel_sess = release_frame ? s2_sess_q : read_sess_q;
+    rel_len = release_frame ? rec_len_q : '0;
   end
+
+  assign release_mask = {3'd0, rel_valid} << rel_sess;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       present_q <= '0;
       abandon_q <= '0;
-      abandon_record_q <= '0;
     end else begin
-      present_q <= (present_q | accept) & ~({3'd0, rel_valid} << rel_sess);
-      if (tx_rst_core)
-        abandon_q <= present_q & ~({3'd0, rel_valid} << rel_sess);
-      else
-        abandon_q <= abandon_q & ~({3'd0, abandon_release} << abandon_sess);
-      abandon_record_q <= (abandon_record_q | ({3'd0, abandon_release} << abandon_sess))
-                          & ~({3'd0, abandon_fill} << abandon_fill_sess);
+      present_q <= (present_q | accept) & ~release_mask;
+      abandon_q <= (tx_rst_core ? present_q : abandon_q) & ~release_mask;
     end
   end
 
-  // record buffer
+  // record buffer, loaded at every release
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_busy_q <= 1'b0;
       rec_word_q <= 2'd1;
       rec_sess_q <= '0;
     end else begin
-      if (last_issue || skip || abandon_fill)
-        rec_sess_q <= seq_sel;
-      if (release_frame || skip || abandon_fill)
+      if (rel_valid) begin
         rec_busy_q <= 1'b1;
-      else if (rec_grant && rec_word_q == 2'd3)
+        rec_sess_q <= rel_sess;
+      end else if (rec_grant && rec_word_q == 2'd3) begin
         rec_busy_q <= 1'b0;
+      end
       if (rec_grant)
         rec_word_q <= (rec_word_q == 2'd3) ? 2'd1 : rec_word_q + 2'd1;
     end
   end
 
+  // The next frame can load its fields at the edge before the beat 15 write, so the content of a sent
+  // frame's record is copied at its beat 15 read. The buffer is already free then, because a frame outlasts
+  // the bank's 12 cycles for a record, and the session's trigger slot holds until its release.
   always_ff @(posedge clk) begin
-    // seq_sel equals read_sess_q at the last issue and at a skip
-    if (last_issue || skip || abandon_fill) begin
-      rec_tag_q <= slot_tag[seq_sel];
-      rec_tsel_q <= slot_tsel[seq_sel];
+    if (last_issue || skip || abandon_release) begin
+      rec_tag_q <= frame_tag;
+      rec_tsel_q <= slot_tsel[read_sess_q];
     end
     if (last_issue) begin
       rec_seq_q <= frame_seq_q;
       rec_ipid_q <= frame_ipid_q;
       rec_len_q <= frame_length_q;
-    end else if (skip || abandon_fill) begin
+    end else if (skip || abandon_release) begin
       rec_seq_q <= port_seq;
       rec_ipid_q <= port_ipid;
     end
@@ -422,7 +412,7 @@ module ofe_fire (
       rec_outcome_q <= s2_poison_q ? POISONED : SENT;
     else if (skip)
       rec_outcome_q <= SKIPPED;
-    else if (abandon_fill)
+    else if (abandon_release)
       rec_outcome_q <= ABANDONED;
   end
 
@@ -447,6 +437,14 @@ module ofe_fire (
   always_ff @(posedge clk) begin
     if (!cut && !$past(cut, 1) && !$past(cut, 2) && $past(idle_accept, 3) && $past(can_issue, 2))
       idle_trigger_latency: assert (beat0_valid);
+  end
+
+  // a sent frame finds the record buffer free at its beat 15 read and at its release
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      close_record_free: assert (!(last_issue && rec_busy_q));
+      release_record_free: assert (!(release_frame && rec_busy_q));
+    end
   end
 
 endmodule

@@ -32,6 +32,7 @@ module ofe_scoreboard #(
   input  logic [ofe_pkg::PORTS-1:0]           rel_valid,
   input  logic [ofe_pkg::PORTS-1:0][1:0]      rel_sess,
   input  logic [ofe_pkg::PORTS-1:0][15:0]     rel_len,
+  input  logic [ofe_pkg::PORTS-1:0]           rel_sent,
   input  logic [ofe_pkg::PORTS-1:0]           port_ready,
 
   // register target
@@ -79,7 +80,10 @@ module ofe_scoreboard #(
   // last counted cycle of a guard time, also 0 for a guard time of 0
   logic [15:0] guard_last;
 
-  assign guard_last = guard_time - 16'(guard_time != '0);
+  // registered here because the clk_cfg register fans out to every session's compare
+  always_ff @(posedge clk) begin
+    guard_last <= guard_time - 16'(guard_time != '0);
+  end
 
   // trigger guard after a core reset
   logic        trig_guard_q;
@@ -104,6 +108,15 @@ module ofe_scoreboard #(
     assign accept[s] = trig_open & trig_data_q[s] & session_enable[s] & port_ready[s / PER_PORT]
                        & (state_q[s] == IDLE);
     assign drop_d[s] = trig_valid_q & trig_data_q[s] & ~accept[s] & ~core_rst;
+  end
+
+  // The checks start after the first clk_core reset. This flop has no reset of its own and stays unknown
+  // until then, which keeps the checks off in a four-state run whose clocks start before the resets.
+  logic reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      reset_seen_q <= 1'b1;
   end
 
   // session state machines
@@ -209,15 +222,14 @@ module ofe_scoreboard #(
     assign ignore_d[s] = verdict_hit & ((state_q[s] == IDLE) | (state_q[s] == COMMITTED) | (state_q[s] == KILLED))
                          & ~core_rst;
 
-    // releases under the clk_tx reset are abandonments, which never advance the session
-    assign advance[s] = release_hit & (state_q[s] == COMMITTED) & ~tx_rst_core & ~core_rst;
+    assign advance[s] = release_hit & rel_sent[PORT] & (state_q[s] == COMMITTED) & ~core_rst;
 
     // checks
     assign releasable = (state_q[s] == COMMITTED) | (state_q[s] == KILLED) | (state_q[s] == EXPIRED)
                         | (((state_q[s] == QUEUED) | (state_q[s] == WAITING)) & tx_rst_core);
 
     always_ff @(posedge clk) begin
-      if (!core_rst) begin
+      if (reset_seen_q && !core_rst) begin
         a_state_legal: assert (state_q[s] != 3'd7);
         a_release_legal: assert (!release_hit || releasable);
       end
@@ -294,36 +306,67 @@ module ofe_scoreboard #(
   assign cfg_start = cfg_sel & ~cfg_ack & ~core_rst;
   assign seq_page = cfg_addr[15:8] == 8'h02;
 
+  for (genvar s = 0; s < SESSIONS; s++) begin : g_write
+    assign seq_write[s] = cfg_start & cfg_write & seq_page & (cfg_addr[7:3] == 5'(s)) & ~cfg_addr[2];
+    assign ipid_write[s] = cfg_start & cfg_write & seq_page & (cfg_addr[7:3] == 5'(s)) & cfg_addr[2];
+  end
+
+  // The advance is applied one edge after the release, from operands copied at the release, to keep the
+  // release decode and the session select off the adders. No frame of the session can start before it
+  // lands. A register write at the release edge cancels the advance, and one at the next edge takes
+  // priority over it, so the copied operands are never stale when used.
+  logic [PORTS-1:0]       adv_seq_q;
+  logic [PORTS-1:0]       adv_ipid_q;
+  logic [PORTS-1:0][1:0]  adv_sess_q;
+  logic [PORTS-1:0][15:0] adv_len_q;
+  logic [PORTS-1:0][31:0] adv_seq_base_q;
+  logic [PORTS-1:0][15:0] adv_ipid_base_q;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [4:0] release_index;
     logic [4:0] read_index;
 
     assign release_index = {3'(p), rel_sess[p]};
+
+    always_ff @(posedge clk) begin
+      adv_seq_q[p] <= |(advance[p * PER_PORT +: PER_PORT] & ~seq_write[p * PER_PORT +: PER_PORT]);
+      adv_ipid_q[p] <= |(advance[p * PER_PORT +: PER_PORT] & ~ipid_write[p * PER_PORT +: PER_PORT]);
+      adv_sess_q[p] <= rel_sess[p];
+      adv_len_q[p] <= rel_len[p];
+      adv_seq_base_q[p] <= seq_q[release_index];
+      adv_ipid_base_q[p] <= ipid_q[release_index];
+    end
+
     assign read_index = {3'(p), seq_sel[p]};
-    assign seq_sum[p] = seq_q[release_index] + 32'(rel_len[p]);
-    assign ipid_sum[p] = ipid_q[release_index] + 16'd1;
+    assign seq_sum[p] = adv_seq_base_q[p] + 32'(adv_len_q[p]);
+    assign ipid_sum[p] = adv_ipid_base_q[p] + 16'd1;
     assign port_seq[p] = seq_q[read_index];
     assign port_ipid[p] = ipid_q[read_index];
   end
 
   for (genvar s = 0; s < SESSIONS; s++) begin : g_live
-    assign seq_write[s] = cfg_start & cfg_write & seq_page & (cfg_addr[7:3] == 5'(s)) & ~cfg_addr[2];
-    assign ipid_write[s] = cfg_start & cfg_write & seq_page & (cfg_addr[7:3] == 5'(s)) & cfg_addr[2];
+    localparam int PORT = s / PER_PORT;
+    localparam logic [1:0] INDEX = 2'(s % PER_PORT);
 
-    // a register write wins over an advance at the same edge
+    logic seq_advance;
+    logic ipid_advance;
+
+    assign seq_advance = adv_seq_q[PORT] & (adv_sess_q[PORT] == INDEX);
+    assign ipid_advance = adv_ipid_q[PORT] & (adv_sess_q[PORT] == INDEX);
+
     always_ff @(posedge clk) begin
       if (seq_write[s]) begin
         seq_q[s] <= cfg_wdata[31:0];
-      end else if (advance[s]) begin
-        seq_q[s] <= seq_sum[s / PER_PORT];
+      end else if (seq_advance) begin
+        seq_q[s] <= seq_sum[PORT];
       end
     end
 
     always_ff @(posedge clk) begin
       if (ipid_write[s]) begin
         ipid_q[s] <= cfg_wdata[15:0];
-      end else if (advance[s]) begin
-        ipid_q[s] <= ipid_sum[s / PER_PORT];
+      end else if (ipid_advance) begin
+        ipid_q[s] <= ipid_sum[PORT];
       end
     end
   end

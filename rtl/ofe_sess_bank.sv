@@ -63,46 +63,33 @@ module ofe_sess_bank (
     end
   end
 
-  // write arbitration in rounds, each record kept whole
-  logic [3:0] round_q;
-  logic [3:0] round_base;
+  // Records are taken in turn, starting after the port served last, and each record is kept whole. A pending
+  // record then waits for at most three others, which bounds it to 12 cycles.
+  logic [1:0] turn_q;
   logic       locked_q;
-  logic [3:0] owner_q;
-  logic [3:0] pick;
-  logic       pick_last;
   logic [1:0] write_port;
-
-  assign round_base = (round_q != '0) ? round_q : rec_req;
+  logic       pick_last;
 
   always_comb begin
-    pick = '0;
-    write_port = '0;
-    if (locked_q) begin
-      pick = owner_q;
-    end else begin
-      for (int p = 3; p >= 0; p--) begin
-        if (round_base[p])
-          pick = 4'b0001 << p;
+    write_port = turn_q;
+    if (!locked_q) begin
+      for (int k = 4; k >= 1; k--) begin
+        if (rec_req[2'(turn_q + 2'(k))])
+          write_port = 2'(turn_q + 2'(k));
       end
-    end
-    for (int p = 0; p < 4; p++) begin
-      if (pick[p])
-        write_port = 2'(p);
     end
   end
 
-  assign rec_grant = pick & rec_req;
+  assign rec_grant = (4'b0001 << write_port) & rec_req;
   assign pick_last = rec_addr[write_port][1:0] == 2'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      round_q <= '0;
+      turn_q <= '0;
       locked_q <= 1'b0;
-      owner_q <= '0;
     end else if (rec_grant != '0) begin
-      round_q <= pick_last ? (round_base & ~rec_grant) : round_base;
+      turn_q <= write_port;
       locked_q <= !pick_last;
-      owner_q <= rec_grant;
     end
   end
 

@@ -155,6 +155,7 @@ module ofe_top (
   logic [PORTS-1:0]          rel_valid;
   logic [PORTS-1:0][1:0]     rel_sess;
   logic [PORTS-1:0][15:0]    rel_len;
+  logic [PORTS-1:0]          rel_sent;
   logic [PORTS-1:0]          port_ready;
 
   ofe_scoreboard u_sb (
@@ -179,6 +180,7 @@ module ofe_top (
     .rel_valid      (rel_valid),
     .rel_sess       (rel_sess),
     .rel_len        (rel_len),
+    .rel_sent       (rel_sent),
     .port_ready     (port_ready),
     .cfg_sel        (cfg_sel[0]),
     .cfg_write      (cfg_write),
@@ -250,6 +252,7 @@ module ofe_top (
     logic         rd_poison;
     logic         rd_pop;
     logic         flush_done;
+    logic         fifo_ready;
 
     ofe_fire u_fire (
       .clk            (clk_core_g),
@@ -268,6 +271,9 @@ module ofe_top (
       .rel_valid      (rel_valid[p]),
       .rel_sess       (rel_sess[p]),
       .rel_len        (rel_len[p]),
+      .rel_sent       (rel_sent[p]),
+      .fifo_ready     (fifo_ready),
+      .port_ready     (port_ready[p]),
       .can_issue      (can_issue),
       .issue          (issue),
       .wr_en          (wr_en),
@@ -356,7 +362,7 @@ module ofe_top (
       .wr_data     (wr_data),
       .wr_last     (wr_last),
       .wr_poison   (wr_poison),
-      .wr_ready    (port_ready[p]),
+      .wr_ready    (fifo_ready),
       .clk_tx      (clk_tx_g),
       .tx_rst      (tx_rst),
       .rd_valid    (rd_valid),
