@@ -120,7 +120,8 @@ Session s is accepted at edge E1 when all of these hold in the cycle between E0 
 - session s is IDLE;
 - the template select is below 4;
 - port s/4 is ready (``PORT_STATUS`` bit s/4): its clk_core logic and its clk_tx logic are out of reset,
-  and the egress side has finished the flush that follows a clk_core reset;
+  the egress side has finished the flush that follows a clk_core reset, and every session that a clk_tx
+  reset abandoned on the port has been released;
 - the trigger guard that follows a clk_core reset has ended (``PORT_STATUS`` bit 8 low).
 
 Every other selected session is dropped, which adds one to ``DROP_COUNT``, and its ``st_inflight`` bit
@@ -441,7 +442,8 @@ The resets may be applied alone or together, in any order and overlap.
      - ``eg_tvalid`` falls at once. Every egress FIFO is emptied and every frame in progress or queued is
        abandoned: its session is released with outcome 4 and without advance. A session that was QUEUED or
        WAITING moves to EXPIRED or RELEASED, keeping ``st_inflight`` high until its verdict or guard time.
-       Triggers are dropped for a port until its egress side is out of reset.
+       Triggers are dropped for a port until its egress side is out of reset and every abandoned session
+       of the port has been released.
 
 During ``cfg_rst_n`` the AXI4-Lite slave accepts no address. It sees ``core_rst_n`` at clk_cfg edges, so
 it accepts no address from the second clk_cfg edge after ``core_rst_n`` falls until the reset ends, and an
@@ -575,7 +577,7 @@ Where requests meet
      - AXI4-Lite write and a frame start of that session
      - Order free: the frame uses the old or the new value.
    * - ``SEQ[s]``, ``IPID[s]``
-     - AXI4-Lite write and a committed release of the session at one edge
+     - AXI4-Lite write at a committed release of the session or at the edge after it
      - The write wins, and the advance is lost. At other times the order is free, so software writes them
        only while the session is IDLE and disabled.
    * - ``SESSION_ENABLE``, descriptors
