@@ -12,7 +12,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan place ci function-checks ci-flow eqcheck early floorplan-check floorplan-check-bad flow-check-bad \
+.PHONY: help synth floorplan place ci function-checks picture ci-flow eqcheck early floorplan-check floorplan-check-bad flow-check-bad \
   image reports depth-counts validate FORCE
 .DELETE_ON_ERROR:
 
@@ -171,3 +171,7 @@ ci:
 FORCE:
 
 -include mk/*.mk
+
+# the README's picture, drawn from the routed DEF
+picture: $(BUILD)/final.def
+	$(PYTHON_EXE) flow/image.py $(BUILD)/final.def doc/layout.png 760

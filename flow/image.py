@@ -8,7 +8,8 @@ import klayout.lay as lay
 
 platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7"))
 def_file, png_file = sys.argv[1], sys.argv[2]
-by_unit = len(sys.argv) > 3 and sys.argv[3] == "units"
+by_unit = "units" in sys.argv[3:]
+width_px = next((int(arg) for arg in sys.argv[3:] if arg.isdigit()), 1600)
 
 # cell sizes from the kit's LEF
 sizes = {}
@@ -109,4 +110,4 @@ for name, colour in colours.items():
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_box(db.DBox(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
-view.save_image(png_file, 1600, int(1600 * (die[3] - die[1] + 4) / (die[2] - die[0] + 4)))
+view.save_image(png_file, width_px, int(width_px * (die[3] - die[1] + 4) / (die[2] - die[0] + 4)))

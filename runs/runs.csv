@@ -5,3 +5,11 @@ place-free,3dd87e0,detailed placement,18.6,-170.4,334.3,-508.3,30.2,not recorded
 place-west,3dd87e0,detailed placement,-48.8,-253.5,707.7,-1714.0,27.8,not recorded,,,"AXI4-Lite slave and clock entry fenced at the west edge"
 place-routable,3dd87e0,detailed placement,-34.9,-251.9,603.2,-1449.3,29.8,0 (7586 tracks at first),check_placement clean,62.1,"routability-driven global placement"
 place-r2,3dd87e0 and later scoreboard,detailed placement,-4.95,-200.8,601.5,-607.4,16.6,0 (9613 tracks at first),check_placement clean,61.7,"same flow on the updated scoreboard RTL"
+route-r2-a,3dd87e0 and later scoreboard,GDS,0.07,-233.8,600.1,-789.9,7.1,0,0 (router),64.1,"clock trees without a leaf slew limit, clk_core skew 75.0 ps routed"
+route-r2-b,3dd87e0 and later scoreboard,GDS,-39.4,-248.9,641.8,-1822.8,7.0,0,0 (router),63.8,"tree leaves held to 60 ps, root delay before the offsets (clk_core mean 347 ps placed)"
+route-r2-c,3dd87e0 and later scoreboard,GDS,-37.4,-246.1,675.4,-1196.7,2.5,0,0 (router),63.7,"root delay after the offsets; clk_core mean 326.5 ps and skew 52.5 ps routed"
+route-r2-d,3dd87e0 and later scoreboard,GDS,2.2,-246.1,675.4,-809.0,6.6,0,0 (router),63.7,"ECO takes hold buffers off paths that miss setup and repairs hold again"
+route-r2-e,3dd87e0 and later scoreboard,GDS,-43.8,-254.0,612.4,-2440.5,6.8,0,0 (router),63.6,"offset buffers held to the 60 ps leaf slew; divider gate -140.0 ps and scoreboard timers +13 ps at SS, off schedule"
+route-r2-f,3dd87e0 and later scoreboard,GDS,0.42,-273.3,529.1,-899.9,3.4,0,0 (router),63.6,"two delay buffers allowed on scoreboard leaves, divider gate on its own buffer (-198.6 ps at SS, off schedule)"
+route-r2-g,3dd87e0 and later scoreboard,GDS,-10.0,-273.3,329.2,-934.7,7.7,0,0 (router),63.5,"scan_clk delayed into the cfg mux for shift mode; five gated FIFO registers left 67 ps late, clk_core skew 94.7 ps"
+route-r2-h,3dd87e0 and later scoreboard,GDS,-0.21,-266.6,419.4,-846.2,6.8,0,0 (router),63.8,"scan_en buffer tree repaired with its case analysis lifted; clk_core skew 82.2 ps, divider gate -129.2 ps at FF"

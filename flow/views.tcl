@@ -1,0 +1,27 @@
+# usage: CORNER=slow|fast, one corner a session, so that each view has its own clock-to-output times
+source flow/settings.tcl
+source flow/common.tcl
+source flow/backend_settings.tcl
+set corner $::env(CORNER)
+set libraries [dict get [list slow $slow_libs fast $fast_libs] $corner]
+read_db $build_dir/fill.odb
+foreach file [concat $libraries $macro_libs] { read_liberty $file }
+
+# The views are written from a run-time copy of the constraints without set_driving_cell, because the model
+# would count the input driver into every arc.
+set copy_dir $build_dir/views/constraints
+file mkdir $copy_dir
+foreach file [glob constraints/*.sdc] {
+  set source [open $file]
+  set lines [split [read $source] \n]
+  close $source
+  set target [open $copy_dir/[file tail $file] w]
+  puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+  close $target
+}
+
+set ::clock_tree_built 1
+read_sdc $copy_dir/func.sdc
+source $platform_dir/setRC.tcl
+read_spef $build_dir/ofe_top.spef
+write_timing_model -library_name ofe_top_$corner -cell_name ofe_top $build_dir/views/ofe_top_$corner.lib
