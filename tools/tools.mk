@@ -15,7 +15,7 @@ LAYOUT = THREADS=$(THREADS) BUILD_DIR=$(BUILD) $(LAYOUT_TOOL) -exit
 EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP)
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
 
 # a simulation run: file list, top module, seed
 SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
