@@ -24,6 +24,11 @@ set clock_mux_outputs {
 set setup_margin 5.0
 set hold_margin 5.0
 
+# eco
+# The flow's extraction read the verdict paths about 18 ps better than sign-off's did in route-l1, so the
+# ECO repairs setup to a 20 ps margin and keeps it while it repairs hold.
+set eco_setup_margin 20.0
+
 # routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 

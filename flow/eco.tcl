@@ -22,7 +22,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp -setup_margin 0
+repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 
 # Hold buffers on paths that still miss setup come out, and hold is repaired again with setup slack kept,
 # so that the delay moves to the short branches where it can.
@@ -35,7 +35,7 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
 }
 puts "eco: [dict size $released] hold buffers on paths that miss setup"
 if {[dict size $released]} { remove_buffers {*}[get_cells [dict keys $released]] }
-repair_timing -hold -hold_margin 0 -setup_margin 0
+repair_timing -hold -hold_margin 0 -setup_margin $eco_setup_margin
 detailed_placement
 unroute_touched $snapshot
 global_route -end_incremental
