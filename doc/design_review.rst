@@ -170,3 +170,12 @@ in some cases, and low an inconvenience with a simple rule.
      - Each scheduled group has a planned arrival for each corner, derived from the tree delay there.
        The bank-input hold and the hold-buffer budget are recomputed from the FF values.
      - Clock-tree script at SS and FF, hold-buffer script
+   * - F7
+     - The first sign-off run (signoff-l1) missed setup by 18 ps on ``vd_mask`` into the scoreboard state
+       registers, which were clocked 40 ps late. The ``vd_*`` inputs have a minimum delay of zero, so the
+       late capture needed hold delay at FF, and four hold buffers on the shared input net cost about
+       140 ps at SS, more than the offset gained.
+     - High
+     - The scoreboard group is taken out of the skew schedule, so the state and timer registers are
+       clocked at the mean and the verdict path keeps its 269 ps without hold buffers.
+     - Sign-off slack at SS on ``vd_*``, hold at FF, clock-tree script

@@ -382,9 +382,10 @@ and divider sit at the west edge, just above the band.
 Power grid and IR drop
 ----------------------
 
-The cell rails on M1, with M2 followpins, are tied by vertical M5 straps to horizontal straps on M8,
-and vertical straps on M9 cross those. The M8 and M9 straps are the block's supply pins. Each bank has
-a macro grid of M5 straps over its M4 supply pins, joined to the M8 straps. Signal routing uses M1 to
+The cell rails on M1, with M2 followpins, are tied to straps on every layer from M5 to M9, each layer
+joined to the next. The M8 and M9 straps are the block's supply pins. Each bank has a macro grid of M5
+straps over its M4 supply pins, joined to the M6 straps. A via stack from M5 straight to M8 left M6 pads
+as tall as an M8 strap, over the 640 nm width limit of M6, so M6 and M7 carry straps of their own. Signal routing uses M1 to
 M7 only.
 
 .. list-table::
@@ -399,6 +400,12 @@ M7 only.
    * - M5
      - Vertical
      - 5.4 um
+   * - M6
+     - Horizontal
+     - 4.32 um
+   * - M7
+     - Vertical
+     - 12.96 um
    * - M8
      - Horizontal
      - 10.8 um (40 rows)
@@ -433,7 +440,7 @@ read becomes 240 ps.
      - 457 ps
    * - ``vd_*`` to the scoreboard state and timer registers
      - 65% of clk_core
-     - 269 ps, 307 ps with the +40 ps offset
+     - 269 ps
    * - Status register to ``st_*``
      - 65% of clk_core
      - 269 ps
@@ -489,19 +496,20 @@ which does not scale with the cell corner, raises it.
      - -170 ps, 155 ps
      - -102 ps, 93 ps
      - Taken near the root, so the clk_cfg tree reaches the clk_core mean under 420 ps
-   * - Scoreboard state and timer registers
-     - +40 ps, 365 ps
-     - +24 ps, 219 ps
-     - Adds 38 ps to the verdict path
    * - Template and session bank clock pins
      - -60 ps, 265 ps
      - -36 ps, 159 ps
      - Removes most of the 55 ps hold on bank inputs and helps the template read
 
 At the divider, 155 ps to the gate's clock pin and the gate's own delay at SS leave the rest of the
-170 ps for the clk_cfg mux and tree to reach 325 ps, with 95 ps below the 420 ps ceiling. The scoreboard group is
-listed under ``[[timing.offset]]`` in the sign-off configuration, because its 25 ps tolerance can
-carry it past the 47 ps window that sign-off allows port registers around the mean.
+170 ps for the clk_cfg mux and tree to reach 325 ps, with 95 ps below the 420 ps ceiling.
+
+The scoreboard state and timer registers were first scheduled 40 ps late (24 ps at FF) to lengthen the
+verdict path. The ``vd_*`` inputs have a minimum delay of zero against the mean, so the late capture
+needed hold delay at FF, and hold repair put it on the shared input nets, where each buffer costs about
+2.5 times its FF delay at SS. In the first sign-off run (signoff-l1) the worst verdict path carried four
+hold buffers, about 140 ps at SS, and missed setup by 18 ps, more than the offset gained. The group was
+taken out of the schedule, and the verdict path now has its 269 ps at the mean.
 
 The bank offset is rechecked at FF, where hold is set. A bank input needs the 55 ps hold of the
 derated view plus 8 ps of uncertainty. With the launch register at the mean, early derate on launch
@@ -509,8 +517,7 @@ and late derate on capture, the data path must take 82.5 ps without the offset a
 bank pins 36 ps early, so the offset removes about 38 ps at FF (32 ps at a ratio of 0.5). A DFFHQNx1
 gives about 37 ps from clock to output at FF, so most bank inputs need one or two buffers instead of
 about five. At
-SS the same offset lowers the need to 32.5 ps, which the launch register alone meets. The +40 ps group
-adds 24 ps of hold at FF on the paths into it, the ``vd_*`` inputs among them.
+SS the same offset lowers the need to 32.5 ps, which the launch register alone meets.
 
 Each further offset is added to this schedule with its reason and its FF arrival, and the hold that it
 costs at FF counts against the hold-buffer budget. The measured arrivals at both corners replace the

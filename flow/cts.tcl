@@ -25,8 +25,10 @@ if {[dict exists $skew_schedule divider_gate]} {
 # bank clock pins, each on its own buffer taken from higher up the tree
 hang_pins [schedule_iterms bank_clocks] clk_core [dict get $skew_schedule bank_clocks slow] buffered
 
-# scoreboard state and timer registers, a delay buffer on each leaf net
-delay_leaf_groups [schedule_iterms scoreboard_state] clk_core [dict get $skew_schedule scoreboard_state slow]
+# scoreboard state and timer registers, a delay buffer on each leaf net, if the schedule offsets them
+if {[dict exists $skew_schedule scoreboard_state]} {
+  delay_leaf_groups [schedule_iterms scoreboard_state] clk_core [dict get $skew_schedule scoreboard_state slow]
+}
 
 # Root delay up to the aim comes last, because the offsets load the tree. The pads sit above every offset,
 # so the offsets keep their distance from the mean, and clk_cfg then follows clk_core.

@@ -17,10 +17,6 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-[[timing.offset]]
-name = ["u_sb.state_q*", "u_sb.timer_q*"]
-reason = "scoreboard state and timer registers are clocked about 40 ps after the clk_core mean to lengthen the verdict path, and the schedule's 25 ps tolerance can carry them past the window that port registers keep around the mean"
-
 [[allow]]
 what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wstrb"]

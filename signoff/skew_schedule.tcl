@@ -10,14 +10,6 @@ dict set skew_schedule divider_gate {
   reason "The gate is clocked near the root, so that the clk_cfg tree behind it and the cfg mux reaches the clk_core mean and stays under 420 ps."
 }
 
-dict set skew_schedule scoreboard_state {
-  clock clk_core
-  pins {u_sb.state_q*/CLK u_sb.timer_q*/CLK}
-  slow 40.0
-  fast 24.0
-  reason "A later capture gives the verdict path from vd_* through the next-state logic 38 ps more."
-}
-
 dict set skew_schedule bank_clocks {
   clock clk_core
   pins {g_port*.u_tmpl.u_ram/clk g_sess*.u_sess.u_ram/rclk g_sess*.u_sess.u_ram/wclk}
