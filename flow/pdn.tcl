@@ -18,8 +18,10 @@ foreach {layer width pitch offset} $strap_layers {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 # Vias above M6 need cut pitches of their own: V6 spacing fails at the default array, and V8 breaks the GDS.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # straps over each macro's M4 supply pins
@@ -28,7 +30,7 @@ define_pdn_grid -macro -name macros -cells [list $bank_master $session_master] -
   -halo [lrepeat 4 [expr {$macro_halo / 2.0}]]
 add_pdn_stripe -grid macros -layer $layer -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

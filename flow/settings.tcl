@@ -54,8 +54,12 @@ set pin_layer_vertical M5
 
 # power grid
 # layer, width, pitch of a VDD and VSS pair, offset
+# Every layer from M5 up carries straps of its own. A via stack from M5 straight to M8 left M6 pads as tall
+# as an M8 strap, over M6's 640 nm width limit, and V7 cuts without enough M7 around them (signoff-l1).
 set strap_layers {
   M5 0.120 5.400 1.080
+  M6 0.288 4.320 2.160
+  M7 0.544 12.960 6.480
   M8 1.600 10.800 2.700
   M9 1.600 14.400 3.600
 }
