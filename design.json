@@ -54,9 +54,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ofe_tb",
+    "files": [
+      "model/ofe_model.sv",
+      "tb/ofe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=races +seed=1",
+      "+test=order +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=tx_reset +seed=1",
+      "+test=cfg_reset +seed=1",
+      "+test=all_resets +seed=1",
+      "+test=axil +seed=1",
+      "+test=stress +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/ofe_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64"

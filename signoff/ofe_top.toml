@@ -44,11 +44,6 @@ from = ["core_rst_n", "cfg_rst_n", "tx_rst_n"]
 modes = ["func"]
 reason = "raw resets, asserted asynchronously, into their reset synchronizers and into bit synchronizers of the other clocks"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "tx_rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flop runs on scan_clk and the resets are inputs timed against it"
 
 [files]
 synth = "build/ofe_top/synth.v"

@@ -1,0 +1,54 @@
+Whole sign-off runs
+===================
+
+signoff-l1
+----------
+
+The first whole run read route-l1, the layout of RTL 654f4d0 at depth 4, and ended SIGNOFF FAIL after
+59 minutes with four threads. Placement, routing, grid, crossings, equivalence, the RTL check, LVS, clocks,
+the constraint checks and the macros passed. The bench was not yet named in design.json, so design, bench,
+gatesim, coverage, mutants, power, drop and the two bench goals could not run. The other misses::
+
+    fail unread_input: 8 unread inputs not listed under [[allow]] what = "unread_input": axil_araddr[0], ...
+    fail setup/func/SS: -0.01771 ns (at least 0), vd_mask[24] to u_sb.state_q[73]$_DFF_P_/D; 68 of 45549 endpoints miss
+    fail removal/shift/SS: -0.11688 ns (at least 0), core_rst_n to u_clk_rst.u_core_rst_sync.sync_q1$_DFF_PN1_/SETN
+    fail hold/shift/FF: -0.033816 ns (at least 0), g_port[7].u_fifo.rd_gray_q[1]$_DFFE_PP_/QN to
+         g_port[7].u_fifo.u_rd_ptr_sync.sync_q1[1]$_DFF_P_/D; 32 of 45546 endpoints miss
+    fail rule/M6.W.2: 300 of 'Max. vertical width of M6 : 640nm'
+    fail rule/V7.M7.EN.1: 46 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+
+Causes and fixes:
+
+- The byte-offset address bits and ``axil_wstrb`` are unread by design, since every register is a whole
+  word and every write writes 32 bits. They are listed under ``[[allow]]``.
+- The worst verdict path ran from the port through four hold buffers (about 140 ps at SS) into a
+  scoreboard state register clocked 40 ps late. The ``vd_*`` inputs have a minimum delay of zero at the
+  mean, so the late capture needed hold delay at FF, and repair put it on the shared input nets. The
+  scoreboard group was taken out of the skew schedule. The flow's own extraction had read the same path
+  at -0.3 ps, so the ECO now repairs setup to a 20 ps margin.
+- In the shift mode the raw resets were timed as scan_clk inputs. The tester holds them inactive while
+  shifting, and the shift constraints now say so by case analysis. The pointer synchronizers' D inputs are
+  not captured while scan_en is high, so their hold checks in the shift mode are false paths. The scan
+  shift simulation shows every chain shifting with those inputs live.
+- The power grid ran vias from the M5 straps straight to the M8 straps, which left M6 pads as tall as an
+  M8 strap and V7 cuts with too little M7. M6 and M7 now carry straps of their own, and each layer is
+  joined to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-l1
+   * - Setup slack, SS (ps)
+     - -17.7
+   * - Hold slack, worst mode and corner (ps)
+     - -116.9 (removal, shift)
+   * - DRC markers outside the stock rules
+     - 346
+   * - Cell area (um2)
+     - 15,956
+   * - Wire length (m)
+     - 1.06
+
+Not run in signoff-l1: the bench and everything that needs it (gatesim, coverage, mutants, power and static
+IR drop, the two bench goals), and the record of figures.
