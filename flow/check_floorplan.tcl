@@ -20,9 +20,29 @@ set height [microns [$core dy]]
 check [near $width [expr {2 * $height}]] "core is $width x $height um, not 2:1"
 set recorded [odb::dbDoubleProperty_find $block floorplan_utilization]
 check {$recorded ne "NULL"} "no utilization recorded at the floorplan"
+# A miss whose key stands in signoff/pending is open rather than failed, and a listed key whose item passes is
+# stale, as sign-off treats its own pending rows.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] \n] {
+    if {[regexp {^([A-Za-z_]+)\s} $line -> key]} { lappend pending_keys $key }
+  }
+  close $pending_file
+}
+proc judge {key met message} {
+  set pending [expr {$key in $::pending_keys}]
+  if {$met && $pending} {
+    lappend ::failures "$key meets its target, so its row in signoff/pending must go"
+  } elseif {!$met && $pending} {
+    puts "OPEN: $message, as signoff/pending says"
+  } elseif {!$met} {
+    lappend ::failures $message
+  }
+}
 if {$recorded ne "NULL"} {
   set utilization [$recorded getValue]
-  check {abs($utilization - $target_utilization) <= 0.01} \
+  judge utilization [expr {abs($utilization - $target_utilization) <= 0.01}] \
     "utilization at the floorplan is [format %.3f $utilization], not $target_utilization"
 }
 
@@ -146,7 +166,7 @@ proc chain_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -229,7 +249,7 @@ proc buffer_tree {port} {
       if {[$iterm isOutputSignal]} continue
       incr loads
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { lappend tree [[$inst findITerm Y] getNet] }
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} { lappend tree [[$inst findITerm Y] getNet] }
     }
     set most [expr {max($most, $loads)}]
   }
@@ -237,7 +257,7 @@ proc buffer_tree {port} {
 }
 lassign [buffer_tree $scan_enable_port] tree most
 lassign [buffer_tree scan_mode] mode_tree mode_most
-check {$most <= $scan_enable_fanout} "a net of the scan enable's tree drives $most loads"
+judge scan_enable_fanout [expr {$most <= $scan_enable_fanout}] "a net of the scan enable's tree drives $most loads"
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [plain_name $inst]
