@@ -85,4 +85,8 @@ signoff: $(BUILD)/final.gds $(VIEWS)
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
+	$(MAKE) --no-print-directory fifo-test || status=1; \
 	exit $$status
