@@ -9,7 +9,8 @@ its MAC on clk_tx. A central scoreboard holds every session's state until the ri
 two session banks hold the per-session TCP words and the commit records. An AXI4-Lite slave on the
 divided clock clk_cfg loads the templates and the configuration.
 
-The block is implemented flat in ASAP7 as one level with ten SRAM macros and about 50,000 instances.
+The block is implemented flat in ASAP7 as one level with ten SRAM macros. It was planned at about 50,000
+instances and counts about 85,000 (see Size).
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. What can be seen at the ports and
 registers is fixed by the interface specification, and this plan gives the structure behind it.
 
@@ -311,6 +312,14 @@ The cell counts above are estimates. The first synthesis replaces them, and ``EG
 every depth from 4 keeps line rate. By the estimates, depth 6 (about 49,700) comes nearest. If the
 design is still far from 50,000, the planned size is corrected and no function is cut. The counts of
 each synthesis are recorded in runs/.
+
+The first synthesis counted 90,463 cells at depth 8 and 86,001 at depth 4 (runs/synthesis.rst), so the
+depth is set to 4, the nearest, and the planned size is corrected to about 85,000 cells. The fire units
+(about 3,200 cells each, with four trigger slots of 218 bits) and the scoreboard (about 13,800 cells,
+with 32 sequence numbers, identifications and 16-bit timers) account for most of the difference. At
+depth 4 the refill loop keeps line rate only while the two Gray pointer crossings take under about
+410 ps together, so each is held to 150 ps by constraint. The outline was frozen on the depth-8 count
+(13,810 um2 of cells), so the depth-4 netlist (12,903 um2) starts at 51.5% rather than 54%.
 
 Floorplan
 ---------
