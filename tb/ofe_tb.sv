@@ -1654,6 +1654,7 @@ module ofe_tb;
   endtask
 
   task automatic test_axil();
+    bit [31:0] enable_before;
     bit [31:0] data;
     bit [31:0] old_value;
     bit [1:0] resp_write;
@@ -1738,13 +1739,15 @@ module ofe_tb;
     model.guard_time = 777;
     if (data[15:0] != 777 || resp_write != 0 || resp_read != 0)
       fail($sformatf("read beside a write returned %0d", data[15:0]));
+    // the write's address comes three cycles late, so the read is pending alone and goes first
+    enable_before = model.session_enable;
     fork
       axil_write(16'h0004, 32'h0000_00F0, resp_write, 3, 0, 2);
       axil_read(16'h0004, data, resp_read, 0, 3);
     join
     model.session_enable = 32'h0000_00F0;
-    if (data != 32'h0000_00F0)
-      fail($sformatf("read beside a write of SESSION_ENABLE returned %h", data));
+    if (data != enable_before)
+      fail($sformatf("read ahead of a later write of SESSION_ENABLE returned %h, expected %h", data, enable_before));
     reg_write(16'h0004, 32'h0000_00F0);
     reg_write(16'h0008, 32'd1024);
     for (int s = 4; s < 8; s++)
