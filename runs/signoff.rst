@@ -52,3 +52,52 @@ Causes and fixes:
 
 Not run in signoff-l1: the bench and everything that needs it (gatesim, coverage, mutants, power and static
 IR drop, the two bench goals), and the record of figures.
+
+signoff-l2
+----------
+
+The second whole run read route-l3, with the scoreboard registers at the mean, M6 and M7 straps, the
+shift-mode resets held by case analysis and the ECO's 20 ps margin, and ended SIGNOFF FAIL after 47
+minutes. It started before the bench was named in design.json, so the bench and every check that needs
+it errored again. DRC, LVS, routing, electrical, clocks and the constraint checks passed, and hold passed
+in both modes at every corner. What remained::
+
+    fail other/core_rst_n: core_rst_n, cfg_rst_n, tx_rst_n: matches no crossing that an earlier entry has not taken
+    fail setup/func/SS: -0.009094 ns (at least 0), vd_valid to u_sb.ignore_q[14]$_SDFF_PP0_/D; 11 of 45549 endpoints miss
+
+The shift-mode entry for the raw resets matched nothing once they were held in that mode, and it was
+removed. The verdict path that still misses ends in the register of ignored selections that feeds
+``IGNORED_VERDICTS``, not in the session state. It is open: the planned fix registers ``vd_*`` for the
+counter and decodes the ignored selections a cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-l1
+     - signoff-l2
+   * - Setup slack, SS (ps)
+     - -17.7
+     - -9.1
+   * - Failing setup endpoints, SS
+     - 68
+     - 11
+   * - Hold slack, worst mode and corner (ps)
+     - -116.9
+     - +6.2
+   * - DRC markers outside the stock rules
+     - 346
+     - 0
+   * - Clock skew, clk_core (ps)
+     - 87.2
+     - 52.9
+   * - Port skew (ps)
+     - 45.6
+     - 23.1
+   * - Cell area (um2)
+     - 15,956
+     - 15,897
+
+A coverage run on the same sources (signoff-cov) stopped because the workload run of the bench fails.
+Not run yet in any whole run: the bench, gatesim, coverage, mutants, power and static IR drop, the two
+bench goals, and the record of figures.
