@@ -25,3 +25,9 @@ SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 SIM_THREADS = --threads 2 --build-threads 2
 SIM_RTL_RUN = $(call SIM_RUN,$(1),$(2),$(3)) $(SIM_THREADS)
 SIM_GATE_RUN = $(call SIM_RUN,$(1),$(2),$(3)) $(SIM_THREADS) -nospecify --timescale 1ns/1ps
+
+# every tool that the flow and the checks call, present on this machine
+.PHONY: tools-present
+tools-present:
+	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) signoff; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; done
