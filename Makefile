@@ -12,7 +12,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan place ci function-checks picture ci-flow eqcheck early floorplan-check floorplan-check-bad flow-check-bad \
+.PHONY: help synth floorplan place ci function-checks picture ci-flow equivalence early floorplan-check floorplan-check-bad flow-check-bad \
   image reports depth-counts validate FORCE
 .DELETE_ON_ERROR:
 
@@ -22,7 +22,7 @@ help:
 	@echo "  floorplan            outline, macros, pins, guides and power grid ($(BUILD)/pdn.odb)"
 	@echo "  place                scan, global placement, chains and detailed placement ($(BUILD)/placed.def)"
 	@echo "  ci-flow              synthesis through global placement and stitching, with the flow's checks"
-	@echo "  eqcheck              the CI flow's last netlist against the RTL, scan enable held low"
+	@echo "  equivalence          the CI flow's last netlist against the RTL, scan enable held low"
 	@echo "  early                sign-off's early checks on the placed DEF"
 	@echo "  floorplan-check      the placed design against the floorplan and scan targets"
 	@echo "  floorplan-check-bad  the same check on a broken layout, which must fail"
@@ -118,9 +118,9 @@ flow-check-bad: $(BUILD)/scan_stitch.odb
 	@echo "flow-check-bad: the broken case fails as expected"
 
 # equivalence of the stitched netlist with the RTL
-eqcheck: $(BUILD)/checks/flow_scan_stitch
-	$(call run_logged,eqcheck,tools/equivalence.sh $(BUILD) $(TOP) $(RTL_FILES))
-	@tail -3 $(BUILD)/logs/eqcheck.log
+equivalence: $(BUILD)/checks/flow_scan_stitch
+	$(call run_logged,equivalence,tools/equivalence.sh $(BUILD) $(TOP) $(RTL_FILES))
+	@tail -3 $(BUILD)/logs/equivalence.log
 
 early: $(BUILD)/place_detail.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
@@ -156,7 +156,7 @@ function-checks:
 FUNCTION_CHECKS ?= lock,design,bench
 
 # The README's test command. Every step runs even after a failure, and the closing line counts them.
-CI_STEPS := validate function-checks fifo-test ci-flow eqcheck flow-check-bad place floorplan-check \
+CI_STEPS := validate function-checks fifo-test ci-flow equivalence flow-check-bad place floorplan-check \
   floorplan-check-bad early
 ci:
 	@passed=0; failed=0; \

@@ -42,7 +42,7 @@ The scan enable has a buffer tree after repair: 1,208 nets, none with more than 
 Equivalence
 -----------
 
-``make eqcheck`` proved the stitched netlist of the CI flow (after global placement, with its port buffers,
+``make equivalence`` proved the stitched netlist of the CI flow (after global placement, with its port buffers,
 repairs and scan flops) equal to the RTL with ``scan_en`` held at 0 and ``scan_out`` taken off both sides.
 The checker reported::
 
