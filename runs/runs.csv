@@ -13,7 +13,9 @@ route-r2-e,3dd87e0 and later scoreboard,GDS,-43.8,-254.0,612.4,-2440.5,6.8,0,0 (
 route-r2-f,3dd87e0 and later scoreboard,GDS,0.42,-273.3,529.1,-899.9,3.4,0,0 (router),63.6,"two delay buffers allowed on scoreboard leaves, divider gate on its own buffer (-198.6 ps at SS, off schedule)"
 route-r2-g,3dd87e0 and later scoreboard,GDS,-10.0,-273.3,329.2,-934.7,7.7,0,0 (router),63.5,"scan_clk delayed into the cfg mux for shift mode; five gated FIFO registers left 67 ps late, clk_core skew 94.7 ps"
 route-r2-h,3dd87e0 and later scoreboard,GDS,-0.21,-266.6,419.4,-846.2,6.8,0,0 (router),63.8,"scan_en buffer tree repaired with its case analysis lifted; clk_core skew 82.2 ps, divider gate -129.2 ps at FF"
+place-l1,654f4d0,detailed placement,-0.7,362.8,98.8,-1.4,-6.4,0,check_placement clean,,"placement of route-l1, the first layout of the corrected RTL at depth 4"
 route-l1,654f4d0,GDS,-0.3,,,-0.3,0.9,0,0 (router),60.2,"first layout of the corrected RTL at depth 4; sign-off run signoff-l1 read -17.7 ps on vd_mask into the scoreboard state registers"
 signoff-l1,654f4d0,sign-off of route-l1,-17.7,,,-564.5,-116.9,0,346,60.1,"verdict path through hold buffers; shift-mode reset checks; M6 width and V7 enclosure from the power grid"
+place-l3,adf7627,detailed placement,-122.3,269.0,528.8,-2173.9,-6.4,0,check_placement clean,,"placement of route-l3 with the M6 and M7 straps; a Gray pointer bound missed by 91.7 ps; repair after the tree and the ECO brought setup to -9.1 ps in signoff-l2"
 route-l3,adf7627,GDS,-8.9,,,-16.6,7.4,0,0 (router),60.0,"scoreboard group at the mean, M6 and M7 straps, ECO setup margin 20 ps; own clock checks pass: clk_core mean 326.4 ps and skew 55.3 ps at SS"
 signoff-l2,adf7627,sign-off of route-l3,-9.1,,,-39.2,6.2,0,0,59.9,"DRC clean; setup misses only on vd_valid into u_sb.ignore_q; shift-mode hold met"
