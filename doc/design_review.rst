@@ -23,14 +23,14 @@ in some cases, and low an inconvenience with a simple rule.
      - High
      - QUEUED state. WAITING is entered at the session's own beat 0 write, which clears the timer, and
        the limit (34 cycles) counts from there.
-     - ``test=verdicts``, SBY proof (timer zero at every entry to WAITING)
+     - ``test=races``, SBY proof (timer zero at every entry to WAITING)
    * - R2
      - Session 5 times out at cycle 41, is released at 44 and accepted again at 45. The late commit for
        the first frame arrives at 50 and commits the second one, whose real kill at 60 is then ignored.
      - High
      - Every rise of ``st_inflight[s]`` is owed exactly one verdict. An expired session keeps its status
        high until the verdict or ``GUARD_TIME``.
-     - ``test=verdicts``, SBY proof, Murphi message model
+     - ``test=races``, SBY proof, Murphi message model
    * - R3
      - A kill with mask 0xF at cycle 20 skips sessions 1 to 3 of port 0. Release and the record followed
        only a beat 15 write, so the three stayed KILLED and dropped every later trigger.
@@ -109,7 +109,7 @@ in some cases, and low an inconvenience with a simple rule.
      - High
      - Both pointers are reset only by the clk_tx reset, in both clocks. A clk_core reset alone keeps
        them, and ``ofe_tx`` closes an open frame with poisoned beats.
-     - ``test=resets`` (each reset alone in mid-frame, at minimum length, in each cycle of a pointer
+     - ``test=core_reset``, ``test=tx_reset``, ``test=all_resets`` (each reset alone in mid-frame, at minimum length, in each cycle of a pointer
        crossing)
    * - R13
      - A clk_core reset held the divider, which froze the AXI4-Lite slave with ``bvalid`` high while
@@ -130,7 +130,7 @@ in some cases, and low an inconvenience with a simple rule.
      - High
      - QUEUED and WAITING move to EXPIRED and then RELEASED, with ``st_inflight`` high until the verdict
        or guard time. After a clk_core reset alone, triggers are dropped for ``GUARD_TIME``.
-     - ``test=resets``, SBY proof (one verdict for each status rise), Murphi message model
+     - ``test=core_reset``, ``test=tx_reset``, ``test=all_resets``, SBY proof (one verdict for each status rise), Murphi message model
    * - F2
      - A clk_core reset arrives after beats 0 to 5 of a frame have been written. The output stage sent
        those six beats, and the first ten beats of the next frame followed them as one 16-beat frame
@@ -138,7 +138,7 @@ in some cases, and low an inconvenience with a simple rule.
      - High
      - The output stage closes a started frame with poisoned zero beats and discards the rest of the
        FIFO. Writes resume only after the flush is reported back through a synchronizer.
-     - ``test=resets``
+     - ``test=core_reset``, ``test=tx_reset``, ``test=all_resets``
    * - F3
      - Session 7 expires 34 cycles after its beat 0 write, and beat 15 is written and released three
        edges later while the verdict is still owed. EXPIRED waited for the verdict and then for a release
@@ -146,7 +146,7 @@ in some cases, and low an inconvenience with a simple rule.
      - High
      - EXPIRED and RELEASED record the release and the verdict or guard time separately, and the
        session returns to IDLE after both, in either order.
-     - SBY proof (covers of both orders), ``test=verdicts``, Murphi message model
+     - SBY proof (covers of both orders), ``test=races``, Murphi message model
    * - F4
      - ``tx_rst_n`` reached the clk_core units asynchronously. Falling just before an edge, it could be
        seen by the fire unit, which abandoned the frame, and missed by the scoreboard, which moved the
@@ -154,7 +154,7 @@ in some cases, and low an inconvenience with a simple rule.
      - High
      - One synchronized registered copy in clk_core, asserted and released at clk_core edges, drives
        acceptance, abandonment, release and the write pointers.
-     - ``test=resets`` (clk_tx reset in each phase against clk_core), sign-off crossing check
+     - ``test=core_reset``, ``test=tx_reset``, ``test=all_resets`` (clk_tx reset in each phase against clk_core), sign-off crossing check
    * - F5
      - Session 3 of port 0 is committed in QUEUED from a trigger at cycle 0 while sessions 0 to 2 are
        retriggered in every frame time. In ascending order session 3 stays behind each new trigger, and

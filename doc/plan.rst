@@ -579,15 +579,19 @@ take under 40 seconds together.
    * - ``test=latency``
      - Triggers into idle ports, prints ``FIGURE trigger_latency_cycles`` for those alone and reports
        queueing delay apart
-   * - ``test=verdicts``
+   * - ``test=races``
      - Verdicts at E1, at expiry, after expiry, late for later frames of one trigger, and with a
        timeout, a new trigger and the late verdict
    * - ``test=order``
      - Back-to-back triggers on one port, skips after kills, and an older trigger finishing under
        sustained retriggering
-   * - ``test=resets``
-     - Each reset alone in mid-traffic, all three together, each at its minimum length, in each cycle
-       of a pointer crossing, and an access in the first cycle after each reset
+   * - ``test=core_reset``, ``test=tx_reset``, ``test=cfg_reset``
+     - Each reset alone in mid-traffic at its minimum length, in each cycle of a pointer crossing, and an
+       access in the first cycle after it
+   * - ``test=all_resets``
+     - All three resets together from a random state of traffic
+   * - ``test=stress``
+     - Random traffic with random and bursty ``eg_tready`` on every port
    * - ``test=axil``
      - Every register, template loads and readback, SLVERR after a clk_core reset, and clk_core reset
        during AXI4-Lite traffic
