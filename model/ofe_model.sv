@@ -87,6 +87,9 @@ package ofe_model_pkg;
     longint       drop_uncertain_until = -1;
     longint       core_edge;
 
+    // sessions that left RELEASED for IDLE at the current edge
+    bit [SESSIONS-1:0] left_released;
+
     // trigger captured at the previous core_edge
     bit           trigger_held;
     logic [255:0] trigger_data;
@@ -271,6 +274,9 @@ package ofe_model_pkg;
       session_t info = sessions[s];
       if (!session_enable[s] || select >= 4 || trigger_guard || !port_ready[port_of(s)])
         return DROP_SURE;
+      // a session that leaves RELEASED at this edge was not IDLE in the cycle before it
+      if (left_released[s])
+        return DROP_SURE;
       if (info.status_pending)
         return ACCEPT_UNKNOWN;
       case (info.state)
@@ -311,6 +317,7 @@ package ofe_model_pkg;
 
       core_edge++;
       verdict_now = vd_valid ? vd_mask : 32'h0;
+      left_released = '0;
 
       for (int s = 0; s < SESSIONS; s++) begin
         if (!verdict_now[s])
@@ -328,8 +335,10 @@ package ofe_model_pkg;
             if (sessions[s].release_low == NEVER)
               sessions[s].release_low = core_edge;
           end
-          RELEASED:
+          RELEASED: begin
             sessions[s].state = IDLE;
+            left_released[s] = 1;
+          end
           default: ;
         endcase
       end
@@ -356,6 +365,7 @@ package ofe_model_pkg;
             sessions[s].release_pending = 1;
           end else begin
             sessions[s].state = IDLE;
+            left_released[s] = 1;
           end
         end
       end

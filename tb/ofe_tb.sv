@@ -885,10 +885,29 @@ module ofe_tb;
     return commit_plan.size() == 0 && kill_plan.size() == 0 && trigger_plan.size() == 0;
   endfunction
 
+  // A port whose queue holds only killed sessions, none of which has shown a frame, and which has been
+  // quiet for 16 clk_tx cycles has skipped them: no later frame comes to resolve them at egress.
+  function automatic void settle_quiet_ports();
+    for (int p = 0; p < 8; p++) begin
+      bit only_skips = model.port_queue[p].size() != 0;
+      if (beat_index[p] != 0 || quiet_cycles[p] < 16)
+        continue;
+      foreach (model.port_queue[p][i]) begin
+        session_t info = model.sessions[model.port_queue[p][i]];
+        if (info.state != KILLED || info.frame_seen || model.pending_release.exists(model.port_queue[p][i]))
+          only_skips = 0;
+      end
+      if (only_skips)
+        model.settle_skips(p);
+    end
+  endfunction
+
   task automatic wait_settled(int limit = 20000);
     int count = 0;
     while (!settled() && count < limit) begin
       @(negedge clk_core);
+      if (trigger_plan.size() == 0 && commit_plan.size() == 0 && kill_plan.size() == 0)
+        settle_quiet_ports();
       count++;
     end
     if (count >= limit) begin
@@ -949,7 +968,12 @@ module ofe_tb;
         if (!ports[s / 4])
           continue;
         kind = model.acceptance(s, select);
-        if (kind == ACCEPT_UNKNOWN || model.sessions[s].status_pending || unknown_soon(s))
+        // a trigger still waiting for its acceptance edge decides the state that this one meets
+        // a session waiting for its release is left to the races run: whether a trigger meets it before or
+        // after the release depends on the clk_tx phase, which random traffic does not track
+        if (kind == ACCEPT_UNKNOWN || kind == ACCEPT_BY_STATUS || model.sessions[s].status_pending
+            || model.sessions[s].release_pending || unknown_soon(s)
+            || (model.trigger_held && model.trigger_data[s]))
           continue;
         if (kind == ACCEPT_SURE && $urandom_range(0, 99) < 45)
           mask[s] = 1;
