@@ -509,7 +509,7 @@ after its address is accepted.
      - ``IGNORED_VERDICTS``
      - RO
      - 0 (core)
-     - Ignored verdict selections, wrapping at 2^32, counted three edges after the verdict
+     - Ignored verdict selections, wrapping at 2^32, counted four edges after the verdict
    * - 0x0040 + 4k
      - ``SESSION_STATE[k]``
      - RO

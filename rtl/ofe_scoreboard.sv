@@ -219,8 +219,9 @@ module ofe_scoreboard #(
                       | (state_q[s] == RELEASED);
     assign timer_d[s] = (counting & ~core_rst) ? timer_q[s] + 1'b1 : '0;
 
-    assign ignore_d[s] = verdict_hit & ((state_q[s] == IDLE) | (state_q[s] == COMMITTED) | (state_q[s] == KILLED))
-                         & ~core_rst;
+    // Sessions that would ignore a verdict at this edge. The verdict itself is registered apart and met with
+    // this a cycle later, so that the verdict inputs reach only a register on their way to the counter.
+    assign ignore_d[s] = ((state_q[s] == IDLE) | (state_q[s] == COMMITTED) | (state_q[s] == KILLED)) & ~core_rst;
 
     assign advance[s] = release_hit & rel_sent[PORT] & (state_q[s] == COMMITTED) & ~core_rst;
 
@@ -275,6 +276,8 @@ module ofe_scoreboard #(
   endfunction
 
   logic [SESSIONS-1:0] drop_q;
+  logic [SESSIONS-1:0] verdict_q;
+  logic [SESSIONS-1:0] quiet_q;
   logic [SESSIONS-1:0] ignore_q;
   logic [5:0]          drop_sum_q;
   logic [5:0]          ignore_sum_q;
@@ -284,6 +287,8 @@ module ofe_scoreboard #(
   always_ff @(posedge clk) begin
     if (core_rst) begin
       drop_q <= '0;
+      verdict_q <= '0;
+      quiet_q <= '0;
       ignore_q <= '0;
       drop_sum_q <= '0;
       ignore_sum_q <= '0;
@@ -291,7 +296,9 @@ module ofe_scoreboard #(
       ignored_count_q <= '0;
     end else begin
       drop_q <= drop_d;
-      ignore_q <= ignore_d;
+      verdict_q <= vd_valid ? vd_mask : '0;
+      quiet_q <= ignore_d;
+      ignore_q <= verdict_q & quiet_q;
       drop_sum_q <= count_ones(drop_q);
       ignore_sum_q <= count_ones(ignore_q);
       drop_count_q <= drop_count_q + 32'(drop_sum_q);
