@@ -76,6 +76,7 @@ package ofe_model_pkg;
     bit [31:0]    drop_count;
     int unsigned  drop_slack;
     bit [31:0]    ignored_verdicts;
+    int unsigned  ignored_slack;
 
     // sessions and per-port frame order
     session_t     sessions [SESSIONS];
@@ -103,6 +104,7 @@ package ofe_model_pkg;
       drop_count = 0;
       drop_slack = 0;
       ignored_verdicts = 0;
+      ignored_slack = 0;
       trigger_held = 0;
       trigger_guard = 0;
       core_edge = 0;
@@ -231,6 +233,17 @@ package ofe_model_pkg;
       return word;
     endfunction
 
+    // a frame's IPID tells whether an advance that a reset left unknown took place
+    function void resolve_seq(int s, bit [15:0] frame_ipid);
+      if (seq_known[s])
+        return;
+      if (frame_ipid == ipid_other[s]) begin
+        seq[s] = seq_other[s];
+        ipid[s] = ipid_other[s];
+      end
+      seq_known[s] = 1;
+    endfunction
+
     // commit record and session advance
     function void write_record(int s, outcome_e outcome);
       logic [255:0] trigger = sessions[s].trigger;
@@ -310,6 +323,11 @@ package ofe_model_pkg;
       port_queue[p].push_back(s);
     endfunction
 
+    // an EXPIRED or RELEASED session whose guard time may have ended without the model knowing the edge
+    function bit guard_open(int s);
+      return !sessions[s].guard_exact && core_edge >= sessions[s].expired_low + guard_time;
+    endfunction
+
     // one clk_core core_edge: the verdict captured at it and the acceptance of the trigger captured at the one before
     function void step(bit trig_valid, logic [255:0] trig_data, bit vd_valid, bit vd_kill, bit [31:0] vd_mask);
       bit [31:0] verdict_now;
@@ -326,9 +344,14 @@ package ofe_model_pkg;
           IDLE, COMMITTED, KILLED:
             if (!sessions[s].status_pending)
               ignored_verdicts++;
+            else
+              ignored_slack++;
           QUEUED, WAITING:
             take_verdict(s, vd_kill);
           EXPIRED: begin
+            // once the guard time may have ended, the session may be KILLED already and ignore the verdict
+            if (guard_open(s))
+              ignored_slack++;
             sessions[s].state = KILLED;
             sessions[s].kill = 1;
             sessions[s].release_pending = 1;
@@ -336,6 +359,9 @@ package ofe_model_pkg;
               sessions[s].release_low = core_edge;
           end
           RELEASED: begin
+            // likewise IDLE already once the guard time may have ended
+            if (guard_open(s))
+              ignored_slack++;
             sessions[s].state = IDLE;
             left_released[s] = 1;
           end
@@ -502,6 +528,7 @@ package ofe_model_pkg;
       drop_count = 0;
       drop_slack = 0;
       ignored_verdicts = 0;
+      ignored_slack = 0;
       trigger_held = 0;
     endfunction
 

@@ -546,6 +546,12 @@ module ofe_tb;
       fail($sformatf("port %0d eg_tlast %b on beat %0d", p, last, b));
     if (user && b != 15)
       fail($sformatf("port %0d eg_tuser on beat %0d", p, b));
+    // beat 2 carries the IPID, which settles a sequence advance that a reset left unknown
+    if (b == 2 && s >= 0 && !frame_closing[p] && !model.seq_known[s] && !model.pending_release.exists(s)) begin
+      model.resolve_seq(s, {data[23:16], data[31:24]});
+      for (int i = 0; i < 16; i++)
+        frame_words[p][i] = model.frame_word_of(s, i);
+    end
     if (s != -1) begin
       if (frame_closing[p]) begin
         if (data == 0 && frame_words[p][b] != 0)
@@ -1021,7 +1027,12 @@ module ofe_tb;
                      model.drop_count + model.drop_slack));
     model.drop_count = data;
     model.drop_slack = 0;
-    check_read(16'h0014, model.ignored_verdicts, "IGNORED_VERDICTS");
+    reg_read(16'h0014, data);
+    if (data < model.ignored_verdicts || data > model.ignored_verdicts + model.ignored_slack)
+      fail($sformatf("IGNORED_VERDICTS %0d, expected %0d to %0d", data, model.ignored_verdicts,
+                     model.ignored_verdicts + model.ignored_slack));
+    model.ignored_verdicts = data;
+    model.ignored_slack = 0;
     check_read(16'h000C, 32'h0000_00FF, "PORT_STATUS");
     for (int k = 0; k < 4; k++) begin
       reg_read(16'h0040 + 16'(4 * k), data);
@@ -1153,6 +1164,11 @@ module ofe_tb;
     if (offset_ps > 0)
       #(offset_ps / 1000.0);
     hold_back(core_edge, core_edge + 8);
+    // a trigger already captured meets ports that the reset has not reached yet
+    if (model.trigger_held) begin
+      @(negedge clk_core);
+      #0.1;
+    end
     tx_rst_n = 0;
     assert_edge = core_edge;
     for (int p = 0; p < 8; p++) begin
@@ -1530,9 +1546,16 @@ module ofe_tb;
     plan_verdict(e0 + 10, 0, 32'h1 << 4);
     wait_edge(e0 + 30);
     core_reset_pulse(24);
-    wait_ready();
-    wait_cycles(20);
+    // the flush cannot end while the MAC holds the frame's beats, so the port stays not ready
+    wait_cycles(60);
+    begin
+      bit [31:0] data;
+      reg_read(16'h000C, data);
+      if (data[1])
+        fail($sformatf("PORT_STATUS %h: port 1 ready while its frame is held", data));
+    end
     ready_hold_low[1] = 0;
+    wait_ready();
     wait_cycles(100);
     single(4, e0);
     plan_verdict(e0 + 10, 0, 32'h1 << 4);
