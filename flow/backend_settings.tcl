@@ -21,6 +21,11 @@ set clock_mux_outputs {
 }
 
 # repair
+# Repair after the tree may size the scan flops that came in after the floorplan (SDFHx1 to x4, the same pins),
+# which synthesis leaves out. An SDFHx1 Gray pointer register took 134 ps from clock to QN in the first run at
+# 54% utilization, against the 150 ps bound on its crossing.
+set layout_dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
+lappend layout_dont_use SDFL*
 set setup_margin 5.0
 set hold_margin 5.0
 

@@ -4,7 +4,7 @@ source flow/backend_settings.tcl
 source flow/clock_procs.tcl
 source [expr {[info exists ::env(SKEW_SCHEDULE)] ? $::env(SKEW_SCHEDULE) : "signoff/skew_schedule.tcl"}]
 read_stage place_detail
-set_dont_use $dont_use
+set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 

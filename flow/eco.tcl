@@ -5,7 +5,7 @@ source flow/corners.tcl
 source flow/eco_procs.tcl
 read_db $build_dir/route.odb
 read_corners
-set_dont_use $dont_use
+set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # timing on the extracted routes

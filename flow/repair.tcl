@@ -4,7 +4,7 @@ source flow/backend_settings.tcl
 source flow/corners.tcl
 read_db $build_dir/cts.odb
 read_corners
-set_dont_use $dont_use
+set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
 report_tns > $report_dir/repair_before.rpt

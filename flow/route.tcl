@@ -4,7 +4,7 @@ source flow/backend_settings.tcl
 source flow/corners.tcl
 read_db $build_dir/repair.odb
 read_corners
-set_dont_use $dont_use
+set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -37,10 +37,11 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # floorplan
-# The outline follows the first full synthesis (EGRESS_FIFO_DEPTH 8, area 19,896 um2 with the macros): its
-# standard cells plus the ten macros at 54% of a 2:1 core.
+# The outline holds the standard cells of the netlist at EGRESS_FIFO_DEPTH 4 (12,890 um2 as the floorplan
+# counts them, before taps) plus the ten macros at 54% of a 2:1 core. The first full synthesis at depth 8
+# had 13,810.1 um2, which left the depth-4 netlist at 51.5%.
 set target_utilization 0.54
-set first_cell_area_um2 13810.1
+set first_cell_area_um2 12890.0
 set core_margin 2.16
 set macro_grid_y 2.16
 set macro_halo 2.16
