@@ -5,7 +5,7 @@ OWN_CHECK := scripts/own_check.sh
 EXPECT_FAILURE := scripts/expect_failure.sh
 CHECK_PYTHON ?= python3
 
-.PHONY: cts repair route eco fill final gds views checks checks-bad signoff
+.PHONY: cts repair route eco fill final gds views checks checks-bad signoff routed-reports
 
 # stages after placement, each a database of its own
 BACKEND_STAGES := cts repair route eco fill
@@ -48,6 +48,10 @@ $(BUILD)/views/ofe_top_%.sdc: $(BUILD)/ofe_top.spef flow/handoff_sdc.tcl $(CONST
 	$(call run_logged,handoff_sdc_$*,MODE=$* $(LAYOUT) flow/handoff_sdc.tcl)
 
 views: $(VIEWS)
+
+# worst endpoints of each clock on the routed layout's extraction, for the run records
+routed-reports: $(BUILD)/eco.odb
+	$(call run_logged,report_routed,$(LAYOUT) flow/report_routed.tcl)
 
 # own checks on the routed layout, one corner a session
 CHECK_LOGS := $(BUILD)/logs/checks

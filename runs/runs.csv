@@ -19,3 +19,6 @@ signoff-l1,654f4d0,sign-off of route-l1,-17.7,,,-564.5,-116.9,0,346,60.1,"verdic
 place-l3,adf7627,detailed placement,-122.3,269.0,528.8,-2173.9,-6.4,0,check_placement clean,,"placement of route-l3 with the M6 and M7 straps; a Gray pointer bound missed by 91.7 ps; repair after the tree and the ECO brought setup to -9.1 ps in signoff-l2"
 route-l3,adf7627,GDS,-8.9,,,-16.6,7.4,0,0 (router),60.0,"scoreboard group at the mean, M6 and M7 straps, ECO setup margin 20 ps; own clock checks pass: clk_core mean 326.4 ps and skew 55.3 ps at SS"
 signoff-l2,adf7627,sign-off of route-l3,-9.1,,,-39.2,6.2,0,0,59.9,"DRC clean; setup misses only on vd_valid into u_sb.ignore_q; shift-mode hold met"
+place-l4,5d93680,detailed placement,-191.6,328.8,585.6,,,0,check_placement clean,,"outline from the depth-4 netlist at 54%; before any timing repair, the SEQ advance adder in the scoreboard at -191.6 ps and a Gray pointer bound at -86.2 ps"
+route-l4a,5d93680,GDS,-1.5,253.9,548.3,-38.9,6.2,0,0 (router),62.9,"scan flops held at SDFHx1 after the tree; a Gray pointer register (SDFHx1, 134 ps clock to QN) missed its 150 ps crossing bound by 25.3 ps, four such endpoints"
+route-l4b,5d93680,GDS,24.9,258.6,541.4,0.0,6.0,0,0 (router),62.9,"scan flops sized by repair after the tree and by the ECO; Gray pointer bounds +23.2 ps; own checks pass: utilization 54.0%, clk_core mean 326.6 ps and skew 69.8 ps at SS"
