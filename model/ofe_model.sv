@@ -47,6 +47,7 @@ package ofe_model_pkg;
     longint       release_low;
     bit           frame_seen;
     bit           guard_exact;
+    bit           guard_free;
     longint       expired_low;
     longint       expired_high;
     bit           status_pending;
@@ -159,9 +160,18 @@ package ofe_model_pkg;
       session_t info = sessions[s];
       if (info.status_pending)
         return 2;
-      if ((info.state == EXPIRED || info.state == RELEASED) && !info.guard_exact)
-        return (core_edge >= info.expired_low + guard_time) ? 2 : 1;
-      if (info.state == QUEUED && !info.write_exact && core_edge >= info.write_edge + EXPIRY_CYCLES + guard_time)
+      // the guard time ends within the window of the entry to EXPIRED, and the status must have fallen after it
+      if ((info.state == EXPIRED || info.state == RELEASED) && info.guard_free)
+        return 2;
+      if ((info.state == EXPIRED || info.state == RELEASED) && !info.guard_exact) begin
+        if (core_edge < info.expired_low + guard_time)
+          return 1;
+        if (info.expired_high != NEVER && core_edge > info.expired_high + guard_time + 1)
+          return 0;
+        return 2;
+      end
+      if (info.state == QUEUED && !info.write_exact
+          && core_edge >= info.write_edge + EXPIRY_CYCLES + (info.guard_free ? 0 : guard_time))
         return 2;
       return int'(inflight_of(info.state));
     endfunction
@@ -316,16 +326,31 @@ package ofe_model_pkg;
         sessions[s].start_low = at_edge + 1;
         sessions[s].write_edge = at_edge + 3;
       end else begin
-        sessions[s].start_low = (port_start_low[p] + 16 > at_edge + 1) ? port_start_low[p] + 16 : at_edge + 1;
+        // A frame ahead in the port's order may still be skipped, which takes a cycle, not a frame's time, so
+        // the only sure bound on the start is the cycle after acceptance.
+        sessions[s].start_low = at_edge + 1;
         sessions[s].write_edge = sessions[s].start_low + 2;
       end
       port_start_low[p] = sessions[s].start_low;
       port_queue[p].push_back(s);
     endfunction
 
+    // GUARD_TIME changes while a session may be counting its guard time, which then ends at an edge that the
+    // model does not know: at its entry plus the new limit, or at the change where the new limit has passed
+    function void guard_changed();
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (sessions[s].state == EXPIRED || sessions[s].state == RELEASED
+            || ((sessions[s].state == QUEUED || sessions[s].state == WAITING) && !sessions[s].write_exact)) begin
+          sessions[s].guard_free = 1;
+          sessions[s].guard_exact = 0;
+        end
+      end
+    endfunction
+
     // an EXPIRED or RELEASED session whose guard time may have ended without the model knowing the edge
     function bit guard_open(int s);
-      return !sessions[s].guard_exact && core_edge >= sessions[s].expired_low + guard_time;
+      return sessions[s].guard_free
+             || (!sessions[s].guard_exact && core_edge >= sessions[s].expired_low + guard_time);
     endfunction
 
     // one clk_core core_edge: the verdict captured at it and the acceptance of the trigger captured at the one before
@@ -378,7 +403,7 @@ package ofe_model_pkg;
             sessions[s].state = WAITING;
           if (core_edge == sessions[s].write_edge + EXPIRY_CYCLES) begin
             sessions[s].state = EXPIRED;
-            sessions[s].guard_exact = 1;
+            sessions[s].guard_exact = !sessions[s].guard_free;
             sessions[s].expired_low = core_edge;
             sessions[s].expired_high = core_edge;
             sessions[s].release_low = core_edge + 1;
@@ -485,7 +510,7 @@ package ofe_model_pkg;
     function void resolve_guard(int s, bit inflight);
       session_t info = sessions[s];
       if (info.state == QUEUED && !info.write_exact && !inflight && !info.status_pending
-          && core_edge > info.write_edge + EXPIRY_CYCLES + guard_time) begin
+          && core_edge > info.write_edge + EXPIRY_CYCLES + (info.guard_free ? 0 : guard_time)) begin
         sessions[s].state = KILLED;
         sessions[s].kill = 1;
         sessions[s].release_pending = 1;
@@ -493,7 +518,8 @@ package ofe_model_pkg;
       end
       if (!(info.state == EXPIRED || info.state == RELEASED) || info.guard_exact || inflight)
         return;
-      if (core_edge < info.expired_low + guard_time + 1 || core_edge > info.expired_high + guard_time + 1) begin
+      if (!info.guard_free
+          && (core_edge < info.expired_low + guard_time + 1 || core_edge > info.expired_high + guard_time + 1)) begin
         error($sformatf("session %0d status fell at core_edge %0d, guard window %0d to %0d", s, core_edge,
                         info.expired_low + guard_time + 1, info.expired_high + guard_time + 1));
       end

@@ -246,7 +246,7 @@ module ofe_tb;
     end else if (pick < weight_early + weight_near && model.sessions[s].write_exact && high - 3 >= low) begin
       plan_kind[s] = PLAN_NEAR;
       plan_verdict(high - 3 + $urandom_range(0, 5), plan_kill[s], 32'h1 << s);
-    end else if (pick < weight_early + weight_near + weight_late + 10) begin
+    end else if (pick < weight_early + weight_near + weight_late) begin
       plan_kind[s] = PLAN_LATE;
     end else begin
       plan_kind[s] = PLAN_SILENT;
@@ -631,10 +631,11 @@ module ofe_tb;
     write_lock.get(1);
     cfg_slot();
     forever begin
+      // address and data carry other values whenever their valid is low
       axil_awvalid = !aw_done && slot >= aw_delay;
-      axil_awaddr = addr;
+      axil_awaddr = axil_awvalid ? addr : 16'($urandom);
       axil_wvalid = !w_done && slot >= w_delay;
-      axil_wdata = data;
+      axil_wdata = axil_wvalid ? data : $urandom;
       axil_wstrb = $urandom;
       axil_bready = aw_done && w_done && wait_slots >= b_delay;
       @(cfg_edge);
@@ -648,6 +649,8 @@ module ofe_tb;
         axil_bready = 0;
         axil_awvalid = 0;
         axil_wvalid = 0;
+        axil_awaddr = 16'($urandom);
+        axil_wdata = $urandom;
         break;
       end
       if (aw_done && w_done)
@@ -671,7 +674,7 @@ module ofe_tb;
     cfg_slot();
     forever begin
       axil_arvalid = !ar_done && slot >= ar_delay;
-      axil_araddr = addr;
+      axil_araddr = axil_arvalid ? addr : 16'($urandom);
       axil_rready = ar_done && wait_slots >= r_delay;
       @(cfg_edge);
       if (axil_arvalid && snap_arready)
@@ -682,6 +685,7 @@ module ofe_tb;
         @(negedge clk_core);
         axil_rready = 0;
         axil_arvalid = 0;
+        axil_araddr = 16'($urandom);
         break;
       end
       if (ar_done)
@@ -696,12 +700,26 @@ module ofe_tb;
     read_lock.put(1);
   endtask
 
+  // Sessions whose enable an access is changing: the order of the change and a trigger is free until the
+  // response, so random traffic leaves them alone.
+  bit [31:0] enable_changing = 0;
+
   task automatic reg_write(bit [15:0] addr, bit [31:0] data);
     bit [1:0] resp;
+    if (addr == 16'h0004)
+      enable_changing = model.session_enable ^ data;
+    if (addr == 16'h0008)
+      model.guard_changed();
     axil_write(addr, data, resp, $urandom_range(0, 1), $urandom_range(0, 1), $urandom_range(0, 1));
     if (resp !== 2'b00)
       fail($sformatf("write to %h answered %b", addr, resp));
     model_write(addr, data);
+    if (addr == 16'h0008)
+      model.guard_changed();
+    if (addr == 16'h0004) begin
+      wait_cycles(2);
+      enable_changing = 0;
+    end
   endtask
 
   task automatic reg_read(bit [15:0] addr, output bit [31:0] data);
@@ -978,6 +996,7 @@ module ofe_tb;
         // a session waiting for its release is left to the races run: whether a trigger meets it before or
         // after the release depends on the clk_tx phase, which random traffic does not track
         if (kind == ACCEPT_UNKNOWN || kind == ACCEPT_BY_STATUS || model.sessions[s].status_pending
+            || enable_changing[s]
             || model.sessions[s].release_pending || unknown_soon(s)
             || (model.trigger_held && model.trigger_data[s]))
           continue;
@@ -1184,12 +1203,19 @@ module ofe_tb;
 
   task automatic cfg_reset_pulse(int length_cycles);
     hold_back(core_edge, core_edge + length_cycles + 8);
+    // a trigger already captured meets the enables that the reset has not cleared yet
+    if (model.trigger_held) begin
+      @(negedge clk_core);
+      #0.1;
+    end
     cfg_rst_n = 0;
     cfg_reset_on = 1;
     cfg_phase_free_until = core_edge + 4;
+    model.guard_changed();
     model.session_enable = 0;
     model.guard_time = 1024;
     wait_cycles(length_cycles);
+    model.guard_changed();
     cfg_rst_n = 1;
     cfg_reset_on = 0;
     cfg_phase_free_until = core_edge + 12;
@@ -1614,6 +1640,19 @@ module ofe_tb;
       wait_settled();
       expect_outcome(4, OUTCOME_ABANDONED);
     end
+
+    // every port in mid-frame with three sessions queued behind it
+    wait_ports_idle(8'hFF);
+    wait_cycles(8);
+    fire('1, 0, e0);
+    wait_edge(e0 + 14);
+    @(negedge clk_core);
+    tx_reset_pulse(24);
+    wait_ready();
+    close_owed();
+    wait_settled();
+    for (int s = 0; s < 32; s++)
+      expect_outcome(s, OUTCOME_ABANDONED);
     final_checks();
   endtask
 
