@@ -33,7 +33,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -74,7 +74,8 @@
       "+test=cfg_reset +seed=1",
       "+test=all_resets +seed=1",
       "+test=axil +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=scan_mode +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -595,6 +595,9 @@ take under 40 seconds together.
    * - ``test=axil``
      - Every register, template loads and readback, SLVERR after a clk_core reset, and clk_core reset
        during AXI4-Lite traffic
+   * - ``test=scan_mode``
+     - ``scan_mode`` high without shifting, with clk_core and clk_tx still running: one frame from trigger
+       to egress on ``scan_clk`` alone, and no output change between ``scan_clk`` edges
 
 The testbench cannot see a FIFO write, so it uses the clk_tx edge count of the interface specification,
 section Egress, to place the write edge from the first ``eg_tvalid``. An assertion in the RTL bounds

@@ -282,6 +282,8 @@ module ofe_tb;
   task automatic core_cycle();
     logic [31:0] status = st_inflight;
     bit in_reset = !core_rst_n;
+    if (scan_run)
+      return;
 
     // cfg_phase and the AXI4-Lite outputs seen at the coming edge
     cfg_phase_seen = (cfg_phase === 1'b1);
@@ -431,6 +433,8 @@ module ofe_tb;
   end
 
   task automatic tx_cycle();
+    if (scan_run)
+      return;
     for (int p = 0; p < 8; p++) begin
       bit valid = eg_tvalid[p];
       bit ready;
@@ -1887,6 +1891,74 @@ module ofe_tb;
     final_checks();
   endtask
 
+  // Scan mode without shifting: every flip-flop runs on scan_clk, so the outputs change only at its rising
+  // edges, however clk_core and clk_tx run, and a frame still flows from trigger to egress.
+  bit      scan_run = 0;
+  realtime scan_rise = -1.0;
+  int      scan_beats = 0;
+  bit      scan_last_seen = 0;
+
+  always @(posedge scan_clk)
+    scan_rise = $realtime;
+
+  always @(eg_tvalid or eg_tdata or eg_tlast or eg_tuser or st_inflight or cfg_phase)
+    if (scan_run && scan_mode && $realtime != scan_rise)
+      fail($sformatf("outputs changed at %0.3f ns in scan mode, between scan_clk edges (last %0.3f ns)",
+                     $realtime, scan_rise));
+
+  // egress of port 0 sampled between scan_clk edges, against the frame that the model builds
+  task automatic scan_sample();
+    forever begin
+      @(negedge scan_clk);
+      if (eg_tvalid[0] === 1'b1 && !scan_last_seen) begin
+        bit [63:0] expected = model.frame_word_of(0, scan_beats);
+        if (eg_tdata[63:0] !== expected)
+          fail($sformatf("scan mode beat %0d is %h, expected %h", scan_beats, eg_tdata[63:0], expected));
+        if (eg_tlast[0] !== (scan_beats == 15) || eg_tuser[0] !== 1'b0)
+          fail($sformatf("scan mode beat %0d eg_tlast %b eg_tuser %b", scan_beats, eg_tlast[0], eg_tuser[0]));
+        scan_last_seen = eg_tlast[0];
+        scan_beats++;
+      end else if (eg_tvalid[0] === 1'b1 || eg_tvalid[7:1] !== 7'h00) begin
+        fail($sformatf("scan mode eg_tvalid %b after the frame", eg_tvalid));
+      end
+    end
+  endtask
+
+  task automatic test_scan_mode();
+    logic [255:0] trigger;
+    setup_sessions(32'h1, 4'b0001, 32'h1, 64);
+    wait_cycles(50);
+    scan_run = 1;
+    status_check_on = 0;
+    @(negedge clk_core);
+    trig_valid = 0;
+    vd_valid = 0;
+    scan_mode = 1;
+    fork
+      forever begin
+        #5.0 scan_clk = 1;
+        #5.0 scan_clk = 0;
+      end
+      scan_sample();
+    join_none
+    repeat (4) @(negedge scan_clk);
+    trigger = trigger_word(32'h1, 0);
+    model.accept(0, trigger, core_edge, 1);
+    trig_data = trigger;
+    trig_valid = 1;
+    @(negedge scan_clk);
+    trig_valid = 0;
+    repeat (6) @(negedge scan_clk);
+    vd_mask = 32'h1;
+    vd_kill = 0;
+    vd_valid = 1;
+    @(negedge scan_clk);
+    vd_valid = 0;
+    repeat (80) @(negedge scan_clk);
+    if (scan_beats != 16)
+      fail($sformatf("scan mode frame had %0d beats", scan_beats));
+  endtask
+
   // run and verdict
   initial begin
     model = new();
@@ -1908,6 +1980,7 @@ module ofe_tb;
       "all_resets": test_all_resets();
       "axil":       test_axil();
       "stress":     test_stress();
+      "scan_mode":  test_scan_mode();
       default:      fail($sformatf("no test %s", test_name));
     endcase
     finish_run();
