@@ -153,7 +153,7 @@ $(BUILD)/depth/%/synth.v: $(SYNTH_INPUTS)
 function-checks:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff-function -j $(THREADS)
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The README's test command. Every step runs even after a failure, and the closing line counts them.
 CI_STEPS := validate function-checks fifo-test ci-flow equivalence flow-check-bad place floorplan-check \
