@@ -227,10 +227,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# balance: within the limit, or as close as chains that keep to one clock can be
+# balance: within the limit (a pending row keeps a miss open), and in any case as close as chains that keep
+# to one clock can be
 if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
   set spread [expr {1.0 - double([tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::max {*}$lengths]}]
   set best [best_spread [dict values $counts] $scan_chain_count]
+  judge scan_balance [expr {$spread <= $scan_balance_limit + 0.005}] \
+    "chains spread [format %.1f [expr {100 * $spread}]]%, against [format %.0f [expr {100 * $scan_balance_limit}]]%"
   check {$spread <= max($scan_balance_limit, $best) + 0.005} \
     "chains spread [format %.1f [expr {100 * $spread}]]% where [format %.1f [expr {100 * $best}]]% can be had"
   set balance "spread [format %.1f [expr {100 * $spread}]]%, best that keeps to one clock [format %.1f [expr {100 * $best}]]%"
