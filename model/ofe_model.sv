@@ -66,6 +66,8 @@ package ofe_model_pkg;
     bit [31:0]    seq [SESSIONS];
     bit [15:0]    ipid [SESSIONS];
     bit           seq_known [SESSIONS];
+    // SEQ and IPID have no reset value: a session whose registers were never written may read anything
+    bit           seq_written [SESSIONS];
     bit [31:0]    seq_other [SESSIONS];
     bit [15:0]    ipid_other [SESSIONS];
     bit [63:0]    word0 [SESSIONS];

@@ -762,6 +762,7 @@ module ofe_tb;
       else
         model.seq[s] = data;
       model.seq_known[s] = 1;
+      model.seq_written[s] = 1;
     end else if (addr >= 16'h4000 && addr < 16'h4400) begin
       int s = (addr - 16'h4000) / 32;
       int w = ((addr - 16'h4000) % 32) / 8;
@@ -1077,7 +1078,12 @@ module ofe_tb;
     bit [31:0] ipid;
     reg_read(16'h0200 + 16'(8 * s), seq);
     reg_read(16'h0204 + 16'(8 * s), ipid);
-    if (model.seq_known[s]) begin
+    if (!model.seq_written[s]) begin
+      // never written since power-up, so any value stands
+      model.seq[s] = seq;
+      model.ipid[s] = ipid[15:0];
+      model.seq_known[s] = 1;
+    end else if (model.seq_known[s]) begin
       if (seq != model.seq[s] || ipid[15:0] != model.ipid[s])
         fail($sformatf("session %0d SEQ %h IPID %h, expected %h %h", s, seq, ipid[15:0], model.seq[s], model.ipid[s]));
     end else begin
