@@ -101,3 +101,57 @@ counter and decodes the ignored selections a cycle later.
 A coverage run on the same sources (signoff-cov) stopped because the workload run of the bench fails.
 Not run yet in any whole run: the bench, gatesim, coverage, mutants, power and static IR drop, the two
 bench goals, and the record of figures.
+
+signoff-l3
+----------
+
+The third whole run read route-l4b: RTL 5d93680 (the verdict registered apart from the ignored-selection
+decode), the outline at 54% and scan flops sized after the tree, with the sources of commit 6c94b74 and
+its ten-run bench. It ran with four threads in a checkout of that commit and ended SIGNOFF FAIL after
+52 minutes, with every measured item met except gate-level simulation. The failures were pending
+rows that had gone stale (setup at SS, power, static drop), and these::
+
+    fail synth/test=order,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL session 16 SEQ
+         b6cc4e5b IPID c4b8, expected 00000000 0000
+    fail synth/test=cfg_reset,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL st_inflight[9]
+         is 1, expected 0 (state 0)
+    fail synth/test=stress,seed=2: ... session 8 SEQ 5e7f20d7 IPID a627, expected 00000000 0000
+
+The same three runs failed on the final netlist, and the seven others passed on both netlists from every
+start. ``SEQ`` and ``IPID`` have no reset value, and the bench expected zero in sessions that the run
+never wrote; the bench now reads those as found. The cfg_reset miss is a trigger that meets a
+``SESSION_ENABLE`` write while the access is in flight, where the specification leaves the order free;
+random traffic now leaves sessions whose enable is changing alone (commit 164513b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +24.1 / +64.3 / +83.8, on a Gray pointer bound at SS
+   * - Hold slack, func, SS / TT / FF (ps)
+     - +17.5 / +11.6 / +5.7
+   * - Setup slack, shift, SS (ns)
+     - +3.85
+   * - Clock arrival at SS, clk_core / clk_tx / clk_cfg (ps)
+     - 324.5 / 324.3 / 320.4
+   * - Clock skew, worst domain (ps)
+     - 73.7
+   * - Port skew at SS (ps)
+     - 28.1 (limit 47.1)
+   * - Power at TT on the workload run (mW)
+     - 85.76, of which macros 48.88 and clock 12.08
+   * - Static IR drop, VDD / VSS
+     - 1.19% / 1.19% (limit 3%)
+   * - DRC markers outside the stock rules
+     - 0
+   * - Cell area (um2)
+     - 15,868
+   * - Wire length (m)
+     - 1.03
+   * - Coverage, lines / branches
+     - 97.5% / 95.7%
+   * - Mutants caught, all / control
+     - 29 of 30 / 16 of 20, with the ten-run bench of 6c94b74; the later bench catches 30 of 30 and 18 of 20
+       (so-fn3)

@@ -5,7 +5,9 @@ The first synthesis of the complete RTL, at ``EGRESS_FIFO_DEPTH`` 8, gave 90,463
 registers, in 19,896 um2 with the ten macros (13,810 um2 of standard cells). The synthesis estimate missed
 clk_core by 250 ps and clk_cfg by 287 ps. The outline was frozen on this run: 13,810 um2 of cells and
 6,086 um2 of macros at 54% on a 2:1 core give 271.62 x 135.81 um (503 rows of 5,030 sites), with channels
-of 34.47 um between the bank pairs.
+of 34.47 um between the bank pairs. Since route-l4a the outline holds the depth-4 netlist of RTL 5d93680
+(84,687 cells, 12,890 um2 of standard cells as the floorplan counts them) at 54.0%: a core of
+265.14 x 132.57 um (491 rows) and a die of 269.46 x 136.89 um, with channels of 32.85 um.
 
 Cell counts
 -----------
