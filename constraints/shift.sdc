@@ -26,9 +26,11 @@ set_input_delay {*}$outside_scan -min 0.0 $shift_inputs
 set_output_delay {*}$outside_scan -max [expr {0.50 * $scan_period}] [all_outputs]
 set_output_delay {*}$outside_scan -min 0.0 [all_outputs]
 
-# While shifting, scan_en selects every flop's scan input, so a synchronizer's functional D input is never
-# captured. The clk_core and clk_tx trees meet only through these inputs, and under scan_clk their skew is
-# no hold hazard. The scan shift simulation of the netlist shows every chain shifting with these D inputs live.
+# Synchronizer first stages stay off the chains and, while shifting, capture from the other clock's tree.
+# What they capture reaches only D pins of scan flops, which take their scan input while shifting, so a hold
+# miss here corrupts nothing that shifts; the floorplan check fails any first stage with another load. The
+# clk_core and clk_tx trees meet only through these inputs. The scan shift simulation of the netlist shows
+# every chain shifting with these D inputs live.
 set_false_path -hold -to [get_pins {g_port*.u_fifo.u_rd_ptr_sync.sync_q1*/D g_port*.u_fifo.u_wr_ptr_sync.sync_q1*/D}]
 set_false_path -hold -to [get_pins {g_port*.u_fifo.u_flush_sync.sync_q1*/D}]
 

@@ -227,6 +227,46 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The shift mode's false hold paths end at synchronizer first stages (constraints/shift.sdc). They are safe
+# because a first stage, left off the chains, feeds only D pins of scan flops, which take their scan input
+# while shifting. Each first stage's loads are traced through buffers and inverters.
+proc stage_loads {net} {
+  set nets [list $net]
+  set found {}
+  for {set index 0} {$index < [llength $nets] && $index < 1000} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found [list $inst [[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength [[lindex $nets $index] getBTerms]]} { lappend found [list port ""] }
+  }
+  return $found
+}
+set first_stages 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![is_register $master] || [is_scan_register $master]} continue
+  set name [plain_name $inst]
+  set excluded 0
+  foreach pattern $scan_exclude { if {[string match $pattern $name]} { set excluded 1 } }
+  if {$excluded} continue
+  if {![first_stage $inst [clock_of $inst]]} continue
+  incr first_stages
+  set output [$inst findITerm QN]
+  if {$output eq "NULL"} { set output [$inst findITerm Q] }
+  foreach load [stage_loads [$output getNet]] {
+    lassign $load load_inst pin
+    check {$load_inst ne "port" && [is_scan_register [[$load_inst getMaster] getName]] && $pin eq "D"} \
+      "synchronizer first stage $name drives [expr {$load_inst eq "port" ? "a port" : "[plain_name $load_inst]/$pin"}]"
+  }
+}
+check {$first_stages > 0} "no synchronizer first stage found"
+
 # balance: within the limit (a pending row keeps a miss open), and in any case as close as chains that keep
 # to one clock can be
 if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
@@ -285,4 +325,4 @@ if {[llength $failures]} {
   puts "check_floorplan $stage: [llength $failures] failures"
   exit 1
 }
-puts "check_floorplan $stage: pass ($chains chains, $balance)"
+puts "check_floorplan $stage: pass ($chains chains, $balance, $first_stages synchronizer first stages feeding scan flops alone)"

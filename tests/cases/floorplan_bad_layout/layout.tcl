@@ -1,4 +1,4 @@
-# Breaks a copy of the placed design in four ways that the floorplan check must report.
+# Breaks a copy of the placed design in five ways that the floorplan check must report.
 set block [ord::get_db_block]
 
 # bank 0 turned back to R0, so its pins face the west edge
@@ -40,3 +40,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# a Gray pointer's first synchronizer stage also drives a scan flop's scan input
+set stage [find_instance {g_port[0].u_fifo.u_rd_ptr_sync.sync_q1[0]$_DFF_P_}]
+set stage_net [[$stage findITerm QN] getNet]
+set victim $picked(clk_cfg)
+[$victim findITerm SI] disconnect
+[$victim findITerm SI] connect $stage_net
