@@ -22,3 +22,5 @@ signoff-l2,adf7627,sign-off of route-l3,-9.1,,,-39.2,6.2,0,0,59.9,"DRC clean; se
 place-l4,5d93680,detailed placement,-191.6,328.8,585.6,,,0,check_placement clean,,"outline from the depth-4 netlist at 54%; before any timing repair, the SEQ advance adder in the scoreboard at -191.6 ps and a Gray pointer bound at -86.2 ps"
 route-l4a,5d93680,GDS,-1.5,253.9,548.3,-38.9,6.2,0,0 (router),62.9,"scan flops held at SDFHx1 after the tree; a Gray pointer register (SDFHx1, 134 ps clock to QN) missed its 150 ps crossing bound by 25.3 ps, four such endpoints"
 route-l4b,5d93680,GDS,24.9,258.6,541.4,0.0,6.0,0,0 (router),62.9,"scan flops sized by repair after the tree and by the ECO; Gray pointer bounds +23.2 ps; own checks pass: utilization 54.0%, clk_core mean 326.6 ps and skew 69.8 ps at SS"
+signoff-l3,5d93680,sign-off of route-l4b,24.1,,,0.0,5.7,0,0,,"all measured items met except gate-level simulation of three bench runs; static drop 1.19%, power 85.76 mW at TT"
+signoff-l4,5d93680,sign-off of route-l4b,24.1,,,0.0,5.7,0,0,,"SIGNOFF PASS with --record on the sources of f357ddb"

@@ -155,3 +155,43 @@ random traffic now leaves sessions whose enable is changing alone (commit 164513
    * - Mutants caught, all / control
      - 29 of 30 / 16 of 20, with the ten-run bench of 6c94b74; the later bench catches 30 of 30 and 18 of 20
        (so-fn3)
+
+signoff-l4
+----------
+
+The fourth whole run read the same layout, route-l4b, with the sources of commit f357ddb: the bench of
+eleven runs with the fixes above, and no pending row of sign-off's own. It ran with four threads and
+``--record`` in a checkout of that commit and ended SIGNOFF PASS after 51 minutes, with 28 checks passed
+and six not applicable (no frozen view, no antenna rules in the kit, no rebuilt view, no hardened block,
+no planted fault, and the record written rather than compared). Its figures are in ``runs/signoff.csv``.
+
+Excerpt of the report::
+
+    PASS  slack        39 of 39 items passed, 1324 s
+    PASS  bench        16 of 16 items passed, 1566 s
+    PASS  ir           2 of 2 items passed, 1748 s
+    PASS  gatesim      22 of 22 items passed, 2721 s
+    PASS  drc          3 of 3 items passed, 2946 s
+    PASS  mutants      2 of 2 items passed, 3074 s
+            note: control: set aside by rule, without proof, and redrawn: 95. ...
+            note: survivor 106 (control): rtl/ofe_fire.sv:345: 's2_beat_q == 4'd0' stuck at 1, in the
+                  logic of g_port[1].u_fire.beat0_valid
+    SIGNOFF PASS ofe_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack, clocks, drop and DRC equal those of signoff-l3 on the same layout. What changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-l4
+   * - Gate-level simulation
+     - 11 runs on the synthesized and the final netlist, each from three random starts and all ones
+   * - Mutants caught, all / control
+     - 30 of 30 / 19 of 20 (mutant 95 set aside by sign-off's rule and redrawn)
+   * - Coverage, lines / branches
+     - 97.5% / 95.7%
+   * - Power at TT on the workload run (mW)
+     - 85.73, of which macros 48.87 and clock 12.08
+   * - Static IR drop, VDD / VSS
+     - 1.19% / 1.19%
