@@ -3,7 +3,7 @@ Umpqua-OFE design review
 
 The plan was reviewed by reading it against the requirements and working concrete cases through it,
 and nothing was run in the review itself. Cases R1 to R14 come from the first reading and F1 to F6 from
-a second one. Each fix now stands in the interface specification or the implementation plan. High
+a second one; F7 and F8 come from sign-off runs of the layout. Each fix now stands in the interface specification or the implementation plan. High
 marks a wrong frame, a hung session or a missed target, medium a fault that costs function or margin
 in some cases, and low an inconvenience with a simple rule.
 
@@ -179,3 +179,12 @@ in some cases, and low an inconvenience with a simple rule.
      - The scoreboard group is taken out of the skew schedule, so the state and timer registers are
        clocked at the mean and the verdict path keeps its 269 ps without hold buffers.
      - Sign-off slack at SS on ``vd_*``, hold at FF, clock-tree script
+   * - F8
+     - The second sign-off run (signoff-l2) missed setup by 9.1 ps on ``vd_valid`` into the register of
+       ignored selections behind ``IGNORED_VERDICTS``, which decoded the verdict against every session's
+       state in the cycle of capture.
+     - Medium
+     - The verdict is registered apart for the counter, beside the registered sessions that would ignore
+       it, and the two meet a cycle later; ``IGNORED_VERDICTS`` counts four edges after the verdict.
+     - Sign-off slack at SS (signoff-l4 meets it by 24.1 ps), ``make formal``, bench final checks of
+       ``IGNORED_VERDICTS``
