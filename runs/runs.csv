@@ -24,3 +24,4 @@ route-l4a,5d93680,GDS,-1.5,253.9,548.3,-38.9,6.2,0,0 (router),62.9,"scan flops h
 route-l4b,5d93680,GDS,24.9,258.6,541.4,0.0,6.0,0,0 (router),62.9,"scan flops sized by repair after the tree and by the ECO; Gray pointer bounds +23.2 ps; own checks pass: utilization 54.0%, clk_core mean 326.6 ps and skew 69.8 ps at SS"
 signoff-l3,5d93680,sign-off of route-l4b,24.1,,,0.0,5.7,0,0,,"all measured items met except gate-level simulation of three bench runs; static drop 1.19%, power 85.76 mW at TT"
 signoff-l4,5d93680,sign-off of route-l4b,24.1,,,0.0,5.7,0,0,,"SIGNOFF PASS with --record on the sources of f357ddb"
+signoff-l5,5d93680,GDS and sign-off of route-l5,24.1,,,0.0,5.7,0,0,62.8,"make signoff from a clean checkout of cbf8fd8 on a new machine; SIGNOFF PASS, 29 passed, record equal to signoff-l4; own checks, scan shift and four-state simulations pass"

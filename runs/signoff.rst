@@ -195,3 +195,44 @@ Slack, clocks, drop and DRC equal those of signoff-l3 on the same layout. What c
      - 85.73, of which macros 48.87 and clock 12.08
    * - Static IR drop, VDD / VSS
      - 1.19% / 1.19%
+
+signoff-l5
+----------
+
+The fifth whole run was ``make signoff`` in a fresh checkout of commit cbf8fd8 on a replaced machine, with
+an empty build folder: every stage from synthesis to the GDS was rebuilt from committed files (eight
+threads), and the sign-off, the own checks, their bad inputs, the scan shift simulation, the four-state
+simulation, the formal proof and the FIFO test ran after it. The sources of the layout are those of
+route-l4b, and the rebuilt layout, route-l5, gave the same figures: the record check, which holds a run's
+main figures within 2% of ``runs/signoff.csv`` (written by signoff-l4), passed on all 18 items, and the
+slacks, drop, power and clock figures below equal signoff-l4's to the digits reported. It ended SIGNOFF
+PASS with 29 checks passed and five not applicable, 54 minutes from the first stage to the last script.
+
+Excerpt of the report::
+
+    PASS  bench        16 of 16 items passed, 157 s
+    PASS  slack        39 of 39 items passed, 529 s
+    PASS  gatesim      22 of 22 items passed, 1082 s
+    PASS  drc          3 of 3 items passed, 1120 s
+    PASS  mutants      2 of 2 items passed, 1189 s
+            note: survivor 95 (control): rtl/ofe_fire.sv:209: '!halt' stuck at 1, in the logic of
+                  g_port[4].u_fire.need_head
+            note: survivor 106 (control): rtl/ofe_fire.sv:345: 's2_beat_q == 4'd0' stuck at 1, in the
+                  logic of g_port[1].u_fire.beat0_valid
+    PASS  ir           2 of 2 items passed, 1356 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ofe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Own checks in the same run::
+
+    clk_cfg     405 registers  mean  322.9  min  320.1  max  327.2  skew   7.2
+    clk_core  20896 registers  mean  326.6  min  308.7  max  378.5  skew  69.8
+    clk_tx      708 registers  mean  323.6  min  315.7  max  332.3  skew  16.6
+    PASS: all 16 chains of build/ofe_top/stitched.v shift at their reported lengths
+    xcheck: 0 of 1187 samples unknown, on 0 signals, checked from 22.706 ns to 839.529 ns
+
+Setup +24.1 ps (func, SS), hold +17.5 ps at SS and +5.7 ps at FF, static drop 1.19%, power 85.73 mW at TT,
+coverage 97.5% of lines and 95.7% of branches, and mutants 30 of 30: all as in signoff-l4. What differs is
+the control draw: mutant 95, which sign-off's rule set aside in signoff-l4, was not set aside this time and
+counts as a survivor, so 18 of 20 control mutants were caught (90%, within the bar). Both survivors are
+reasoned equivalent in the README; neither was proven.
