@@ -608,6 +608,24 @@ The FIFO is tested alone with ``ofe_tx`` at every depth from 4 to 8, at line rat
 phase swept in 16 steps across one clk_core period. It checks 16 clk_tx cycles a frame and the
 three-edge rule from write to ``eg_tvalid``.
 
+Where the model cannot know an edge, the testbench checks a bound in its place, and some orders are left to
+one run alone. These are the bench's known limits, found by reading the model and the bench:
+
+- Random traffic leaves alone a session that waits for its release, since whether a trigger meets it
+  before or after the release depends on the clk_tx phase, which the model does not track. Only
+  ``test=races`` sends a trigger against a release.
+- A frame accepted on a port that is not idle is bounded only by the cycle after its acceptance, since a
+  frame ahead of it may be skipped in one cycle. The poison checks of such frames near their expiry are
+  loose by the same margin.
+- After a change of ``GUARD_TIME`` while a session may be counting its guard time, the end of that guard
+  time is not timed: the verdict that meets it may be counted or ignored.
+- ``DROP_COUNT`` and ``IGNORED_VERDICTS`` are checked as ranges where a drop or a verdict meets an edge
+  that the model does not know, and as exact counts elsewhere.
+- Random traffic leaves alone sessions whose ``SESSION_ENABLE`` bit an access is changing, since the order
+  of that change and a trigger is free until the response.
+- The FIFO write itself is not visible at the ports; its edge is placed from the first ``eg_tvalid``, as
+  above.
+
 The session state machine is proved with SBY: legal codes only, the timer zero at every entry to
 WAITING and to EXPIRED, bounded WAITING, exactly one verdict owed for each rise of ``st_inflight``,
 IDLE only after both release and verdict or guard time, and a cover for every state and transition.

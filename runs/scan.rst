@@ -49,5 +49,6 @@ The checker reported::
     Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free ... inputs held at constants:
     scan_en=0 ... boxes, compared at their pins alone: 10
 
-It took 28 s. Chains were not flushed in simulation, so shift mode itself is unchecked beyond the trace of
-the floorplan check.
+It took 28 s. In that run chains were not yet flushed in simulation, so shift mode itself was unchecked
+beyond the trace of the floorplan check. The scan shift simulation of the final netlist (``make scan-sim``)
+came later; in signoff-l5 all 16 chains shifted at their reported lengths.
