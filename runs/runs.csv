@@ -25,3 +25,10 @@ route-l4b,5d93680,GDS,24.9,258.6,541.4,0.0,6.0,0,0 (router),62.9,"scan flops siz
 signoff-l3,5d93680,sign-off of route-l4b,24.1,,,0.0,5.7,0,0,,"all measured items met except gate-level simulation of three bench runs; static drop 1.19%, power 85.76 mW at TT"
 signoff-l4,5d93680,sign-off of route-l4b,24.1,,,0.0,5.7,0,0,,"SIGNOFF PASS with --record on the sources of f357ddb"
 signoff-l5,5d93680,GDS and sign-off of route-l5,24.1,,,0.0,5.7,0,0,62.8,"make signoff from a clean checkout of cbf8fd8 on a new machine; SIGNOFF PASS, 29 passed, record equal to signoff-l4; own checks, scan shift and four-state simulations pass"
+synth-l6,5d93680,synthesis,9,,,,,,,,"trial: constraints named at synthesis as it names cells in kept modules; clock met by the estimate; 85,990 cells, 18,953 um2"
+place-l6,5d93680,detailed placement,-20.4,,,-155.0,30.0,0,check_placement clean,,"trial of synth-l6; worst -28.8 ps on a Gray pointer bound; utilization 54.3% at the floorplan"
+route-l6,5d93680,GDS,26.4,,,0.0,7.3,0,0 (router),63.0,"trial of synth-l6; own check: clk_core skew 81.8 ps at SS over 80, from the FIFO's gated branches; not adopted"
+signoff-l6,5d93680,sign-off of route-l6,28.8,,,0.0,4.7,0,0,63.0,"SIGNOFF FAIL on the record check alone (wire length +3.0%); static drop 1.59%"
+cts-l6b,5d93680,clock tree,,,,,,,,,"trial: gates more than 25 ps off the mean hung again; clk_core skew 157.1 ps after the tree; stopped"
+cts-l6c,5d93680,clock tree,,,,,,,,,"trial: delay ahead of gates more than 20 ps early; skew 86.4 ps after the tree; stopped"
+cts-l6d,5d93680,clock tree,,,,,,,,,"trial: 34 gates later than every free register hung again; skew 86.7 ps after the tree; stopped"
