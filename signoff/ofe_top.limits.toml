@@ -91,3 +91,8 @@ max = 5
 [[goal]]
 figure = "bench_frame_tx_cycles"
 max = 16
+
+# outline at RTL freeze: 54% starting utilization of the depth-4 netlist on a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 36887
