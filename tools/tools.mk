@@ -31,3 +31,6 @@ SIM_GATE_RUN = $(call SIM_RUN,$(1),$(2),$(3)) $(SIM_THREADS) -nospecify --timesc
 tools-present:
 	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) signoff; do \
 	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; done
+
+# synthesis log: every constraint line applied
+SYNTH_LOG_CHECK = tools/synth_log_check.sh
