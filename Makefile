@@ -12,13 +12,15 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan place ci function-checks picture ci-flow equivalence early floorplan-check floorplan-check-bad flow-check-bad \
+.PHONY: help synth synth-constraints synth-constraints-bad floorplan place ci function-checks picture ci-flow equivalence early floorplan-check floorplan-check-bad flow-check-bad \
   image reports depth-counts validate FORCE
 .DELETE_ON_ERROR:
 
 help:
 	@echo "Targets:"
 	@echo "  synth                synthesis of $(TOP) into $(BUILD)/synth.v"
+	@echo "  synth-constraints    the synthesis log holds no constraint line that synthesis could not apply"
+	@echo "  synth-constraints-bad  the same on a constraint that names nothing, which must fail"
 	@echo "  floorplan            outline, macros, pins, guides and power grid ($(BUILD)/pdn.odb)"
 	@echo "  place                scan, global placement, chains and detailed placement ($(BUILD)/placed.def)"
 	@echo "  ci-flow              synthesis through global placement and stitching, with the flow's checks"
@@ -60,6 +62,20 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth
 
 synth: $(BUILD)/synth.v
 
+# Synthesis only warns about a constraint line that it cannot apply, so its log is read for them.
+synth-constraints: $(BUILD)/synth.v
+	$(SYNTH_LOG_CHECK) $(BUILD)/logs/synth.log
+
+# a copy of the constraints with one line that names nothing in the synthesized netlist
+SYNTH_BAD := $(BUILD)/synth_bad
+synth-constraints-bad: $(SYNTH_INPUTS)
+	@rm -rf $(SYNTH_BAD) && mkdir -p $(SYNTH_BAD)/constraints
+	@cp $(CONSTRAINTS) $(SYNTH_BAD)/constraints/
+	@cat tests/cases/synth_constraints_bad/extra.sdc >> $(SYNTH_BAD)/constraints/crossings.sdc
+	-@$(SYNTHESIZE) $(SYNTH_BAD) $(SYNTH_BAD)/constraints/func.sdc $(RTL_FILES) > $(SYNTH_BAD)/synth.log 2>&1
+	$(EXPECT_FAILURE) $(SYNTH_BAD)/check.log tests/cases/synth_constraints_bad/expected \
+	  $(SYNTH_LOG_CHECK) $(SYNTH_BAD)/synth.log
+
 # layout stages, each a script of its own that saves a database
 STAGES := floorplan pdn scan_insert place_global scan_stitch place_detail
 floorplan_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl flow/geometry.tcl flow/regions.tcl flow/pins.tcl
@@ -97,15 +113,18 @@ floorplan-check: $(BUILD)/place_detail.odb
 	@tail -1 $(BUILD)/logs/check_floorplan.log
 
 # Each bad case breaks a copy of the layout in the check's own session; the check has to fail, and say why.
+FLOORPLAN_BAD_CASES := floorplan_bad_layout floorplan_bad_scan
 floorplan-check-bad: $(BUILD)/place_detail.odb
 	@mkdir -p $(BUILD)/logs
-	@if STAGE=place_detail CHECK_CASE=tests/cases/floorplan_bad_layout $(LAYOUT) flow/check_floorplan.tcl \
-	    > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
-	  echo "floorplan-check-bad: the check passed a broken layout"; exit 1; fi
-	@while read -r expected; do \
-	  grep -q "FAIL: .*$$expected" $(BUILD)/logs/check_floorplan_bad.log || \
-	    { echo "floorplan-check-bad: no failure on '$$expected'"; exit 1; }; done < tests/cases/floorplan_bad_layout/expected
-	@echo "floorplan-check-bad: the broken layout fails as expected"
+	@for name in $(FLOORPLAN_BAD_CASES); do \
+	  log=$(BUILD)/logs/check_$$name.log; \
+	  if STAGE=place_detail CHECK_CASE=tests/cases/$$name $(LAYOUT) flow/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "floorplan-check-bad: the check passed $$name"; exit 1; fi; \
+	  while read -r expected; do \
+	    grep -q "FAIL: .*$$expected" $$log || { echo "floorplan-check-bad: $$name has no failure on '$$expected'"; exit 1; }; \
+	  done < tests/cases/$$name/expected; \
+	  echo "floorplan-check-bad: $$name fails as expected"; \
+	done
 
 flow-check-bad: $(BUILD)/scan_stitch.odb
 	@mkdir -p $(BUILD)/logs
@@ -156,7 +175,7 @@ function-checks:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The README's test command. Every step runs even after a failure, and the closing line counts them.
-CI_STEPS := validate function-checks fifo-test ci-flow equivalence flow-check-bad place floorplan-check \
+CI_STEPS := validate function-checks fifo-test synth-constraints synth-constraints-bad ci-flow equivalence flow-check-bad place floorplan-check \
   floorplan-check-bad early
 ci:
 	@passed=0; failed=0; \

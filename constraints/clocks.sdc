@@ -1,3 +1,14 @@
+# Cells inside modules: the flat netlist of the layout and sign-off joins every level of hierarchy with a dot,
+# while synthesis keeps the modules and joins each kept level with a slash. A query names such a level with a
+# bar, tries the flat name and then the kept one, and stops the constraints if neither finds anything.
+proc block_objects {query path} {
+  foreach separator {. /} {
+    set objects [$query -quiet [string map [list | $separator] $path]]
+    if {[llength $objects]} { return $objects }
+  }
+  error "$query: nothing is named [string map {| .} $path]"
+}
+
 set core_period 941.176
 set tx_period 2560.0
 
@@ -8,7 +19,7 @@ create_clock -name clk_tx -period $tx_period [get_ports clk_tx]
 # the mux's fixed leaf pin. It rises and falls with the first and second clk_core edges and rises again with
 # the fifth, so its period is two clk_core periods and its high phase half of one.
 create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5} \
-    [get_pins u_clk_rst.u_cfg_mux.u_out/Y]
+    [block_objects get_pins u_clk_rst|u_cfg_mux|u_out/Y]
 set cfg_period [expr {2 * $core_period}]
 
 # setup 3% of each period, hold 8 ps

@@ -14,7 +14,7 @@ set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_core]
 
 # At depth 4 the egress refill loop leaves about 410 ps for both Gray pointer crossings together, so each
 # pointer is held to 150 ps from its register to the first synchronizer stage, which places the two side by side.
-set_max_delay -ignore_clock_latency 150 -from [get_cells {g_port*.u_fifo.wr_gray_q*}] \
-    -to [get_pins {g_port*.u_fifo.u_wr_ptr_sync.sync_q1*/D}]
-set_max_delay -ignore_clock_latency 150 -from [get_cells {g_port*.u_fifo.rd_gray_q*}] \
-    -to [get_pins {g_port*.u_fifo.u_rd_ptr_sync.sync_q1*/D}]
+set_max_delay -ignore_clock_latency 150 -from [block_objects get_cells {g_port*.u_fifo|wr_gray_q*}] \
+    -to [block_objects get_pins {g_port*.u_fifo|u_wr_ptr_sync|sync_q1*/D}]
+set_max_delay -ignore_clock_latency 150 -from [block_objects get_cells {g_port*.u_fifo|rd_gray_q*}] \
+    -to [block_objects get_pins {g_port*.u_fifo|u_rd_ptr_sync|sync_q1*/D}]
