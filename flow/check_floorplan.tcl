@@ -176,6 +176,7 @@ proc chain_loads {net} {
 
 set on_chain {}
 set lengths {}
+set chains_of {}
 set chains 0
 for {set chain 0} {[$block findBTerm "$scan_in_port\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
@@ -206,6 +207,7 @@ for {set chain 0} {[$block findBTerm "$scan_in_port\[$chain\]"] ne "NULL"} {incr
     check {![first_stage $last [clock_of $last]]} "chain $chain ends on a synchronizer first stage"
   }
   lappend lengths $length
+  if {[llength $clocks] == 1} { dict lappend chains_of [lindex $clocks 0] $length }
   incr chains
 }
 check {$chains == $scan_chain_count} "$chains scan chains, not $scan_chain_count"
@@ -267,19 +269,39 @@ foreach inst [$block getInsts] {
 }
 check {$first_stages > 0} "no synchronizer first stage found"
 
-# balance: within the limit (a pending row keeps a miss open), and in any case as close as chains that keep
-# to one clock can be
-if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
-  set spread [expr {1.0 - double([tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::max {*}$lengths]}]
-  set best [best_spread [dict values $counts] $scan_chain_count]
-  judge scan_balance [expr {$spread <= $scan_balance_limit + 0.005}] \
-    "chains spread [format %.1f [expr {100 * $spread}]]%, against [format %.0f [expr {100 * $scan_balance_limit}]]%"
-  check {$spread <= max($scan_balance_limit, $best) + 0.005} \
-    "chains spread [format %.1f [expr {100 * $spread}]]% where [format %.1f [expr {100 * $best}]]% can be had"
-  set balance "spread [format %.1f [expr {100 * $spread}]]%, best that keeps to one clock [format %.1f [expr {100 * $best}]]%"
+# balance: clk_cfg and clk_tx fill one chain each, and the clk_core chains keep within the limit of each other
+# (a pending row keeps a miss open), and in any case as close as their flop count allows
+check {0 ni $lengths} "empty scan chain"
+foreach clock {clk_cfg clk_tx clk_core} wanted [list 1 1 [expr {$scan_chain_count - 2}]] {
+  set own [expr {[dict exists $chains_of $clock] ? [llength [dict get $chains_of $clock]] : 0}]
+  check {$own == $wanted} "$clock has $own chains of its own, not $wanted"
+}
+proc grouped {number} { regsub -all {\d(?=(\d{3})+(\.|$))} $number {&,} }
+if {[dict exists $chains_of clk_core]} {
+  set core_lengths [dict get $chains_of clk_core]
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  set spread [expr {1.0 - double($shortest) / $longest}]
+  set best [best_spread [list [dict get $counts clk_core]] [llength $core_lengths]]
+  set percent [format %.1f [expr {100 * $spread}]]
+  judge scan_balance [expr {$spread <= $scan_balance_limit}] \
+    "clk_core chains spread $percent%, against [format %.0f [expr {100 * $scan_balance_limit}]]%"
+  check {$spread <= max($scan_balance_limit, $best)} \
+    "clk_core chains spread $percent% where [format %.1f [expr {100 * $best}]]% can be had"
+  set balance "[llength $core_lengths] clk_core chains of [grouped $shortest] to [grouped $longest] flops, spread $percent%"
 } else {
-  lappend failures "empty scan chain"
-  set balance ""
+  set balance "no clk_core chain"
+}
+
+# shift time, set by the longest chain
+if {[llength $lengths]} {
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set share [expr {double($total) / $scan_chain_count}]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set above [format %.1f [expr {100 * ($longest / $share - 1)}]]
+  set shift "longest chain [grouped $longest] flops, $above% above an even share of [grouped [format %.1f $share]]"
+} else {
+  set shift "no scan chain"
 }
 
 # clock gates' test enables and the scan enable's tree
@@ -315,14 +337,18 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $report_dir/check_floorplan.rpt w]
-puts $report "chains $chains lengths [join $lengths { }] $balance"
+puts $report "chains $chains lengths [join $lengths { }]"
+puts $report $balance
+puts $report $shift
 puts $report "scan flops by clock $counts"
 puts $report "scan enable tree: [llength $tree] nets, at most $most loads"
 foreach failure $failures { puts $report "FAIL: $failure" }
 close $report
+puts "scan: $balance"
+puts "scan: $shift"
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL: $failure" }
   puts "check_floorplan $stage: [llength $failures] failures"
   exit 1
 }
-puts "check_floorplan $stage: pass ($chains chains, $balance, $first_stages synchronizer first stages feeding scan flops alone)"
+puts "check_floorplan $stage: pass ($chains chains, $first_stages synchronizer first stages feeding scan flops alone)"
