@@ -6,6 +6,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_offset_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_wire_layer M5
+# Without a bound the tree builder spends skew on timing: 77 ps of clk_core skew after the tree, against 62.
+set clock_skew_bound 50.0
+# a gate drives this many registers without a buffer of its own
+set gate_branch_limit 8
 # The tree builder takes its leaf slew from a clock-path max transition. Sign-off allows 60 ps at TT, and the
 # same figure held at SS keeps the leaves short: clk_core skew at placement fell from 76 to 45 ps.
 set clock_slew_aim 60.0

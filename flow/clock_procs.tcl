@@ -373,3 +373,139 @@ proc align_scan_branches {} {
   }
   delete_clock [get_clocks scan_probe]
 }
+
+# A clock gate's branch: the buffer of its own, if the tree builder gave it one, and the registers below.
+# Empty where the branch holds anything else or is wider than a gate drives alone.
+proc gate_branch {gate} {
+  global gate_branch_limit
+  set buffer ""
+  set loads [loads_of [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    set loads [loads_of [[$buffer findITerm Y] getNet]]
+  }
+  if {![llength $loads] || [llength $loads] > $gate_branch_limit} { return {} }
+  foreach iterm $loads {
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { return {} }
+  }
+  list $buffer $loads
+}
+
+# registers' mean arrival, and the worst slew in the branch, at the registers or at a buffer's input
+proc branch_figures {gate registers} {
+  set pins [concat $registers [loads_of [[$gate findITerm GCLK] getNet]]]
+  list [iterms_mean $registers] [iterms_worst_slew $pins]
+}
+
+# where a branch's buffer goes: at its registers, or beside its gate where the gate stands apart from them
+proc branch_point {gate registers place} {
+  if {$place eq "gate"} { return [$gate getLocation] }
+  centre $registers
+}
+
+# the entry whose mean comes nearest the target, any within the slew aim first
+proc pick_branch {entries target slew_aim} {
+  set best ""
+  foreach entry $entries {
+    lassign $entry choice mean slew
+    set error [expr {abs($mean - $target) + ($slew > $slew_aim ? 1000.0 + $slew : 0.0)}]
+    if {$best eq "" || $error < $best_error} { set best $choice; set best_error $error }
+  }
+  return $best
+}
+
+# The tree builder gives each gate's net a buffer of its own, which legalizing put up to 30 um from the gate
+# where rows are full, and hangs the gates by its own estimate of their branches, so gated registers landed
+# from 45 ps before to 60 ps after the free ones. Each branch is built again on its own: the gate in one of
+# its three threshold flavours and no buffer, or one offset buffer at the registers, whichever brings them
+# nearest the free registers' mean within the slew aim. A buffer goes at the registers or beside the gate. A branch's choice changes only its gate's output
+# load, so all branches are tried together, one choice at a time. A buffer that legalizing moves away from
+# its registers is taken out again, and its branch keeps its best choice without one.
+proc even_gated_branches {clock} {
+  global clock_offset_buffers clock_slew_aim
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+    if {$clock in [lmap item [get_property $clock_pin clocks] { get_name $item }]} { lappend gates $inst }
+  }
+  set branches {}
+  set gated {}
+  foreach inst $gates {
+    set branch [gate_branch $inst]
+    if {![llength $branch]} continue
+    lassign $branch buffer registers
+    if {$buffer ne ""} { drop_buffer $buffer }
+    lappend branches [list $inst $registers [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}]]
+    foreach iterm $registers { dict set gated [$iterm getId] 1 }
+  }
+  estimate_parasitics -placement
+  set free {}
+  foreach pin [domain_pins $clock] {
+    if {![dict exists $gated [[sta::sta_to_db_pin $pin] getId]]} { lappend free [arrival $pin] }
+  }
+  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+
+  set db [ord::get_db]
+  set choices {}
+  foreach flavour {SL L R} { lappend choices [list $flavour none registers] }
+  foreach cell $clock_offset_buffers {
+    foreach place {registers gate} { lappend choices [list SL $cell $place] }
+  }
+  set index 0
+  foreach branch $branches { set figures($index) {}; incr index }
+  foreach choice $choices {
+    lassign $choice flavour cell place
+    set added {}
+    foreach branch $branches {
+      lassign $branch gate registers base
+      $gate swapMaster [$db findMaster ${base}_$flavour]
+      if {$cell ne "none"} {
+        lappend added [add_buffer [[$gate findITerm GCLK] getNet] $registers $cell trial [branch_point $gate $registers $place]]
+      }
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach branch $branches {
+      lappend figures($index) [list $choice {*}[branch_figures {*}[lrange $branch 0 1]]]
+      incr index
+    }
+    foreach buffer $added { drop_buffer $buffer }
+  }
+
+  # best choice of each branch, and its best without a buffer
+  set index 0
+  set placed {}
+  foreach branch $branches {
+    lassign $branch gate registers base
+    set best($index) [pick_branch $figures($index) $target $clock_slew_aim]
+    set bare($index) [pick_branch [lsearch -all -inline -index {0 1} $figures($index) none] $target $clock_slew_aim]
+    lassign $best($index) flavour cell place
+    $gate swapMaster [$db findMaster ${base}_$flavour]
+    if {$cell ne "none"} {
+      set location [branch_point $gate $registers $place]
+      set buffer [add_buffer [[$gate findITerm GCLK] getNet] $registers $cell gate_branch $location]
+      lappend placed [list $index $buffer $location]
+    }
+    incr index
+  }
+  detailed_placement
+
+  set moved 0
+  foreach entry $placed {
+    lassign $entry index buffer location
+    lassign $location x y
+    lassign [$buffer getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) <= 10000} { keep $buffer; continue }
+    drop_buffer $buffer
+    lassign [lindex $branches $index] gate registers base
+    set best($index) $bare($index)
+    $gate swapMaster [$db findMaster ${base}_[lindex $bare($index) 0]]
+    incr moved
+  }
+  estimate_parasitics -placement
+  set counts {}
+  for {set index 0} {$index < [llength $branches]} {incr index} { dict incr counts [join $best($index) +] }
+  puts "even_gated_branches $clock: [llength $branches] branches aimed at [format %.1f $target] ps,\
+    $moved buffers moved away and taken out; [lsort -stride 2 -index 1 -integer -decreasing $counts]"
+}

@@ -10,8 +10,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # trees on all three roots
 set_max_transition -clock_path $clock_slew_aim [all_clocks]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none -max_skew $clock_skew_bound
 set_propagated_clock [all_clocks]
+even_gated_branches clk_core
 detailed_placement
 estimate_parasitics -placement
 report_schedule "after the tree"
