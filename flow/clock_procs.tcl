@@ -417,10 +417,11 @@ proc pick_branch {entries target slew_aim} {
 # The tree builder gives each gate's net a buffer of its own, which legalizing put up to 30 um from the gate
 # where rows are full, and hangs the gates by its own estimate of their branches, so gated registers landed
 # from 45 ps before to 60 ps after the free ones. Each branch is built again on its own: the gate in one of
-# its three threshold flavours and no buffer, or one offset buffer at the registers, whichever brings them
-# nearest the free registers' mean within the slew aim. A buffer goes at the registers or beside the gate. A branch's choice changes only its gate's output
-# load, so all branches are tried together, one choice at a time. A buffer that legalizing moves away from
-# its registers is taken out again, and its branch keeps its best choice without one.
+# its three threshold flavours and no buffer, or one offset buffer at the registers or beside the gate,
+# whichever brings the registers nearest the free registers' mean within the slew aim. A branch's choice
+# changes only its gate's output load, so all branches are tried together, one choice at a time. A buffer
+# that legalizing moves away from where it was put is taken out again, and its branch keeps its best choice
+# without one.
 proc even_gated_branches {clock} {
   global clock_offset_buffers clock_slew_aim
   set gates {}
