@@ -33,7 +33,13 @@ help:
 	@echo "  reports              worst paths by clock and where each unit landed ($(BUILD)/reports)"
 	@echo "  depth-counts         cell counts at each egress FIFO depth from 4 to 8"
 	@echo "  validate             sign-off's reading of signoff/$(TOP).toml"
-	@echo "  ci                   all of the above that CI runs"
+	@echo "  cts .. fill, final, gds  the stages after placement (mk/backend.mk)"
+	@echo "  views                hand-off views in $(BUILD)/views; views-read reads each once, views-read-bad must fail"
+	@echo "  checks, checks-bad   the own checks on the routed layout, and on their broken inputs"
+	@echo "  skew-table RUN=name  the measured skew schedule in doc/skew_schedule.rst, from make checks"
+	@echo "  formal, formal-bad   the SBY proofs and covers, and the proofs on broken copies, which must fail"
+	@echo "  signoff              every stage to the GDS and views, then sign-off and every own check"
+	@echo "  ci                   the README's test command: the steps that CI runs"
 	@echo "Variables: THREADS=$(THREADS) (threads of each tool run)"
 
 # A stage is redone when the content of its inputs changes: each stamp holds their checksums and the command,

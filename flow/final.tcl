@@ -8,7 +8,7 @@ read_libraries
 # The DEF goes out before extraction, which drops the router's patches.
 write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
-write_abstract_lef -bloat_occupied_layers $build_dir/ofe_top.lef
+write_verilog -include_pwr_gnd -remove_cells {FILLER*} $build_dir/final_pg.v
 
 # one RC set in this kit, so one SPEF serves both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -5,7 +5,7 @@ OWN_CHECK := scripts/own_check.sh
 EXPECT_FAILURE := scripts/expect_failure.sh
 CHECK_PYTHON ?= python3
 
-.PHONY: cts repair route eco fill final gds views checks checks-bad signoff routed-reports
+.PHONY: cts repair route eco fill final gds views views-read views-read-bad skew-table checks checks-bad signoff routed-reports
 
 # stages after placement, each a database of its own
 BACKEND_STAGES := cts repair route eco fill
@@ -22,8 +22,8 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 fill: $(BUILD)/fill.odb
 
-# hand-off: DEF, netlist, abstract and parasitics, then the GDS
-FINAL_FILES := $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/ofe_top.lef $(BUILD)/ofe_top.spef
+# hand-off: DEF, netlists and parasitics, then the GDS
+FINAL_FILES := $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_pg.v $(BUILD)/ofe_top.spef
 
 $(BUILD)/final.def: $(BUILD)/fill.odb flow/final.tcl flow/eco_procs.tcl $(FLOW_COMMON)
 	$(call run_logged,final,$(LAYOUT) flow/final.tcl)
@@ -37,17 +37,71 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 
 gds: $(BUILD)/final.gds
 
-# timing views one corner a session, and both modes' constraints as resolved on the tree
-VIEWS := $(foreach corner,$(CORNERS),$(BUILD)/views/ofe_top_$(corner).lib) \
-  $(foreach mode,$(MODES),$(BUILD)/views/ofe_top_$(mode).sdc)
+# Hand-off views in one folder. The timing model and the constraints of each mode and corner are written in
+# a session of their own, and the rest are links to the final files.
+VIEW_DIR := $(BUILD)/views
+SCENES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+LINKED_VIEWS := $(VIEW_DIR)/ofe_top.gds $(VIEW_DIR)/ofe_top.v $(VIEW_DIR)/ofe_top_pg.v $(VIEW_DIR)/ofe_top.spef
+VIEWS := $(LINKED_VIEWS) $(VIEW_DIR)/ofe_top.lef \
+  $(foreach scene,$(SCENES),$(VIEW_DIR)/ofe_top_$(scene).lib $(VIEW_DIR)/ofe_top_$(scene).sdc)
+OPENROAD ?= openroad -no_splash -threads $(THREADS)
+STA ?= sta -no_splash -threads $(THREADS)
+scene_of = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)))
 
-$(BUILD)/views/ofe_top_%.lib: $(BUILD)/ofe_top.spef flow/views.tcl $(CONSTRAINTS)
-	$(call run_logged,views_$*,CORNER=$* $(LAYOUT) flow/views.tcl)
+$(VIEW_DIR)/ofe_top_%.lib: $(BUILD)/fill.odb $(BUILD)/ofe_top.spef flow/views.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(call run_logged,views_$*,$(call scene_of,$*) $(LAYOUT) flow/views.tcl)
 
-$(BUILD)/views/ofe_top_%.sdc: $(BUILD)/ofe_top.spef flow/handoff_sdc.tcl $(CONSTRAINTS)
-	$(call run_logged,handoff_sdc_$*,MODE=$* $(LAYOUT) flow/handoff_sdc.tcl)
+$(VIEW_DIR)/ofe_top_%.sdc: $(BUILD)/fill.odb $(BUILD)/ofe_top.spef flow/handoff_sdc.tcl flow/backend_settings.tcl \
+    $(CONSTRAINTS) $(FLOW_COMMON)
+	$(call run_logged,handoff_sdc_$*,$(call scene_of,$*) $(LAYOUT) flow/handoff_sdc.tcl)
+
+$(VIEW_DIR)/ofe_top.lef: $(BUILD)/fill.odb flow/abstract.tcl $(FLOW_COMMON)
+	$(call run_logged,abstract,$(LAYOUT) flow/abstract.tcl)
+
+$(VIEW_DIR)/ofe_top.gds: $(BUILD)/final.gds
+$(VIEW_DIR)/ofe_top.v: $(BUILD)/final.v
+$(VIEW_DIR)/ofe_top_pg.v: $(BUILD)/final_pg.v
+$(VIEW_DIR)/ofe_top.spef: $(BUILD)/ofe_top.spef
+$(LINKED_VIEWS):
+	@mkdir -p $(@D)
+	@ln -f $< $@ 2>/dev/null || cp $< $@
 
 views: $(VIEWS)
+
+# Each view read once by the tool that chip integration uses, and a record of the reads. Every read runs even
+# after a failure; the record fails on a read that failed, found nothing or warned.
+READ_DIR := $(VIEW_DIR)/read
+VIEW_READS := abstract gds netlist_pg $(foreach scene,$(SCENES),timing_$(scene) model_$(scene))
+views-read: $(VIEWS)
+	@rm -rf $(READ_DIR) && mkdir -p $(READ_DIR) $(BUILD)/reports
+	-@THREADS=$(THREADS) BUILD_DIR=$(BUILD) $(OPENROAD) -exit flow/read_abstract.tcl > $(READ_DIR)/abstract.log 2>&1
+	-@$(PYTHON_EXE) flow/read_gds.py $(VIEW_DIR)/ofe_top.gds $(READ_DIR) > $(READ_DIR)/gds.log 2>&1
+	-@THREADS=$(THREADS) BUILD_DIR=$(BUILD) $(OPENROAD) -exit flow/read_netlist_pg.tcl > $(READ_DIR)/netlist_pg.log 2>&1
+	-@for scene in $(SCENES); do \
+	  mode=$${scene%_*}; corner=$${scene#*_}; \
+	  BUILD_DIR=$(BUILD) MODE=$$mode CORNER=$$corner $(STA) -exit flow/read_timing.tcl > $(READ_DIR)/timing_$$scene.log 2>&1; \
+	  BUILD_DIR=$(BUILD) MODE=$$mode CORNER=$$corner $(STA) -exit flow/read_model.tcl > $(READ_DIR)/model_$$scene.log 2>&1; \
+	done
+	$(CHECK_PYTHON) scripts/views_record.py $(VIEW_DIR) $(BUILD)/reports/views_read.rpt $(VIEW_READS)
+
+# The reads on broken views under tests/cases, where each must fail: an abstract cut short, constraints that
+# source an installed file, and a record with no read behind it.
+views-read-bad: $(VIEW_DIR)/ofe_top.v
+	$(EXPECT_FAILURE) $(BAD)/views_truncated_lef.log tests/cases/views_bad/truncated_lef.expected \
+	  env THREADS=$(THREADS) BUILD_DIR=$(BUILD) VIEW_LEF=tests/cases/views_bad/truncated.lef RECORD_DIR=$(BAD)/views \
+	  $(OPENROAD) -exit flow/read_abstract.tcl
+	$(EXPECT_FAILURE) $(BAD)/views_sourcing_sdc.log tests/cases/views_bad/sourcing_sdc.expected \
+	  env BUILD_DIR=$(BUILD) MODE=func CORNER=slow VIEW_SDC=tests/cases/views_bad/sourcing.sdc RECORD_DIR=$(BAD)/views \
+	  $(STA) -exit flow/read_timing.tcl
+	$(EXPECT_FAILURE) $(BAD)/views_no_reads.log tests/cases/views_bad/no_reads.expected \
+	  $(CHECK_PYTHON) scripts/views_record.py tests/cases/views_bad $(BAD)/views_read.rpt abstract
+
+# The measured skew schedule in doc/, from the clock-tree check's tables of the functional mode (make checks).
+# RUN names the run whose layout and checks they are.
+skew-table:
+	@test -n "$(RUN)" || { echo "skew-table: name the run, as in RUN=signoff-l6"; exit 1; }
+	$(CHECK_PYTHON) scripts/skew_table.py $(RUN) $(BUILD)/reports/clock_tree_func_slow.tsv \
+	  $(BUILD)/reports/clock_tree_func_fast.tsv doc/skew_schedule.rst
 
 # worst endpoints of each clock on the routed layout's extraction, for the run records
 routed-reports: $(BUILD)/eco.odb
@@ -89,8 +143,11 @@ signoff: $(BUILD)/final.gds $(VIEWS)
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
+	$(MAKE) --no-print-directory views-read || status=1; \
+	$(MAKE) --no-print-directory views-read-bad || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
+	$(MAKE) --no-print-directory formal-bad || status=1; \
 	$(MAKE) --no-print-directory fifo-test || status=1; \
 	exit $$status

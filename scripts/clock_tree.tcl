@@ -67,6 +67,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set failures {}
 set lines [list "clock_tree $mode $corner ($stage)"]
+set table {}
 foreach tree [lsort [dict keys $trees]] {
   set times [dict get $trees $tree]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -74,6 +75,7 @@ foreach tree [lsort [dict keys $trees]] {
   set means($tree) $mean
   lappend lines [format "  %-8s %6d registers  mean %6.1f  min %6.1f  max %6.1f  skew %5.1f" $tree [llength $times] \
     $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $skew]
+  lappend table [join [list tree $tree - $tree [llength $times] [format %.1f $mean] [format %.1f $skew] - - -] \t]
   if {$skew > $skew_limit} { lappend failures "$tree skew [format %.1f $skew] ps over $skew_limit" }
   # insertion is bounded in the functional mode at the slow corner, where the neighbours' budgets are set
   if {$mode eq "func" && $corner eq "slow"} {
@@ -93,6 +95,8 @@ foreach group [dict keys $skew_schedule] {
   foreach iterm [dict get $members $group] {
     set offset [expr {[arrival $iterm] - $means($clock)}]
     lappend offsets $offset
+    lappend table [join [list pin [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] $group $clock - - - \
+      $planned [format %.1f [arrival $iterm]] [format %.1f $offset]] \t]
     if {abs($offset - $planned) > $schedule_tolerance} {
       lappend failures "$group [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] offset [format %.1f $offset] ps, planned $planned"
     }
@@ -105,6 +109,13 @@ file mkdir $report_dir
 set report [open $report_dir/clock_tree_${mode}_$corner.rpt w]
 puts $report [join [concat $lines [lmap failure $failures { string cat "FAIL: " $failure }]] \n]
 close $report
+# Measured arrivals for the hand-off schedule table. A broken case under tests/cases writes none.
+if {![info exists ::env(CHECK_CASE)]} {
+  set channel [open $report_dir/clock_tree_${mode}_$corner.tsv w]
+  puts $channel [join {kind name group clock registers mean skew planned arrival offset} \t]
+  puts $channel [join $table \n]
+  close $channel
+}
 foreach line $lines { puts $line }
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] { puts "FAIL: $failure" }
