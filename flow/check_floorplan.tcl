@@ -336,7 +336,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set report [open $report_dir/check_floorplan.rpt w]
+# a broken case under tests/cases writes a report of its own, so that it never stands for the layout's
+set report_name [expr {[info exists ::env(CHECK_CASE)] ? "check_floorplan_[file tail $::env(CHECK_CASE)]" : "check_floorplan"}]
+set report [open $report_dir/$report_name.rpt w]
 puts $report "chains $chains lengths [join $lengths { }]"
 puts $report $balance
 puts $report $shift

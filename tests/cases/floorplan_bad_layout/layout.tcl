@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
 }
 
 # a Gray pointer's first synchronizer stage also drives a scan flop's scan input
-set stage [find_instance {g_port[0].u_fifo.u_rd_ptr_sync.sync_q1[0]$_DFF_P_}]
-set stage_net [[$stage findITerm QN] getNet]
+set first_stage_cell [find_instance {g_port[0].u_fifo.u_rd_ptr_sync.sync_q1[0]$_DFF_P_}]
+set stage_net [[$first_stage_cell findITerm QN] getNet]
 set victim $picked(clk_cfg)
 [$victim findITerm SI] disconnect
 [$victim findITerm SI] connect $stage_net
