@@ -75,6 +75,7 @@
       "+test=all_resets +seed=1",
       "+test=axil +seed=1",
       "+test=stress +seed=2",
+      "+test=reconfig +seed=1",
       "+test=scan_mode +seed=1"
     ]
   },

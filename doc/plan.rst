@@ -299,10 +299,14 @@ Clock gates take ``scan_en`` on their test enable. In shift mode ``scan_mode`` a
 high by case analysis, every flop runs on scan_clk through the root muxes, and every port is timed
 against scan_clk.
 
-The chains are divided by flop count. With about 17,000 scan flops, clk_tx holds about 650 (output
-stages and read sides) and clk_cfg a few hundred, so each takes one chain, and clk_core takes 14 chains
-of about 1,100 flops, balanced to within 10%. The two small chains are shorter than the others. The
-longest chain sets the shift time, about 11 us a load at 100 MHz.
+The chains are divided by flop count. The clk_cfg and clk_tx flops fill one chain each, and clk_core
+takes the other 14 chains, balanced to within 10% of each other (the shortest holds at least 90% of the
+flops of the longest). The two small chains are shorter than the others. The longest chain sets the shift
+time, and it is reported against an even share of all scan flops over the 16 chains.
+
+The placed design has 21,941 scan flops, of which 403 are on clk_cfg and 680 on clk_tx (output stages
+and read sides), so each clk_core chain holds 1,489 or 1,490. The longest chain is 8.7% above the even
+share of 1,371.3 flops, and a load takes 14.9 us at 100 MHz.
 
 Size
 ----
@@ -593,6 +597,9 @@ take under 40 seconds together.
      - All three resets together from a random state of traffic
    * - ``test=stress``
      - Random traffic with random and bursty ``eg_tready`` on every port
+   * - ``test=reconfig``
+     - Random traffic while ``SESSION_ENABLE`` bits and ``GUARD_TIME`` are rewritten, with guard times
+       short enough to end under traffic and verdicts placed around their end
    * - ``test=axil``
      - Every register, template loads and readback, SLVERR after a clk_core reset, and clk_core reset
        during AXI4-Lite traffic
@@ -606,25 +613,45 @@ the same latency.
 
 The FIFO is tested alone with ``ofe_tx`` at every depth from 4 to 8, at line rate, with the clk_tx
 phase swept in 16 steps across one clk_core period. It checks 16 clk_tx cycles a frame and the
-three-edge rule from write to ``eg_tvalid``.
+three-edge rule from write to ``eg_tvalid``. At each phase this FIFO test (``make fifo-test``) also
+applies the clk_core and clk_tx resets at their minimum length, alone and together, in each clk_core
+cycle of a write pointer crossing, a read pointer crossing and a flush report crossing of the depth-4
+port, 720 cases in all. After each one every port must turn ready only on a flush report that follows
+every reset that clk_core has seen, and traffic must resume with every beat in order.
 
-Where the model cannot know an edge, the testbench checks a bound in its place, and some orders are left to
-one run alone. These are the bench's known limits, found by reading the model and the bench:
+Every run with random traffic also triggers sessions that wait for a release, a skip or the end of a
+guard time, and sessions whose ``SESSION_ENABLE`` bit is being written. The model predicts acceptance
+exactly where the interface specification fixes the edge. Where the order is free, the testbench takes
+the outcome from ``st_inflight``, whose bit after E1 shows the state that met the trigger and whose bit
+after E2 shows an acceptance, so each selected session is either a new frame or one drop. A verdict that
+meets the end of a guard time counts as ignored exactly when ``st_inflight`` fell before its edge. Both
+counters are then compared exactly.
 
-- Random traffic leaves alone a session that waits for its release, since whether a trigger meets it
-  before or after the release depends on the clk_tx phase, which the model does not track. Only
-  ``test=races`` sends a trigger against a release.
-- A frame accepted on a port that is not idle is bounded only by the cycle after its acceptance, since a
-  frame ahead of it may be skipped in one cycle. The poison checks of such frames near their expiry are
-  loose by the same margin.
-- After a change of ``GUARD_TIME`` while a session may be counting its guard time, the end of that guard
-  time is not timed: the verdict that meets it may be counted or ignored.
-- ``DROP_COUNT`` and ``IGNORED_VERDICTS`` are checked as ranges where a drop or a verdict meets an edge
-  that the model does not know, and as exact counts elsewhere.
-- Random traffic leaves alone sessions whose ``SESSION_ENABLE`` bit an access is changing, since the order
-  of that change and a trigger is free until the response.
-- The FIFO write itself is not visible at the ports; its edge is placed from the first ``eg_tvalid``, as
-  above.
+The edges that bound these windows come from the specification and from egress. A skipped frame of an
+idle port is released at its start edge, or later while the port's previous record is pending. A sent
+frame is released only after beat 15 minus ``EGRESS_FIFO_DEPTH`` (beat 11) has left the FIFO, and by the
+later of three edges after its verdict and five clk_core cycles after that beat left. A frame queued behind
+another starts at least 16 edges after each frame ahead that will surely be sent. Its beat 0 write lies
+after the frame ahead made room for it and at least three clk_tx edges before beat 0 is presented, and a
+commit near its expiry must leave it clean before that window and poisoned after it. A guard time that a
+``GUARD_TIME`` write meets ends at the old limit, at the new one or at the write, for any write edge
+within the access, and a ``SESSION_ENABLE`` bit takes either value until the write's response. Every
+frame that the model places exactly must show its beat 0 at the clk_tx edge that the three-edge rule
+gives.
+
+These are the bench's known limits, found by reading the model and the bench:
+
+- The FIFO write itself is not visible at the ports. Its edge is placed from the first ``eg_tvalid``, as
+  above, and bounded from the beats that egress presents.
+- ``DROP_COUNT`` is a range for a trigger that meets the release of a clk_core reset, because the
+  specification does not fix the edge at which the synchronized reset ends. ``test=core_reset`` and
+  ``test=all_resets`` send such triggers.
+- Random traffic leaves a session alone for the two cycles in which ``st_inflight`` has not yet told
+  whether its last trigger was accepted, and while its frame before the last is still unseen at egress. A
+  verdict for a session whose acceptance is not yet told waits one edge, and a verdict at E1 goes ahead.
+- A session that meets two ``GUARD_TIME`` writes within one guard time keeps no window for its end, which
+  is then taken from ``st_inflight`` unchecked. Each run reports how often this happens, and it has not
+  happened in the runs so far.
 
 The session state machine is proved with SBY: legal codes only, the timer zero at every entry to
 WAITING and to EXPIRED, bounded WAITING, exactly one verdict owed for each rise of ``st_inflight``,

@@ -19,5 +19,5 @@ fifo-test: $(fifo_test_sources)
 	  || { tail -n 20 $(FIFO_TEST_DIR)/fifo.log; exit 1; }
 	@grep -qx 'FIFO TEST PASS' $(FIFO_TEST_DIR)/fifo.log && ! grep -q 'FIFO TEST FAIL' $(FIFO_TEST_DIR)/fifo.log \
 	  || { tail -n 20 $(FIFO_TEST_DIR)/fifo.log; echo 'fifo-test: failed' >&2; exit 1; }
-	@grep '^depth' $(FIFO_TEST_DIR)/fifo.log
+	@grep -E '^(depth|reset sweep)' $(FIFO_TEST_DIR)/fifo.log
 	@echo 'fifo-test: passed'

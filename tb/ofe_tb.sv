@@ -226,13 +226,14 @@ module ofe_tb;
   endfunction
 
   // verdict plans of accepted sessions
-  typedef enum int {PLAN_NONE, PLAN_EARLY, PLAN_NEAR, PLAN_LATE, PLAN_SILENT} plan_e;
+  typedef enum int {PLAN_NONE, PLAN_EARLY, PLAN_NEAR, PLAN_LATE, PLAN_GUARD, PLAN_SILENT} plan_e;
   plan_e  plan_kind [32];
   bit     plan_kill [32];
   bit     auto_verdicts = 0;
   int     weight_early = 60;
   int     weight_near = 10;
   int     weight_late = 20;
+  int     weight_guard = 0;
   int     kill_percent = 25;
 
   function automatic void plan_session(int s);
@@ -246,8 +247,13 @@ module ofe_tb;
     end else if (pick < weight_early + weight_near && model.sessions[s].write_exact && high - 3 >= low) begin
       plan_kind[s] = PLAN_NEAR;
       plan_verdict(high - 3 + $urandom_range(0, 5), plan_kill[s], 32'h1 << s);
+    end else if (pick < weight_early + weight_near && !model.sessions[s].write_exact) begin
+      // placed once beat 0 shows at egress, around the expiry window that it gives
+      plan_kind[s] = PLAN_NEAR;
     end else if (pick < weight_early + weight_near + weight_late) begin
       plan_kind[s] = PLAN_LATE;
+    end else if (pick < weight_early + weight_near + weight_late + weight_guard) begin
+      plan_kind[s] = PLAN_GUARD;
     end else begin
       plan_kind[s] = PLAN_SILENT;
     end
@@ -315,6 +321,7 @@ module ofe_tb;
     if (!in_reset && status_check_on) begin
       for (int s = 0; s < 32; s++) begin
         model.resolve_status(s, status[s] === 1'b1);
+        model.resolve_count(s, status[s] === 1'b1);
         model.resolve_guard(s, status[s] === 1'b1);
       end
       new_plans();
@@ -328,6 +335,7 @@ module ofe_tb;
       bit v_valid = 0;
       bit v_kill = 0;
       bit [31:0] v_mask = $urandom;
+      hold_unresolved(next);
       if (t_valid) begin
         t_data = trigger_plan[next];
         trigger_plan.delete(next);
@@ -377,6 +385,27 @@ module ofe_tb;
     end
   endtask
 
+  // A verdict for a session whose acceptance the status has not told yet waits one edge, since it would meet
+  // the new frame or the old state. A verdict at E1 itself is ignored either way and goes ahead.
+  function automatic void hold_unresolved(longint next);
+    bit [31:0] held = 0;
+    for (int s = 0; s < 32; s++)
+      if (model.sessions[s].status_pending && next > model.sessions[s].status_edge)
+        held[s] = 1;
+    if (commit_plan.exists(next) && (commit_plan[next] & held) != 0) begin
+      plan_verdict(next + 1, 0, commit_plan[next] & held);
+      commit_plan[next] &= ~held;
+      if (commit_plan[next] == 0)
+        commit_plan.delete(next);
+    end
+    if (kill_plan.exists(next) && (kill_plan[next] & held) != 0) begin
+      plan_verdict(next + 1, 1, kill_plan[next] & held);
+      kill_plan[next] &= ~held;
+      if (kill_plan[next] == 0)
+        kill_plan.delete(next);
+    end
+  endfunction
+
   // new acceptances get their verdict plans
   bit [31:0] accepted_seen;
   function automatic void new_plans();
@@ -413,10 +442,17 @@ module ofe_tb;
   bit [63:0] last_data [8];
   bit      last_last [8];
   bit      last_user [8];
+  bit      shown [8];
+  longint  shown_edge [8];
+  bit      alternative_on [8];
+  bit [63:0] alternative_words [8][16];
+  longint  beat0_edge [8];
+  longint  beat0_before [8];
   int      frame_tx_cycles_max = 0;
   int      frames_seen = 0;
   int      frames_poisoned = 0;
   int      frames_closed = 0;
+  int      alternatives_taken = 0;
   longint  frame_end_edge [32];
   bit [63:0] closing_first [8][$];
   bit [63:0] closing_words [8][$][16];
@@ -450,6 +486,7 @@ module ofe_tb;
         last_valid[p] = 0;
         quiet_cycles[p] = 0;
         probe_on[p] = 0;
+        shown[p] = 0;
         continue;
       end
       if (^{eg_tvalid[p]} === 1'bx) begin
@@ -481,6 +518,14 @@ module ofe_tb;
       if (valid && !last_valid[p] && probe_on[p])
         probe_result(p);
 
+      // beats bound the release edge from the time they are presented, not taken
+      if (valid && !shown[p]) begin
+        shown[p] = 1;
+        shown_edge[p] = tx_edge;
+        if (beat_index[p] != 0 && frame_session[p] >= 0 && !frame_closing[p])
+          model.note_beat(frame_session[p], beat_index[p], tx_edge_time(tx_edge));
+      end
+
       if (valid && ready)
         take_beat(p, data, last, user);
 
@@ -503,6 +548,8 @@ module ofe_tb;
   task automatic take_beat(int p, bit [63:0] data, bit last, bit user);
     int b = beat_index[p];
     int s;
+    bit older;
+    shown[p] = 0;
     if (trace)
       $display("%0t port %0d beat %0d data %h last %b user %b", $time, p, b, data, last, user);
     if (b == 0) begin
@@ -510,10 +557,16 @@ module ofe_tb;
       frame_zeroed[p] = 0;
       if (closing_mode[p]) begin
         int k = -1;
+        alternative_on[p] = 0;
         foreach (closing_first[p][i])
           if (closing_first[p][i] == data) begin
-            k = i;
-            break;
+            if (k < 0) begin
+              k = i;
+            end else if (!alternative_on[p]) begin
+              alternative_on[p] = 1;
+              for (int b = 0; b < 16; b++)
+                alternative_words[p][b] = closing_words[p][i][b];
+            end
           end
         if (k < 0) begin
           fail($sformatf("port %0d frame during the clk_core reset flush matches no frame", p));
@@ -529,13 +582,36 @@ module ofe_tb;
           s = -2;
         end
       end else begin
-        s = model.frame_begin(p, data);
+        longint room = model.port_room_ps[p];
+        bit alternative;
+        s = model.frame_begin(p, data, alternative);
+        alternative_on[p] = alternative;
+        beat0_edge[p] = shown_edge[p];
+        beat0_before[p] = room;
         if (s < 0) begin
           fail($sformatf("port %0d unexpected frame, beat 0 %h, expected session %0d", p, data,
                          model.port_queue[p].size() ? model.port_queue[p][0] : -1));
         end else begin
-          for (int i = 0; i < 16; i++)
+          session_t info = model.frame_info(s);
+          longint low;
+          longint high;
+          for (int i = 0; i < 16; i++) begin
             frame_words[p][i] = model.frame_word_of(s, i);
+            alternative_words[p][i] = model.frame_word(s, i);
+          end
+          // beat 0 written at most three clk_tx edges before it is presented, and exactly so in an idle port
+          model.frame_write_bounds(s, tx_edge_time(shown_edge[p]), room, low, high);
+          if (info.write_exact && shown_edge[p] != tx_edge_after(core_edge_time(info.write_edge)) + 2)
+            fail($sformatf("port %0d session %0d beat 0 written at edge %0d presented at clk_tx edge %0d, expected %0d",
+                           p, s, info.write_edge, shown_edge[p], tx_edge_after(core_edge_time(info.write_edge)) + 2));
+          else if (low > high)
+            fail($sformatf("port %0d session %0d beat 0 presented at clk_tx edge %0d, before its earliest write edge %0d",
+                           p, s, shown_edge[p], low));
+          if (!model.older_active[s] && !info.write_exact && plan_kind[s] == PLAN_NEAR && auto_verdicts) begin
+            longint at = low + EXPIRY_CYCLES - 2 + $urandom_range(0, int'(high - low) + 4);
+            plan_verdict((at > core_edge + 1) ? at : core_edge + 2, plan_kill[s], 32'h1 << s);
+            plan_kind[s] = PLAN_NONE;
+          end
         end
       end
       frame_session[p] = s;
@@ -555,6 +631,25 @@ module ofe_tb;
       model.resolve_seq(s, {data[23:16], data[31:24]});
       for (int i = 0; i < 16; i++)
         frame_words[p][i] = model.frame_word_of(s, i);
+    end
+    // The first beat that differs between two frames with the same beat 0 tells which was sent: the older
+    // and the newer frame of a session, or two frames that a clk_core reset may close. Zero beats of a
+    // closing frame tell nothing.
+    if (s != -1 && alternative_on[p] && !(frame_closing[p] && (frame_zeroed[p] || data == 0))) begin
+      if (data != frame_words[p][b] && data == alternative_words[p][b]) begin
+        if (s >= 0 && !frame_closing[p]) begin
+          longint low;
+          longint high;
+          model.take_newer(p, s);
+          model.frame_write_bounds(s, tx_edge_time(beat0_edge[p]), beat0_before[p], low, high);
+        end
+        for (int i = 0; i < 16; i++)
+          frame_words[p][i] = alternative_words[p][i];
+        alternative_on[p] = 0;
+        alternatives_taken++;
+      end else if (data != alternative_words[p][b]) begin
+        alternative_on[p] = 0;
+      end
     end
     if (s != -1) begin
       if (frame_closing[p]) begin
@@ -578,13 +673,25 @@ module ofe_tb;
           fail($sformatf("port %0d frame closed after a clk_core reset without eg_tuser", p));
       end else if (s >= 0) begin
         bit [1:0] allowed = model.allowed_poison(s);
+        older = model.older_active[s];
         if (!allowed[user])
           fail($sformatf("port %0d session %0d eg_tuser %b on the last beat, state %0d", p, s, user,
                          model.sessions[s].state));
         model.frame_end(s, user, core_edge);
         frame_end_edge[s] = core_edge;
-        if (plan_kind[s] == PLAN_LATE && auto_verdicts) begin
+        if (plan_kind[s] == PLAN_LATE && auto_verdicts && !older) begin
           plan_verdict(core_edge + 2 + $urandom_range(0, 20), plan_kill[s], 32'h1 << s);
+          plan_kind[s] = PLAN_NONE;
+        end
+        // a verdict around the end of the guard time, which it meets before or after
+        if (plan_kind[s] == PLAN_GUARD && auto_verdicts && !older) begin
+          longint low;
+          longint high;
+          model.guard_bounds(s, low, high);
+          if (low != NEVER && high != NEVER) begin
+            longint at = low - 1 + $urandom_range(0, int'(high - low) + 2);
+            plan_verdict((at > core_edge + 1) ? at : core_edge + 2, plan_kill[s], 32'h1 << s);
+          end
           plan_kind[s] = PLAN_NONE;
         end
         if (frame_ready_high[p]) begin
@@ -704,26 +811,21 @@ module ofe_tb;
     read_lock.put(1);
   endtask
 
-  // Sessions whose enable an access is changing: the order of the change and a trigger is free until the
-  // response, so random traffic leaves them alone.
-  bit [31:0] enable_changing = 0;
-
+  // SESSION_ENABLE and GUARD_TIME take either value from the call until the response
   task automatic reg_write(bit [15:0] addr, bit [31:0] data);
     bit [1:0] resp;
     if (addr == 16'h0004)
-      enable_changing = model.session_enable ^ data;
+      model.enable_begin(data);
     if (addr == 16'h0008)
-      model.guard_changed();
+      model.guard_begin(data[15:0]);
     axil_write(addr, data, resp, $urandom_range(0, 1), $urandom_range(0, 1), $urandom_range(0, 1));
     if (resp !== 2'b00)
       fail($sformatf("write to %h answered %b", addr, resp));
     model_write(addr, data);
+    if (addr == 16'h0004)
+      model.enable_end(data);
     if (addr == 16'h0008)
-      model.guard_changed();
-    if (addr == 16'h0004) begin
-      wait_cycles(2);
-      enable_changing = 0;
-    end
+      model.guard_end();
   endtask
 
   task automatic reg_read(bit [15:0] addr, output bit [31:0] data);
@@ -909,7 +1011,7 @@ module ofe_tb;
       if (model.port_queue[p].size() != 0 || beat_index[p] != 0 || !model.port_quiet[p])
         return 0;
     for (int s = 0; s < 32; s++)
-      if (model.sessions[s].status_pending)
+      if (model.sessions[s].status_pending || model.sessions[s].count_pending)
         return 0;
     return commit_plan.size() == 0 && kill_plan.size() == 0 && trigger_plan.size() == 0;
   endfunction
@@ -970,6 +1072,7 @@ module ofe_tb;
   int trigger_gap_max = 12;
   int invalid_select_percent = 3;
   int busy_pick_percent = 10;
+  int race_pick_percent = 40;
 
   bit [3:0] selects_loaded = 4'b0001;
 
@@ -997,17 +1100,16 @@ module ofe_tb;
         if (!ports[s / 4])
           continue;
         kind = model.acceptance(s, select);
-        // a trigger still waiting for its acceptance edge decides the state that this one meets
-        // a session waiting for its release is left to the races run: whether a trigger meets it before or
-        // after the release depends on the clk_tx phase, which random traffic does not track
-        if (kind == ACCEPT_UNKNOWN || kind == ACCEPT_BY_STATUS || model.sessions[s].status_pending
-            || enable_changing[s]
-            || model.sessions[s].release_pending || unknown_soon(s)
-            || (model.trigger_held && model.trigger_data[s]))
+        // a trigger still waiting for its acceptance edge decides the state that this one meets, and a third
+        // frame cannot follow one that egress has not shown yet
+        if (model.sessions[s].status_pending || (model.trigger_held && model.trigger_data[s])
+            || model.pending_release.exists(s))
           continue;
         if (kind == ACCEPT_SURE && $urandom_range(0, 99) < 45)
           mask[s] = 1;
-        else if (kind != ACCEPT_SURE && $urandom_range(0, 99) < busy_pick_percent)
+        else if (kind == ACCEPT_BY_STATUS && $urandom_range(0, 99) < race_pick_percent)
+          mask[s] = 1;
+        else if (kind == DROP_SURE && $urandom_range(0, 99) < busy_pick_percent)
           mask[s] = 1;
       end
       if (mask != 0 && core_edge + 1 > blackout_until)
@@ -1017,16 +1119,6 @@ module ofe_tb;
     end
     traffic_on = 0;
   endtask
-
-  // a session whose guard window opens within a few edges cannot be triggered safely
-  function automatic bit unknown_soon(int s);
-    session_t info = model.sessions[s];
-    if ((info.state == EXPIRED || info.state == RELEASED) && !info.guard_exact)
-      return core_edge + 6 >= info.expired_low + model.guard_time;
-    if (info.state == QUEUED && !info.write_exact)
-      return core_edge + 6 >= info.write_edge + EXPIRY_CYCLES + model.guard_time;
-    return 0;
-  endfunction
 
   // a verdict that only selects sessions with nothing owed
   task automatic stray_verdict();
@@ -1052,11 +1144,8 @@ module ofe_tb;
     model.drop_count = data;
     model.drop_slack = 0;
     reg_read(16'h0014, data);
-    if (data < model.ignored_verdicts || data > model.ignored_verdicts + model.ignored_slack)
-      fail($sformatf("IGNORED_VERDICTS %0d, expected %0d to %0d", data, model.ignored_verdicts,
-                     model.ignored_verdicts + model.ignored_slack));
-    model.ignored_verdicts = data;
-    model.ignored_slack = 0;
+    if (data != model.ignored_verdicts)
+      fail($sformatf("IGNORED_VERDICTS %0d, expected %0d", data, model.ignored_verdicts));
     check_read(16'h000C, 32'h0000_00FF, "PORT_STATUS");
     for (int k = 0; k < 4; k++) begin
       reg_read(16'h0040 + 16'(4 * k), data);
@@ -1137,6 +1226,9 @@ module ofe_tb;
   task automatic power_up();
     all_resets_on();
     wait_cycles(30);
+    model.core_start_ps = core_start_ps;
+    model.core_period_ps = core_period_ps;
+    model.tx_period_ps = tx_period_ps;
     core_rst_n = 1;
     cfg_rst_n = 1;
     tx_rst_n = 1;
@@ -1155,6 +1247,7 @@ module ofe_tb;
   // a clk_core reset alone: the model forgets every session and the sinks close their open frames
   task automatic core_reset_pulse(int length_cycles, longint offset_ps = 0);
     longint start;
+    bit [31:0] met;
     if (offset_ps > 0)
       #(offset_ps / 1000.0);
     hold_back(core_edge, core_edge + length_cycles + 8);
@@ -1164,11 +1257,14 @@ module ofe_tb;
         frame_closing[p] = 1;
       closing_first[p].delete();
       closing_words[p].delete();
+      met = 0;
       foreach (model.port_queue[p][i]) begin
         int s = model.port_queue[p][i];
         bit [63:0] words [16];
+        // a session queued twice shows its older frame first
         for (int b = 0; b < 16; b++)
-          words[b] = model.frame_word_of(s, b);
+          words[b] = met[s] ? model.frame_word(s, b) : model.frame_word_of(s, b);
+        met[s] = 1;
         if (beat_index[p] != 0 && i == 0)
           continue;
         closing_first[p].push_back(words[0]);
@@ -1187,6 +1283,13 @@ module ofe_tb;
       plan_kind[s] = PLAN_NONE;
   endtask
 
+  function automatic bit unresolved();
+    for (int s = 0; s < 32; s++)
+      if (model.sessions[s].status_pending)
+        return 1;
+    return 0;
+  endfunction
+
   // a clk_tx reset alone
   task automatic tx_reset_pulse(int length_cycles, longint offset_ps = 0);
     longint assert_edge;
@@ -1195,6 +1298,10 @@ module ofe_tb;
     hold_back(core_edge, core_edge + 8);
     // a trigger already captured meets ports that the reset has not reached yet
     if (model.trigger_held) begin
+      @(negedge clk_core);
+      #0.1;
+    end
+    while (unresolved()) begin
       @(negedge clk_core);
       #0.1;
     end
@@ -1221,11 +1328,10 @@ module ofe_tb;
     cfg_rst_n = 0;
     cfg_reset_on = 1;
     cfg_phase_free_until = core_edge + 4;
-    model.guard_changed();
+    model.guard_begin(1024);
     model.session_enable = 0;
-    model.guard_time = 1024;
     wait_cycles(length_cycles);
-    model.guard_changed();
+    model.guard_end();
     cfg_rst_n = 1;
     cfg_reset_on = 0;
     cfg_phase_free_until = core_edge + 12;
@@ -1897,6 +2003,54 @@ module ofe_tb;
     final_checks();
   endtask
 
+  // SESSION_ENABLE bits and GUARD_TIME rewritten under traffic, with short guard times that end while
+  // sessions are still triggered and owed verdicts
+  task automatic reconfigure(int cycles);
+    longint stop = core_edge + cycles;
+    int round = 0;
+    while (core_edge < stop) begin
+      wait_cycles($urandom_range(120, 360));
+      if (round % 4 == 3) begin
+        reg_write(16'h0008, $urandom_range(60, 240));
+        guard_writes++;
+      end else begin
+        bit [31:0] enable = model.session_enable;
+        repeat ($urandom_range(1, 6))
+          enable[$urandom_range(0, 31)] ^= 1'b1;
+        if ($urandom_range(0, 3) == 0)
+          enable = '1;
+        reg_write(16'h0004, enable);
+        enable_writes++;
+      end
+      round++;
+    end
+  endtask
+  int enable_writes = 0;
+  int guard_writes = 0;
+
+  task automatic test_reconfig();
+    setup_sessions('1, 4'b0101, '1, 120);
+    for (int p = 0; p < 8; p++)
+      ready_mode[p] = (p % 4 == 3) ? READY_RANDOM : READY_HIGH;
+    auto_verdicts = 1;
+    weight_early = 40;
+    weight_near = 20;
+    weight_late = 15;
+    weight_guard = 15;
+    trigger_gap_max = 5;
+    busy_pick_percent = 20;
+    fork
+      random_traffic(14000);
+      reconfigure(13000);
+    join
+    reg_write(16'h0004, '1);
+    wait_settled();
+    close_owed();
+    wait_settled();
+    final_checks();
+    $display("SESSION_ENABLE writes %0d, GUARD_TIME writes %0d", enable_writes, guard_writes);
+  endtask
+
   // Scan mode without shifting: every flip-flop runs on scan_clk, so the outputs change only at its rising
   // edges, however clk_core and clk_tx run, and a frame still flows from trigger to egress.
   bit      scan_run = 0;
@@ -1987,6 +2141,7 @@ module ofe_tb;
       "axil":       test_axil();
       "stress":     test_stress();
       "scan_mode":  test_scan_mode();
+      "reconfig":   test_reconfig();
       default:      fail($sformatf("no test %s", test_name));
     endcase
     finish_run();
@@ -1997,6 +2152,15 @@ module ofe_tb;
       fail($sformatf("model: %s", model.last_error));
     $display("frames %0d, poisoned %0d, closed by a reset %0d, acceptances %0d", frames_seen, frames_poisoned,
              frames_closed, accept_count);
+    $display("triggers told by the status, accepted and dropped: at a frame's release %0d %0d, at a skip's %0d %0d, at a guard end %0d %0d, at an enable write %0d %0d",
+             model.races_accepted[0], model.races_dropped[0], model.races_accepted[1], model.races_dropped[1],
+             model.races_accepted[2], model.races_dropped[2], model.races_accepted[3], model.races_dropped[3]);
+    $display("nearest to the release bounds: accepted %0d edges after the FIFO had room for beat 15, dropped %0d edges before the release at the latest (%0d before its presentation allows)",
+             model.closest_accept, model.closest_bound, model.closest_drop);
+    $display("verdicts counted by the status %0d, guard windows lost to a second GUARD_TIME write %0d, frames told apart after beat 0 %0d",
+             model.counts_resolved, model.guard_windows_lost, alternatives_taken);
+    $display("commits near the expiry of a frame queued behind another: %0d decided by the egress bounds, %0d either way",
+             model.expiry_decided, model.expiry_either);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

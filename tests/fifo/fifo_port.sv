@@ -174,25 +174,25 @@ module fifo_port #(
     kept_count = int'(u_fifo.wr_count_q);
   end
 
-  // writes resume only after the flush is reported
-  realtime flush_done_rise = 0;
-  logic flush_done_q = 1'b0;
+  // Writes resume only after a flush report that follows every reset that clk_core has seen. A clk_tx reset
+  // reaches clk_core through its synchronizer, so in the two cycles before that the port may still turn ready
+  // on the report that the reset is cancelling.
   logic wr_ready_q = 1'b0;
+  logic report_valid = 1'b0;
 
-  always @(posedge clk_tx) begin
-    flush_done_q <= flush_done;
-    if (flush_done && !flush_done_q) begin
-      flush_done_rise = $realtime;
+  always @(posedge flush_done) begin
+    if (!tx_rst) begin
+      report_valid = 1'b1;
     end
   end
 
   always @(posedge clk_core) begin
     wr_ready_q <= wr_ready;
-    if (wr_ready && !wr_ready_q) begin
-      if (!flush_done || flush_done_rise == 0 || tx_rst) begin
-        $error("depth %0d: wr_ready rose before the read side reported ready", DEPTH);
-        errors++;
-      end
+    if (core_rst || tx_rst_core) begin
+      report_valid = 1'b0;
+    end else if (wr_ready && !wr_ready_q && !report_valid) begin
+      $error("depth %0d: wr_ready rose before the read side reported ready", DEPTH);
+      errors++;
     end
   end
 

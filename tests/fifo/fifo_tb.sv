@@ -152,6 +152,97 @@ module fifo_tb;
     #(CORE_PERIOD / 3);
   endtask
 
+  // Resets at their minimum length, alone and together, asserted in each clk_core cycle of a transfer between
+  // the clocks of the depth-4 port: the write pointer from its write edge to the second clk_tx flop, the
+  // read pointer from its clk_tx edge to the second clk_core flop, and flush done from its clk_tx edge to
+  // the second clk_core flop. The other depths meet the same resets at other points.
+  localparam int RESET_LENGTH = 24;
+  localparam int WRITE_CROSSING_CYCLES = 7;
+  localparam int READ_CROSSING_CYCLES = 4;
+  localparam int FLUSH_CROSSING_CYCLES = 4;
+
+  typedef enum int {CORE_ALONE, TX_ALONE, BOTH} reset_kind_e;
+  typedef enum int {WRITE_CROSSING, READ_CROSSING, FLUSH_CROSSING} crossing_e;
+
+  int sweep_cases[3][3];
+  int sweep_stuck = 0;
+
+  task automatic apply_reset(reset_kind_e kind);
+    if (kind != TX_ALONE) begin
+      start_core_reset();
+    end
+    if (kind != CORE_ALONE) begin
+      fork
+        start_tx_reset();
+      join_none
+    end
+    repeat (RESET_LENGTH) @(posedge clk_core);
+    #(CORE_PERIOD / 3);
+    if (kind != TX_ALONE) begin
+      core_rst_n = 1'b1;
+    end
+    if (kind != CORE_ALONE) begin
+      end_tx_reset();
+    end
+  endtask
+
+  // the edge that starts the transfer, then the reset in clk_core cycle k of it
+  task automatic sweep_case(crossing_e crossing, reset_kind_e kind, int k);
+    int waited;
+    case (crossing)
+      WRITE_CROSSING: begin
+        writer_enable = 1'b0;
+        core_cycles(80);
+        writer_enable = 1'b1;
+        waited = 0;
+        while (!g_port[0].u_port.u_fifo.write && waited < 400) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        @(posedge clk_core);
+      end
+      READ_CROSSING: begin
+        waited = 0;
+        while (!g_port[0].u_port.u_fifo.rd_pop && waited < 400) begin
+          @(negedge clk_tx);
+          waited++;
+        end
+        @(posedge clk_tx);
+      end
+      default: begin
+        start_core_reset();
+        core_cycles(RESET_LENGTH);
+        core_rst_n = 1'b1;
+        @(posedge g_port[0].u_port.flush_done);
+      end
+    endcase
+    #(k * CORE_PERIOD + CORE_PERIOD / 3);
+    apply_reset(kind);
+    wait_ready();
+    if (port_ready != '1) begin
+      sweep_stuck++;
+    end
+    sweep_cases[crossing][kind]++;
+    core_cycles(2 * 16 * 3);
+  endtask
+
+  task automatic reset_sweep();
+    writer_enable = 1'b1;
+    hold_last = 1'b0;
+    random_ready = 1'b0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < WRITE_CROSSING_CYCLES; k++) begin
+        sweep_case(WRITE_CROSSING, reset_kind_e'(kind), k);
+      end
+      for (int k = 0; k < READ_CROSSING_CYCLES; k++) begin
+        sweep_case(READ_CROSSING, reset_kind_e'(kind), k);
+      end
+      for (int k = 0; k < FLUSH_CROSSING_CYCLES; k++) begin
+        sweep_case(FLUSH_CROSSING, reset_kind_e'(kind), k);
+      end
+    end
+  endtask
+
   int total_errors;
   int seed;
 
@@ -246,11 +337,23 @@ module fifo_tb;
       core_rst_n = 1'b1;
       wait_ready();
       core_cycles(3 * 16 * 3);
+
+      reset_sweep();
       writer_enable = 1'b0;
       core_cycles(60);
     end
 
-    total_errors = bench_errors;
+    total_errors = bench_errors + sweep_stuck;
+    $display("reset sweep: write pointer crossing %0d %0d %0d, read pointer crossing %0d %0d %0d, flush report crossing %0d %0d %0d (clk_core alone, clk_tx alone, both), %0d left a port not ready",
+             sweep_cases[WRITE_CROSSING][CORE_ALONE], sweep_cases[WRITE_CROSSING][TX_ALONE], sweep_cases[WRITE_CROSSING][BOTH],
+             sweep_cases[READ_CROSSING][CORE_ALONE], sweep_cases[READ_CROSSING][TX_ALONE], sweep_cases[READ_CROSSING][BOTH],
+             sweep_cases[FLUSH_CROSSING][CORE_ALONE], sweep_cases[FLUSH_CROSSING][TX_ALONE], sweep_cases[FLUSH_CROSSING][BOTH],
+             sweep_stuck);
+    if (sweep_cases[WRITE_CROSSING][BOTH] != PHASES * WRITE_CROSSING_CYCLES
+        || sweep_cases[FLUSH_CROSSING][BOTH] != PHASES * FLUSH_CROSSING_CYCLES) begin
+      $error("the reset sweep did not run every case");
+      total_errors++;
+    end
     for (int p = 0; p < PORTS; p++) begin
       $display("depth %0d: %0d frames, %0d timed, longest %0d clk_tx cycles, %0d first beats timed, %0d zero beats, %0d errors",
                MIN_DEPTH + p, frames_sent[p], timed_frames[p], max_frame_cycles[p], first_beats[p], fill_beats[p],
