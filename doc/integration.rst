@@ -1,117 +1,277 @@
 Umpqua-OFE integration notes
 ============================
 
-Umpqua-OFE (``ofe_top``) is delivered as one flat hard block in ASAP7 with ten SRAM macros inside.
-Its planned core is 236.52 x 118.26 um, with the decision block and the risk gate on the north edge,
-the eight MACs on the south edge, and the AXI4-Lite master, clocks, resets and test on the west edge.
-The east edge has no pins. The function at the ports is given in the interface specification, and the
-structure in the implementation plan.
+Umpqua-OFE (``ofe_top``) is delivered as one flat hard block in ASAP7 with ten SRAM macros inside. The
+die is 269.46 x 136.89 um and the core 265.14 x 132.57 um (|run|). The decision block and the risk gate
+meet it on the north edge, the eight MACs on the south edge, and the AXI4-Lite master, clocks, resets and
+test on the west edge. The east edge has no pins. The function at the ports is given in the interface
+specification, and the structure in the implementation plan.
 
-Ports and budgets
------------------
+Every figure below names the run that measured it. |run| is the sign-off run of layout route-l7, and
+|views| is the build and read of the hand-off views on the same layout. Figures from the block's own
+checks on that layout name route-l7. Figures that rest on the typical-only SRAM views are marked as
+estimates.
 
-Every port delay counts from the mean clock arrival at the block's registers. The block aims its
-clock trees at a mean insertion of 325 ps, and the neighbours are expected to build the same, so a
-budget given here is what the neighbour's logic may use outside the block. Every input must hold its
-value until the mean clock arrival (minimum delay 0).
+Pins
+----
+
+Signal pins sit on the die edge, on M4 on the west edge and on M5 on the north and south edges, as
+placed in |views|. Positions are pin centres along the edge, from the south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Clock
-     - Input delay, at most
-     - Output delay, at most
-   * - ``trig_valid``, ``trig_data``
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``trig_data``, ``trig_valid``
      - North
-     - clk_core
-     - 45%, 423.5 ps
-     -
-   * - ``vd_valid``, ``vd_kill``, ``vd_mask``
+     - M5
+     - 257
+     - x 31.1 to 245.7, on both sides of the verdict pins
+   * - ``vd_valid``, ``vd_kill``, ``vd_mask``, ``st_inflight``
      - North
-     - clk_core
-     - 65%, 611.8 ps
-     -
-   * - ``st_inflight``
-     - North
-     - clk_core
-     -
-     - 65%, 611.8 ps
-   * - ``eg_tdata``, ``eg_tvalid``, ``eg_tready``, ``eg_tlast``, ``eg_tuser``
+     - M5
+     - 66
+     - x 114.8 to 154.7
+   * - ``eg_*`` of port p
      - South
-     - clk_tx
-     - 40%, 1,024 ps
-     - 40%, 1,024 ps
-   * - ``axil_*``
+     - M5
+     - 68 a port
+     - Under the port's bank column, ports 0 to 7 from west to east: x 16.2 to 34.4, 38.2 to 55.6,
+       80.8 to 98.0, 103.1 to 119.9, 149.3 to 167.2, 170.7 to 188.5, 212.7 to 230.0, 235.2 to 252.8
+   * - ``clk_core``, ``clk_tx``, ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``, ``tx_rst_n``
      - West
-     - clk_cfg
-     - 50%, 941.2 ps
-     - 50%, 941.2 ps
-   * - ``cfg_phase``
+     - M4
+     - 6
+     - y 67.0 to 67.5
+   * - ``cfg_phase``, ``axil_*``
      - West
-     - clk_core
-     -
-     - 50%, 470.6 ps
-   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out`` in operation
+     - M4
+     - 115
+     - y 69.0 to 111.7
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - West
-     - clk_core
-     - 50%, 470.6 ps
-     - 50%, 470.6 ps
-   * - Every port in scan shift
-     - 
-     - scan_clk
-     - 50%, 5,000 ps
-     - 50%, 5,000 ps
+     - M4
+     - 34
+     - y 112.8 to 133.7
 
-The 68 egress pins of port p sit under that port's column, ports 0 to 7 from west to east. The reset
-inputs are asynchronous. Their path from the pin to the synchronizers is bounded by one clk_core period
-and has no hold check.
+The supply pins are the VDD and VSS straps on M9 (vertical, 14.4 um pitch for a pair) and M8
+(horizontal, 10.8 um pitch): VDD has 18 shapes on M9 and 12 on M8, VSS 19 and 13 (|views|). M1 to M7
+are blocked over the whole die. M8 and M9 carry nothing but these straps, and the abstract leaves the
+space between them free.
 
-Every input is assumed to be driven by a BUFx4_ASAP7_75t_R, and every output to drive 10 fF. A
-stronger driver or a lighter load only adds margin. A longer wire on the chip side must be counted in
-the neighbour's budget.
-
-Clocks
-------
+Clocks and modes
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - Period
+     - Setup and hold uncertainty
      - Expected from the chip
    * - ``clk_core``
-     - 1062.5 MHz
-     - Chip PLL. Jitter and duty-cycle error must fit in the 3% setup uncertainty (28.2 ps) and the
-       8 ps hold uncertainty.
+     - 941.18 ps (1062.5 MHz)
+     - 28.2 ps, 8 ps
+     - Chip PLL. Jitter and duty-cycle error must fit in the uncertainty.
    * - ``clk_tx``
-     - 390.625 MHz
-     - The MAC subsystem clock, asynchronous to ``clk_core``. All eight egress ports share it.
+     - 2560 ps (390.625 MHz)
+     - 76.8 ps, 8 ps
+     - The MAC subsystem clock, asynchronous to ``clk_core``, shared by all eight ports
    * - ``scan_clk``
-     - 100 MHz
-     - Tester clock, used only with ``scan_mode`` high.
+     - 10 ns (100 MHz)
+     - 300 ps, 8 ps
+     - Tester clock, used only with ``scan_mode`` high
 
-clk_cfg is the block's own divide-by-2 of clk_core and leaves the block only as ``cfg_phase``. The
-clock trees are built inside the block and are part of its timing views. clk_core and clk_tx must keep
-running while any reset is held and when it is released, because each reset is also synchronized into
-the other domains.
+clk_cfg (1882.35 ps, 56.5 ps and 8 ps) is the block's own divide-by-2 of clk_core, defined on the output
+of its clock mux, and leaves the block only as ``cfg_phase``. clk_core and clk_tx must keep running
+while any reset is held and when it is released, because each reset is also synchronized into the other
+domains.
 
-Resets
-------
+The constraints come in two modes, which fix these ports by case analysis.
 
-``core_rst_n``, ``cfg_rst_n`` and ``tx_rst_n`` are active low. Each is asserted asynchronously and
-released through a synchronizer inside the block, so the chip needs no synchronizer of its own. Each
-must be held low for at least 24 clk_core cycles (22.6 ns). After power-up all three must be applied,
-and later they may be applied alone or together, in any order and overlap. What each reset does alone
-is given in the interface specification, section Clocks and resets. For the chip the main points are
-these:
+.. list-table::
+   :header-rows: 1
 
-- After ``tx_rst_n`` every egress port drops ``eg_tvalid`` at once, and triggers to its sessions are
-  dropped until its egress side is out of reset.
-- After ``core_rst_n`` a frame that a MAC has started is closed with a poisoned last beat, and triggers
-  are dropped for ``GUARD_TIME`` cycles after the release.
-- During ``cfg_rst_n`` clk_cfg stops low and ``cfg_phase`` stays low, and both restart after it.
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``core_rst_n``, ``cfg_rst_n``, ``tx_rst_n``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - free
+     - clk_core, clk_cfg, clk_tx
+   * - ``shift``
+     - 1
+     - 1
+     - 1
+     - scan_clk at every flip-flop
+
+Scan capture (``scan_mode`` high, ``scan_en`` low) has no constraint set of its own, and these views do
+not time it.
+
+Clock insertion
+---------------
+
+Port budgets count from the mean clock arrival at the block's registers. The block aims each tree at a
+mean insertion of 325 ps at SS, and the neighbours must build their clocks to the same 325 ps, so that a
+budget below is what the neighbour's logic may use outside the block. At FF the reference is the block's
+measured mean. A neighbour whose clock arrives earlier than the reference spends hold slack on the ports
+that it drives and setup slack on those that it samples, and one whose clock arrives later the reverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean insertion, SS
+     - Skew, SS
+     - Mean insertion, FF
+     - Skew, FF
+   * - clk_core
+     - 337.8 ps
+     - 63.2 ps
+     - 212.6 ps
+     - 41.6 ps
+   * - clk_cfg
+     - 329.0 ps
+     - 6.6 ps
+     - 193.7 ps
+     - 6.7 ps
+   * - clk_tx
+     - 319.1 ps
+     - 10.1 ps
+     - 197.7 ps
+     - 11.6 ps
+
+These are the clock-tree check's figures on route-l7, with the scheduled pins left out. The divider gate
+and the twelve SRAM clock pins are clocked early on purpose. Their planned and measured arrivals at both
+corners, beside the means and skews of the three functional trees, are tabled in the document Umpqua-OFE
+skew schedule, measured, generated from the clock-tree check of route-l7. The arrivals at the SRAM clock
+pins are estimates, because the pins' loads come from the typical views.
+
+Port budgets
+------------
+
+Every input must hold its value until the reference arrival (minimum delay 0). Every input is assumed to
+be driven by a BUFx4_ASAP7_75t_R, and every output to drive 10 fF. A stronger driver or a lighter load
+only adds margin, and a longer wire on the chip side counts against the neighbour's budget. The reset
+inputs are asynchronous: their path to the synchronizers is bounded by one clk_core period and has no
+hold check.
+
+The hand-off constraints write each budget out as a number against the ideal clock edge, with the
+reference added: at SS an input delay of 325 ps plus the budget, an output delay of the budget less
+325 ps. The slack columns are the worst of the group's paths read with those constraints, the netlist and
+the parasitics in |views|.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Input or output delay at SS
+     - Worst setup slack, SS
+     - Worst hold slack, FF
+   * - ``trig_*`` in
+     - clk_core
+     - 45%, 423.5 ps
+     - 748.5 ps
+     - 216.7 ps
+     - 44.3 ps
+   * - ``vd_*`` in
+     - clk_core
+     - 65%, 611.8 ps
+     - 936.8 ps
+     - 45.1 ps
+     - 29.7 ps
+   * - ``st_inflight`` out
+     - clk_core
+     - 65%, 611.8 ps
+     - 286.8 ps
+     - 84.6 ps
+     - 44.0 ps
+   * - ``eg_tready`` in
+     - clk_tx
+     - 40%, 1,024 ps
+     - 1,349 ps
+     - 594.9 ps
+     - 35.6 ps
+   * - ``eg_tdata``, ``eg_tvalid``, ``eg_tlast``, ``eg_tuser`` out
+     - clk_tx
+     - 40%, 1,024 ps
+     - 699 ps
+     - 443.1 ps
+     - 51.1 ps
+   * - ``axil_*`` in
+     - clk_cfg
+     - 50%, 941.2 ps
+     - 1,266.2 ps
+     - 291.1 ps
+     - 37.1 ps
+   * - ``axil_*`` out
+     - clk_cfg
+     - 50%, 941.2 ps
+     - 616.2 ps
+     - 471.0 ps
+     - 71.1 ps
+   * - ``cfg_phase`` out
+     - clk_core
+     - 50%, 470.6 ps
+     - 145.6 ps
+     - 180.5 ps
+     - 66.7 ps
+   * - ``scan_mode``, ``scan_en``, ``scan_clk`` in operation
+     - clk_core
+     - 50%, 470.6 ps
+     - 795.6 ps
+     - 152.4 ps (with ``scan_in``)
+     - 39.8 ps (with ``scan_in``)
+   * - ``scan_in[c]``, ``scan_out[c]`` in operation
+     - The clock of chain c
+     - 50% of its period
+     - As for that clock
+     - 44.7 ps (``scan_out``)
+     - 60.5 ps (``scan_out``)
+   * - Every port in scan shift
+     - scan_clk
+     - 50%, 5,000 ps
+     - 5,355.3 ps in, 4,644.7 ps out
+     - 3,695.2 ps
+     - 28.7 ps
+
+The ``axil_*`` delays count from the clk_cfg edge without its generated clock's source latency, which
+the hand-off constraints mark as included. The shift-mode reference is the measured scan_clk mean,
+355.3 ps at SS and 217.4 ps at FF, and the functional references at FF are 212.6 ps (clk_core),
+193.7 ps (clk_cfg) and 197.7 ps (clk_tx) (|views|).
+
+Sign-off counted the same budgets from one register's derated clock arrival, on parasitics of its own
+extraction, and the hand-off constraints count them from the reference alone. For clk_core at SS that
+register's late arrival is 361.2 ps, 36.2 ps after the reference, so sign-off reads the setup slack of
+the inputs about that much lower. The worst setup slack at SS is 28.6 ps here and 4.7 ps in sign-off,
+where it lies on ``vd_mask[22]`` into the session state. Hold at FF is 6.1 ps against 5.7 ps, and the
+``st_inflight`` output hold at FF 44.0 ps against 58.2 ps (|views| against |run|).
+
+Verdict and status
+------------------
+
+The verdict path is the tightest interface of the block. ``vd_valid``, ``vd_kill`` and ``vd_mask`` go
+from the pins through the mask, merge and next-state logic straight into the session state registers,
+and a verdict acts at the clk_core edge that captures it. The risk gate has 65% of the period from the
+reference, and the block closes the rest with 45.1 ps to spare at SS (|views|). Sign-off, which counts
+from a later register arrival, leaves 4.7 ps (|run|).
+
+``st_inflight[s]`` comes from a status register loaded at every edge from the state that session s held
+in the cycle before, so it follows the state by one cycle. A session accepted at E1 raises its bit at E2.
+The register is clocked at the clk_core mean, and its output reaches the pin 84.6 ps inside its budget at
+SS (|views|). Each rise of a bit is owed exactly one verdict. ``GUARD_TIME`` must be set longer than the
+risk gate's longest latency from a rise of ``st_inflight`` to its verdict, and a session expires 34
+clk_core cycles after the edge that wrote its beat 0 if no verdict has been captured by then. The
+verdict inputs are ignored during ``core_rst_n``.
 
 AXI4-Lite and cfg_phase
 -----------------------
@@ -122,87 +282,169 @@ end a cycle in which ``cfg_phase`` is high, and every ``axil_*`` signal changes 
 those edges. The master must follow ``cfg_phase`` again after every ``cfg_rst_n``, since the divider
 restarts when that reset ends. A clk_core reset alone never stops or shifts clk_cfg.
 
-The ``axil_*`` budgets are half a clk_cfg period against the clk_cfg mean, which the block aims at the
-clk_core mean. ``cfg_phase`` itself is timed on clk_core.
-
-Scan
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``scan_mode``
-     - ``scan_en``
-     - Mode
-   * - 0
-     - 0
-     - Operation. Both must be held low, and ``scan_out`` carries no function.
-   * - 1
-     - 1
-     - Scan shift. Every flip-flop runs on ``scan_clk``, and the 16 chains shift from ``scan_in[c]`` to
-       ``scan_out[c]``.
-   * - 1
-     - 0
-     - Scan capture on ``scan_clk``.
-
-No chain crosses a clock domain. Chain lengths and their order are given with the netlist, because the
-chains are stitched by placement.
-
-Supply
+Resets
 ------
 
-The supply pins are the VDD and VSS straps on M8 (horizontal) and M9 (vertical). Signal routing inside
-the block uses M1 to M7, and M8 and M9 carry only the supply straps.
-
-Static IR drop inside the block is held to 3% per rail. This is the block's own share, measured from
-its M9 pins to the cells and macros, and the chip must keep its own drop to those pins within its part
-of the chip budget, since the two add. The analysis feeds each net over its M9 pins, which stand for
-the chip grid's connections. The pitch below is planned, and the flow fills in the measured figures.
+``core_rst_n``, ``cfg_rst_n`` and ``tx_rst_n`` are active low. Each is asserted asynchronously and
+released through a synchronizer inside the block, so the chip needs no synchronizer of its own. Each must
+be held low for at least 24 clk_core cycles (22.6 ns), so that every synchronizer into another clock sees
+it. After power-up all three must be applied. Later they may be applied alone or together, in any order
+and overlap.
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Feed layer
-     - Planned pitch of the feed straps
-     - Reason
-   * - VDD
-     - M9
-     - 14.4 um
-     - Below the 16.72 um width of a template bank, so a strap crosses each of the densest loads
-   * - VSS
-     - M9
-     - 14.4 um, offset by half a pitch
-     - As for VDD
+   * - Reset alone
+     - Effect seen by the chip
+   * - ``core_rst_n``
+     - Every session returns to IDLE and ``st_inflight`` falls, without a record. A frame that a MAC has
+       started is closed with zero beats and a poisoned last beat, and the other queued beats are
+       discarded. Triggers are dropped until ``GUARD_TIME`` cycles after the release, and ``vd_*`` is
+       ignored while the reset is held. clk_cfg, ``cfg_phase``, the configuration, ``SEQ``, ``IPID`` and
+       the memories are kept.
+   * - ``cfg_rst_n``
+     - The AXI4-Lite slave and the configuration registers return to their reset values, so
+       ``SESSION_ENABLE`` becomes 0. clk_cfg stops low and ``cfg_phase`` stays low while the reset lasts,
+       and both restart after it. Traffic already accepted continues.
+   * - ``tx_rst_n``
+     - ``eg_tvalid`` falls at once and ``eg_tready`` is ignored. Every egress FIFO is emptied and every
+       frame in progress or queued is abandoned, and triggers to a port are dropped until its egress side
+       is out of reset and its abandoned sessions are released.
 
-The analysis counts 1.5 mW for each template bank and 0.6 mW for each session bank, both estimates,
-and the cell power of the workload run. The measured drop is recorded in runs/: in signoff-l4, 1.19% on
-VDD and on VSS at 85.73 mW (TT), worst under the session banks.
+After a clk_core or clk_tx reset, software must load ``SEQ`` and ``IPID`` of every session again before
+it enables sessions, because either reset can lose a committed frame whose session has already advanced.
+
+Supply and power
+----------------
+
+At the workload run (``test=workload``, TT, clk_core at 1062.5 MHz) the block draws 84.92 mW (|run|).
+The ten SRAMs take 48.86 mW of it: their typical views give about 3.0 mW for each template bank and
+5.8 mW for each session bank, and the specification's limits add an estimated 1.5 mW and 0.6 mW, so the
+total is an estimate. Of the rest, the clock network takes 11.35 mW, the sequential cells 20.38 mW and
+the combinational cells 4.32 mW. Leakage is 1.40 mW of the total.
+
+The static drop is held to 3% per rail, 21 mV at the 0.7 V typical supply. The analysis feeds each net
+over its M9 pins, 18 straps for VDD and 19 for VSS, each one a feed point along its whole length, which
+stand for the chip grid's connections. It measured 8.36 mV (1.19%) on VDD at session bank 1 and 8.72 mV
+(1.25%) on VSS at a clk_core leaf buffer (x 114.6, y 21.1 um), 40% and 42% of the budget, with the SRAM
+power of the estimate above, so both are estimates (|run|). The rest belongs to the chip: its own drop to
+the block's M9 pins adds to the block's, and must stay within 12.6 mV on VDD and 12.2 mV on VSS.
+
+Test
+----
+
+With ``scan_mode`` high every flip-flop runs on ``scan_clk``. With ``scan_en`` also high the 16 chains
+shift from ``scan_in[c]`` to ``scan_out[c]``, and with ``scan_en`` low the flip-flops capture. In
+operation both are held low and ``scan_out`` carries no function. No chain crosses a clock domain, so no
+chain has a lockup latch, and the synchronizers' first stages are left off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock in operation
+     - Scan flip-flops
+   * - 0
+     - clk_cfg
+     - 403
+   * - 1 to 14
+     - clk_core
+     - 1,490 each, but 1,489 in chains 1 and 8
+   * - 15
+     - clk_tx
+     - 680
+
+The chains hold 21,941 scan flip-flops (route-l7). The longest chain, 8.7% above an even share of
+1,371.3, sets the shift time: 1,490 ``scan_clk`` cycles a load, 14.9 us at 100 MHz. The chains are
+stitched by placement, so their order follows from the scan inputs in the netlist.
 
 Hand-off views
 --------------
+
+``make views`` writes the views from the routed database, and ``make views-read`` reads each of them once
+with the tool that integration uses. Both run within ``make signoff``. The timing models and the
+constraints are written one mode and corner at a time, each in a session of its own, so that each model
+has its own corner's clock-to-output times.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
+     - Read by
    * - GDS
-     - The routed block, merged with the cell and SRAM layouts
-   * - LEF
-     - Abstract with pins, obstructions and the supply straps
-   * - Liberty
-     - Timing model of the routed block at SS and FF, clock trees included
+     - The routed block merged with the cell layouts, with the SRAMs as empty cells
+     - KLayout
+   * - LEF abstract
+     - Outline, signal pins as placed, VDD and VSS pins on the M8 and M9 straps, M1 to M7 blocked over
+       the whole die. It is written by the layout tool from the routed database.
+     - OpenROAD
+   * - Liberty, ``func`` at SS and FF
+     - Timing model of the routed block with its clock trees, written from the constraints without the
+       input driver
+     - OpenSTA
+   * - Liberty, ``shift`` at SS and FF
+     - The same in scan shift, where every port is timed on ``scan_clk``. The functional models hold no
+       ``scan_clk`` arc, so the chip's scan timing needs these.
+     - OpenSTA
    * - Netlist
-     - Verilog of the final netlist, with scan
+     - Verilog of the final netlist, without taps and fillers
+     - OpenSTA
+   * - Power netlist
+     - The same with the VDD and VSS ports and every cell's supply pins, taps included, for the chip's LVS
+     - OpenROAD
    * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints for operation and for scan shift
-   * - Skew schedule
-     - Planned and measured arrivals of every scheduled group at SS and FF
-   * - Scan chains
-     - Length and order of each chain
+     - Extracted parasitics of the routed block. The kit has one RC set, so one file serves both corners.
+     - OpenSTA, at both corners
+   * - SDC, ``func`` and ``shift`` at SS and FF
+     - Constraints of each mode, standing alone: they source no file, and every port budget is a number
+       against the reference of that corner
+     - OpenSTA, with the netlist and the SPEF
 
-The two SRAM macros have typical Liberty views only. Sign-off derates their arcs and checks by 10%, and
-every figure that rests on them, the template read and the bank-input hold among them, is an estimate.
+In |views| every read passed. OpenROAD read the abstract and found 1,022 signal pins on the die edge and
+the layers above, the supply pins on M8 and M9 only, and M1 to M7 blocked. KLayout read the GDS with
+``ofe_top`` as its one top cell, drawing on M1 to M9, every pin label on a pin shape, and no cell without
+layout but the two SRAM masters. OpenROAD linked the power netlist from the cells' LEF, with every one of
+its 104,476 instances on VDD and VSS. OpenSTA read the netlist, the SPEF and the constraints of each mode
+and corner, with parasitics on every loaded net and the slacks given above, and instanced each timing
+model under a top with the netlist's ports, all 1,022 of them linked. The abstract, the GDS and the
+netlists name the same ports, and the abstract and the GDS the same outline. The reads fail on a broken
+view: a truncated abstract and constraints that source an installed file are kept as bad cases.
+
+Not read: the GDS was not compared with the power netlist, since the kit has no LVS deck (sign-off traced
+the GDS metal to the cells' pins instead); the timing models were not compared with flat timing of the
+netlist; and the model writer leaves out path exceptions given with ``-through`` or ``-to``, which in
+these constraints bind only paths inside the block. The scan chain order is not a view of its own.
+
+What the figures rest on
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Rests on
+   * - Outline, pins, supply straps
+     - |views|
+     - The routed layout
+   * - Clock insertion and skew, skew schedule
+     - route-l7
+     - The routed layout and its extraction. The arrivals at the SRAM clock pins are estimates, because
+       the pins' loads come from their typical views.
+   * - Port slacks
+     - |views|
+     - The hand-off constraints, netlist and SPEF at SS and FF. Paths that pass through an SRAM take its
+       typical arcs with the 10% derates of sign-off and are estimates.
+   * - Power
+     - |run|
+     - Estimate: the SRAM power comes from their typical views
+   * - Static drop
+     - |run|
+     - Estimate: the SRAM currents come from the power estimate
+   * - Scan chains
+     - route-l7
+     - The stitched netlist
+
+.. |run| replace:: signoff-l7
+.. |views| replace:: views-l7

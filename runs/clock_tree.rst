@@ -121,7 +121,8 @@ the routed layout, and clk_core skew reached 94.7 ps, against 53.2 ps after the 
      47.33  916.67 v clkbuf_0_g_port_4__u_fifo__0116_/Y (BUFx12f_ASAP7_75t_SL)
 
 A step that hung every gate more than 30 ps off the mean again found none after the tree, so the lateness
-comes from a later stage, and the step was taken out again. Which stage moves it is not yet known.
+was taken to come from a later stage, and the step was taken out again. The diagnosis below, on the
+timing-driven netlist, places it in the tree stage itself.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +157,92 @@ comes from a later stage, and the step was taken out again. Which stage moves it
      - -192.7 / -129.2
      - +33.5 to +47.3
      - -66.1 to -47.1
+
+Gated branches on the timing-driven netlist
+-------------------------------------------
+
+With the constraints that synthesis applies (synth-l6, the same netlist as synth-l7), route-l6 read 81.8 ps
+of clk_core skew at SS, over the limit of 80. ``scripts/gate_report.tcl`` lists every clock gate of clk_core
+with its cell, place, the load and length of its output net, its own delay and its registers' arrivals,
+against the free registers. It was run after the tree, after routing (route-l6, with the extraction before
+the ECO) and after the ECO (with the extraction after it).
+
+No gate changes cell or place from the tree to the ECO, and no gate's load changes: the stage that sets
+the gated branches is the tree itself. Two things in it do so:
+
+- Without a bound on skew, the tree builder spends skew on timing. With ``-max_skew`` given, it reports that
+  nothing is gained by skew on purpose, and the free registers after the tree span 24.0 ps (264.1 to
+  288.1 ps) in place of 42.1 ps (253.6 to 295.7 ps).
+- It gives each gate's own net a root buffer (BUFx12f), even for the six registers that each gate clocks,
+  and where the egress strip's rows are full, legalizing puts that buffer up to 31 um from the gate. The gate
+  (ICGx1) then drives that wire and the buffer's input. 382 of the 936 gates got such a buffer; their
+  registers arrive 54.6 ps after the gate's clock pin on average, against 27.9 ps where the gate drives its
+  registers itself, and 35 of the 36 branches that arrived later than every free register after the tree
+  had one. The tree builder hangs gates by its own estimate of the branch, so some buffered branches land
+  at the level of the free leaves, 35 to 41 ps of gate delay and the buffer later.
+
+Excerpt of the report after the tree (the committed flow of route-l6, arrivals at SS in ps)::
+
+    gate                            cell   loads  wire_um  slew  clock_pin  gate_delay  registers
+    g_port[6].u_fifo.clockgate$_33  ICGx1  1      26.8     70.3  252.7      38.0        320.4-320.6
+    g_port[5].u_fifo.clockgate$_43  ICGx1  1      18.1     54.7  260.6      31.2        316.7-316.9
+    g_port[2].u_fifo.clockgate$_45  ICGx1  4      5.2      32.5  236.9      23.3        260.3-260.4
+
+The tree stage now bounds skew on purpose at 50 ps (``clock_skew_bound``, below what the tree builder
+suggested), and then builds each gated branch again on its own (``even_gated_branches``): the gate's own
+buffer is taken out, and each branch gets the choice that brings its registers nearest the free registers'
+mean within the 60 ps slew aim, among the gate in its SLVT, LVT or RVT flavour with no buffer, and an
+offset buffer at the registers or beside the gate. A choice changes only its gate's output load, so every branch is tried at
+once, one choice at a time. Where legalizing moves a new buffer more than 10 um from its registers, it is
+taken out again and the branch keeps its best choice without one (200 of 928 in cts-l7). A first version
+(cts-l7a) put buffers only at the registers: three fire-unit gates that stand 19 to 23 um from their
+registers then drove that wire into the buffer, and their branches came 15 to 18 ps later than every free
+register once routed (75.1 ps of skew in route-l7a), so a buffer beside the gate became a choice too.
+
+.. list-table:: clk_core at SS, ps (estimates after the tree and the offsets, extracted after routing)
+   :header-rows: 1
+
+   * - Stage
+     - route-l6: free registers
+     - route-l6: gated registers
+     - route-l6: skew
+     - route-l7: free registers
+     - route-l7: gated registers
+     - route-l7: skew
+   * - After the tree
+     - 253.6 to 295.7
+     - 251.3 to 327.3
+     - 76.0
+     - 264.1 to 288.1
+     - 247.2 to 304.7
+     - 57.5
+   * - After the offsets and root pads
+     - not recorded
+     - not recorded
+     - 87.7
+     - 307.9 to 340.6
+     - 299.1 to 357.6
+     - 58.6
+   * - Routed, before the ECO
+     - 313.3 to 355.2
+     - 306.7 to 388.5
+     - 81.8
+     - 316.1 to 358.1
+     - 298.7 to 361.9
+     - 63.2
+   * - After the ECO
+     - 313.3 to 355.2
+     - 306.7 to 388.5
+     - 81.8
+     - 316.1 to 358.1
+     - 298.7 to 361.9
+     - 63.2
+
+On route-l7 the clock-tree check passes in both modes at SS and FF: clk_core 337.8 ps mean and 63.2 ps skew
+at SS (41.6 ps at FF), clk_cfg 329.0 and 6.6 ps, clk_tx 319.1 and 10.1 ps, the divider gate at -181.8 ps
+against -170 at SS and -120.7 against -102 at FF, and the bank clocks from -64.6 to -46.2 ps against -60 at
+SS and from -45.3 to -31.7 ps against -36 at FF. The lower end of clk_core is now set by FIFO word gates that
+the tree hung high, whose full rows leave no room for a delay buffer; the upper end by free registers.
 
 Not checked
 -----------

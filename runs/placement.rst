@@ -78,3 +78,36 @@ Unchecked
 Hold at the FF corner, the clock tree and detailed routing come after this stage and were not run. The
 overflow of place-free and place-west was not recorded: the congestion report of place-fenced was still in
 place and was read by mistake, and the flow now deletes it before each global route.
+
+Timing-driven netlist (place-l7)
+--------------------------------
+
+place-l7 places synth-l7, whose constraints synthesis applies in full (``runs/synthesis.rst``). At SS, with
+scan flops, clock gates, OCV and uncertainty in and before any repair after the tree, the worst slack is
+-28.8 ps, 3.1% of the period, on a Gray pointer bound; 8 clk_core endpoints miss, the worst by 20.4 ps.
+From ``make reports``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Slack (ps)
+     - Path
+   * - ``g_port[1].u_fifo.u_rd_ptr_sync.sync_q1[2]``
+     - -28.8
+     - Gray pointer bound of 150 ps from ``g_port[1].u_fifo.rd_gray_q[2]``
+   * - ``u_sb.seq_q[619]``
+     - -20.4
+     - SEQ advance of the scoreboard
+   * - ``u_sb.seq_q[555]``, ``u_sb.seq_q[523]``
+     - -11.1, -10.6
+     - SEQ advance of the scoreboard
+   * - ``g_port[1].u_tmpl.addr_q[7]``, ``addr_q[4]``, ``addr_q[5]``, ``addr_q[3]``
+     - -10.5 to -2.5
+     - template address of port 1
+   * - ``u_sb.ipid_q[267]``
+     - -3.0
+     - IP identification advance
+
+clk_cfg has 319.0 ps to spare and clk_tx 461.2 ps. The total negative slack is -155.0 ps, and hold at SS
++30.0 ps before the hold repair.

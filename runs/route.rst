@@ -108,3 +108,35 @@ Not checked
 The other sign-off checks (function, logic, layout, decks) have not read these layouts. The DRC figure is
 the router's own count. The clock-pin slew check has no limit to judge by, because the constraints set no
 clock-path max transition.
+
+Timing-driven netlist (route-l7)
+--------------------------------
+
+route-l7 routes place-l7 with the tree of cts-l7 (``runs/clock_tree.rst``). Before the ECO, the extracted
+layout read +28.5 ps of setup at SS and -1.2 ps of hold at FF (4.6 ps in all); the ECO's hold repair left
++24.7 ps of setup at SS and +0.3 ps of hold at FF, with no hold buffer on a path that misses setup. The
+router ended with no violation. The worst setup endpoints after the ECO (``make routed-reports``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Clock
+     - Slack at SS (ps)
+   * - ``u_sb.state_q[67]``
+     - clk_core
+     - +24.7
+   * - ``g_port[4].u_csum.price_sum_q[16]``
+     - clk_core
+     - +28.5
+   * - ``u_sb.state_q[84]``, ``u_sb.state_q[55]``, ``u_sb.state_q[85]``
+     - clk_core
+     - +28.6 to +30.0
+   * - ``u_axil.state_q[1]``
+     - clk_cfg
+     - +233.3
+   * - ``eg_tvalid[7]``
+     - clk_tx
+     - +453.8
+
+The Gray pointer bounds, which were the worst paths at placement, close with 31.5 ps or more.

@@ -32,3 +32,11 @@ signoff-l6,5d93680,sign-off of route-l6,28.8,,,0.0,4.7,0,0,63.0,"SIGNOFF FAIL on
 cts-l6b,5d93680,clock tree,,,,,,,,,"trial: gates more than 25 ps off the mean hung again; clk_core skew 157.1 ps after the tree; stopped"
 cts-l6c,5d93680,clock tree,,,,,,,,,"trial: delay ahead of gates more than 20 ps early; skew 86.4 ps after the tree; stopped"
 cts-l6d,5d93680,clock tree,,,,,,,,,"trial: 34 gates later than every free register hung again; skew 86.7 ps after the tree; stopped"
+synth-l7,5d93680,synthesis,9,,,,,,,,"constraint queries resolve in the hierarchical and the flat netlist; no constraint line left unapplied; 85,990 cells, 18,953 um2, the netlist of synth-l6"
+place-l7,5d93680,detailed placement,-20.4,319.0,461.2,-155.0,30.0,0,check_placement clean,54.3,"before any repair after the tree: worst -28.8 ps on a Gray pointer bound, 8 clk_core endpoints miss (SEQ advance, port 1 template address)"
+cts-l7a,5d93680,clock tree,,,,,,,,,"tree with skew on purpose bounded and gated branches rebuilt (buffers at the registers only); clk_core skew 57.3 ps after the tree, 75.1 ps routed (route-l7a)"
+route-l7a,5d93680,GDS,19.7,,,0.0,5.4,0,0 (router),,"gated branches far from their gate left late (373.6 ps); clk_core skew 75.1 ps at SS; superseded"
+cts-l7,5d93680,clock tree,,,,,,,,,"buffers of a gated branch also tried beside the gate; clk_core skew 57.3 ps after the tree, 58.6 ps after the offsets"
+route-l7,5d93680,GDS,24.7,233.3,453.8,0.0,0.3,0,0 (router),62.8,"clk_core skew 63.2 ps, mean 337.8 ps at SS; every own check passes; hold buffers 1.66%, SLVT 6.10%"
+signoff-l7a,5d93680,sign-off of route-l7,4.7,,,0.0,5.7,0,0,,"logic, layout, decks and timing checks only: all pass; power and IR stopped on a bench being edited; record fails on setup (4.7 ps against 24.1 recorded)"
+signoff-l7p,5d93680,sign-off of route-l7,,,,,,,,,"power and IR only, with the committed bench: 84.92 mW at TT, static drop 1.19% on VDD and 1.25% on VSS"

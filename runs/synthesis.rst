@@ -113,8 +113,8 @@ The estimate's worst paths run through the checksum sums, which are built as cha
 in a row in ``g_port[7].u_csum`` ahead of ``price_pair_q[32]``), and into ``u_axil``. These were read again
 after placement (see the placement record).
 
-Constraints at synthesis (route-l6, not adopted)
-------------------------------------------------
+Constraints at synthesis (route-l6, then synth-l7)
+--------------------------------------------------
 
 Reading the synthesis log of signoff-l5 showed that synthesis did not apply three lines of the functional
 constraints: the generated clk_cfg clock (``constraints/clocks.sdc``, line 10) found no pin and reached
@@ -178,6 +178,11 @@ route-l4b 72.8 ps:
   fell from 394.3 to 376.6 ps and the earliest from 306.7 to 289.9 ps, 86.7 ps.
 
 The tree builder's option to balance levels behind gates changed nothing (it reports that it always does so).
-None of the three came near, so the trial was stopped and not adopted: the committed flow still builds the
-signed-off layout of signoff-l4 and signoff-l5, and the name mismatch at synthesis stays open. Closing it
-needs a tree that holds the gated branches within the skew limit on the new netlist.
+None of the three came near, so the trial was stopped and not adopted at the time.
+
+In synth-l7 the three queries try the flat name and then the kept-module name of each cell, and stop the
+constraints where neither matches, so the same lines resolve in the synthesis netlist and in the flat
+layout netlist. Synthesis then wrote the same netlist as synth-l6 (85,990 cells, clock met by 9 ps in its
+estimate), its log holds no constraint warning (``make synth-constraints``, now in CI), and place-l7 reads
+the same -28.8 ps at SS as place-l6, before any repair after the tree. The skew of the gated branches was
+traced to the tree stage and mended there (``runs/clock_tree.rst``, cts-l7).
