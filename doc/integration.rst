@@ -317,15 +317,15 @@ it enables sessions, because either reset can lose a committed frame whose sessi
 Supply and power
 ----------------
 
-At the workload run (``test=workload``, TT, clk_core at 1062.5 MHz) the block draws 84.92 mW (|run|).
-The ten SRAMs take 48.86 mW of it: their typical views give about 3.0 mW for each template bank and
+At the workload run (``test=workload``, TT, clk_core at 1062.5 MHz) the block draws 84.94 mW (|run|).
+The ten SRAMs take 48.87 mW of it: their typical views give about 3.0 mW for each template bank and
 5.8 mW for each session bank, and the specification's limits add an estimated 1.5 mW and 0.6 mW, so the
-total is an estimate. Of the rest, the clock network takes 11.35 mW, the sequential cells 20.38 mW and
-the combinational cells 4.32 mW. Leakage is 1.40 mW of the total.
+total is an estimate. Of the rest, the clock network takes 11.35 mW, the sequential cells 20.39 mW and
+the combinational cells 4.33 mW. Leakage is 1.40 mW of the total.
 
 The static drop is held to 3% per rail, 21 mV at the 0.7 V typical supply. The analysis feeds each net
 over its M9 pins, 18 straps for VDD and 19 for VSS, each one a feed point along its whole length, which
-stand for the chip grid's connections. It measured 8.36 mV (1.19%) on VDD at session bank 1 and 8.72 mV
+stand for the chip grid's connections. It measured 8.36 mV (1.19%) on VDD at session bank 1 and 8.73 mV
 (1.25%) on VSS at a clk_core leaf buffer (x 114.6, y 21.1 um), 40% and 42% of the budget, with the SRAM
 power of the estimate above, so both are estimates (|run|). The rest belongs to the chip: its own drop to
 the block's M9 pins adds to the block's, and must stay within 12.6 mV on VDD and 12.2 mV on VSS.

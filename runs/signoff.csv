@@ -1,17 +1,17 @@
 name,figure,value
-ofe_top,bench_cycles,45702
+ofe_top,bench_cycles,45666
 ofe_top,bench_frame_tx_cycles,16
 ofe_top,bench_trigger_latency_cycles,4
-ofe_top,cell_area_um2,15867.8
+ofe_top,cell_area_um2,15824.8
 ofe_top,core_area_um2,35149.6
 ofe_top,die_area_um2,36886.4
 ofe_top,excepted_endpoints,1290
 ofe_top,exceptions,15
-ofe_top,hold_slack_ns,0.00574
+ofe_top,hold_slack_ns,0.005659
 ofe_top,max_delays_ns,1.09118
 ofe_top,period_ns,0.941176
-ofe_top,power_mw,85.7274
-ofe_top,setup_slack_ns,0.024148
-ofe_top,synth_cells,84677
+ofe_top,power_mw,84.9402
+ofe_top,setup_slack_ns,0.004671
+ofe_top,synth_cells,85980
 ofe_top,timed_endpoints,92609
-ofe_top,wire_length_um,1.03398e+06
+ofe_top,wire_length_um,1.03697e+06

@@ -236,3 +236,38 @@ coverage 97.5% of lines and 95.7% of branches, and mutants 30 of 30: all as in s
 the control draw: mutant 95, which sign-off's rule set aside in signoff-l4, was not set aside this time and
 counts as a survivor, so 18 of 20 control mutants were caught (90%, within the bar). Both survivors are
 reasoned equivalent in the README; neither was proven.
+
+signoff-l7
+----------
+
+Three runs read route-l7, the layout of the timing-driven netlist (synth-l7) with the tree of cts-l7, from
+the flow of commit c55aad6 with an empty pending list.
+
+signoff-l7a ran the logic, layout, decks and timing checks alone, in the working tree while the bench was
+being edited. Every check that it ran passed but three: power and static drop stopped, because the
+workload run of the bench being edited failed on the final netlist, and the record failed on setup
+(4.7 ps against the 24.1 ps recorded from route-l4b, outside the band of 18.8 ps). signoff-l7p ran power
+and drop alone in a clean checkout with the bench then committed, and both passed (84.92 mW, 1.19% and
+1.25%), so the stop was the bench's, not the netlist's.
+
+signoff-l7 was the whole run, with ``--record``, in a clean checkout of commit c55aad6 with the finished
+bench, on the same build. It ended SIGNOFF PASS with 28 checks passed and six not applicable (no frozen
+view, no antenna rules in the kit, no rebuilt view, no hardened block, no planted fault, and the record
+written rather than compared), in 45 minutes::
+
+    PASS  bench        17 of 17 items passed, 197 s
+    PASS  coverage     3 of 3 items passed, 280 s
+    PASS  slack        39 of 39 items passed, 908 s
+    PASS  power        4 of 4 items passed, 1394 s
+    PASS  mutants      2 of 2 items passed, 1396 s
+    PASS  ir           2 of 2 items passed, 1617 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +4.7 ps at SS, on ``vd_mask[22]`` into ``u_sb.state_q[67]``: the verdict's input budget counts
+from a register's derated arrival, and the clk_core mean came out at 337.8 ps routed against the 325 ps that
+the root pads aim at with placement estimates, so the verdict path has about 13 ps less than in route-l4b
+(whose mean was 326.6 ps). The layout tool's own timing read +24.7 ps on the same endpoint. Hold is +21.1 ps
+at SS and +5.7 ps at FF, in both modes. Power is 84.94 mW at TT, static drop 1.19% on VDD and 1.25% on VSS,
+coverage 97.5% of lines and 95.7% of branches, mutants 30 of 30 and 18 of 20 in control logic (survivors 95
+and 106, both proved equivalent in ``make formal``). The figures in ``runs/signoff.csv`` are this run's.
