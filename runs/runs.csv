@@ -40,3 +40,6 @@ cts-l7,5d93680,clock tree,,,,,,,,,"buffers of a gated branch also tried beside t
 route-l7,5d93680,GDS,24.7,233.3,453.8,0.0,0.3,0,0 (router),62.8,"clk_core skew 63.2 ps, mean 337.8 ps at SS; every own check passes; hold buffers 1.66%, SLVT 6.10%"
 signoff-l7a,5d93680,sign-off of route-l7,4.7,,,0.0,5.7,0,0,,"logic, layout, decks and timing checks only: all pass; power and IR stopped on a bench being edited; record fails on setup (4.7 ps against 24.1 recorded)"
 signoff-l7p,5d93680,sign-off of route-l7,,,,,,,,,"power and IR only, with the committed bench: 84.92 mW at TT, static drop 1.19% on VDD and 1.25% on VSS"
+signoff-l7,5d93680,sign-off of route-l7,4.7,,,0.0,5.7,0,0,,"whole run with --record in a clean checkout of c55aad6: SIGNOFF PASS, 28 passed; runs/signoff.csv written"
+signoff-l8,5d93680,GDS and sign-off of route-l7,4.7,,,0.0,5.7,0,0,62.8,"closing run: make signoff from a clean checkout of e525c01; every stage rebuilt byte for byte; SIGNOFF PASS, 29 passed, record equal; every own script passes"
+signoff-rel1,5d93680,release sign-off of route-l7,4.7,,,0.0,5.7,0,0,,"signoff run --release on the build of signoff-l8: SIGNOFF PASS, 29 passed; the release bars found nothing open"

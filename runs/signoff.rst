@@ -271,3 +271,41 @@ the root pads aim at with placement estimates, so the verdict path has about 13 
 at SS and +5.7 ps at FF, in both modes. Power is 84.94 mW at TT, static drop 1.19% on VDD and 1.25% on VSS,
 coverage 97.5% of lines and 95.7% of branches, mutants 30 of 30 and 18 of 20 in control logic (survivors 95
 and 106, both proved equivalent in ``make formal``). The figures in ``runs/signoff.csv`` are this run's.
+
+signoff-l8, the closing run
+---------------------------
+
+``make signoff`` in a clean checkout of commit e525c01, with an empty build folder and eight threads, rebuilt
+every stage from the RTL to the GDS and the hand-off views in 8 minutes, and its synthesis netlist, placed
+and final DEF, final netlist and parasitics were byte for byte those of the route-l7 build. The sign-off run
+ended SIGNOFF PASS with 29 checks passed and five not applicable, the record check passing on all 18 figures
+of signoff-l7; the whole target took 65 minutes and ended with exit 0::
+
+    PASS  bench        17 of 17 items passed, 149 s
+    PASS  slack        39 of 39 items passed, 905 s
+    PASS  gatesim      24 of 24 items passed, 926 s
+    PASS  power        4 of 4 items passed, 1069 s
+    PASS  mutants      2 of 2 items passed, 1100 s
+    PASS  ir           2 of 2 items passed, 1255 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ofe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own script in it passed: the clock-tree check in both modes at SS and FF, hold buffers, SLVT share and
+utilization, each of them failing on its broken input; 11 of 11 reads of the hand-off views, and the three
+broken views failing; all 16 chains shifting at their reported lengths in the stitched and the placed
+netlist; the four-state simulation (0 of 1,187 samples unknown); every proof and cover of ``make formal``,
+and ``make formal-bad`` failing on each broken copy; and the FIFO test with its reset sweep.
+
+signoff-rel1, the release run
+-----------------------------
+
+``signoff run signoff/ofe_top.toml --release`` on the build of signoff-l8, in the same checkout of commit
+e525c01, started once that run's sign-off had ended and took 36 minutes. It ended SIGNOFF PASS with 29 checks
+passed and five not applicable, the same figures as signoff-l7 and signoff-l8, and its release bars found
+nothing open::
+
+    PASS  sdc          22 of 22 items passed, 2134 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ofe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
