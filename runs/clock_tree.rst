@@ -188,16 +188,17 @@ Excerpt of the report after the tree (the committed flow of route-l6, arrivals a
     g_port[5].u_fifo.clockgate$_43  ICGx1  1      18.1     54.7  260.6      31.2        316.7-316.9
     g_port[2].u_fifo.clockgate$_45  ICGx1  4      5.2      32.5  236.9      23.3        260.3-260.4
 
-The tree stage now bounds skew on purpose at 50 ps (``clock_skew_bound``, below what the tree builder
-suggested), and then builds each gated branch again on its own (``even_gated_branches``): the gate's own
-buffer is taken out, and each branch gets the choice that brings its registers nearest the free registers'
-mean within the 60 ps slew aim, among the gate in its SLVT, LVT or RVT flavour with no buffer, and an
-offset buffer at the registers or beside the gate. A choice changes only its gate's output load, so every branch is tried at
-once, one choice at a time. Where legalizing moves a new buffer more than 10 um from its registers, it is
-taken out again and the branch keeps its best choice without one (200 of 928 in cts-l7). A first version
-(cts-l7a) put buffers only at the registers: three fire-unit gates that stand 19 to 23 um from their
-registers then drove that wire into the buffer, and their branches came 15 to 18 ps later than every free
-register once routed (75.1 ps of skew in route-l7a), so a buffer beside the gate became a choice too.
+The tree stage now bounds skew on purpose at 50 ps (``clock_skew_bound``, the bound that the tree builder's
+own report named as leaving room), and then builds each gated branch again on its own
+(``even_gated_branches``): the gate's own buffer is taken out, and each branch gets the choice that brings its
+registers nearest the free registers' mean within the 60 ps slew aim, among the gate in its SLVT, LVT or RVT
+flavour with no buffer, and an offset buffer at the registers or beside the gate. A choice changes only its
+gate's output load, so every branch is tried at once, one choice at a time. Where legalizing moves a new
+buffer more than 10 um from where it was put, it is taken out again and the branch keeps its best choice
+without one (200 of 928 in cts-l7). A first version (cts-l7a) put buffers only at the registers: three
+fire-unit gates that stand 19 to 23 um from their registers then drove that wire into the buffer, and their
+branches came 15 to 18 ps later than every free register once routed (75.1 ps of skew in route-l7a), so a
+buffer beside the gate became a choice too.
 
 .. list-table:: clk_core at SS, ps (estimates after the tree and the offsets, extracted after routing)
    :header-rows: 1
