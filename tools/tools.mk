@@ -8,8 +8,9 @@ EQUIV_TOOL ?= eqcheck
 # synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES..
 SYNTHESIZE = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 
-# a layout step: one Tcl script, run to its end
-LAYOUT = THREADS=$(THREADS) BUILD_DIR=$(BUILD) $(LAYOUT_TOOL) -exit
+# a layout step: one Tcl script, run to its end, on the build folder given or on $(BUILD)
+LAYOUT_IN = THREADS=$(THREADS) BUILD_DIR=$(1) $(LAYOUT_TOOL) -exit
+LAYOUT = $(call LAYOUT_IN,$(BUILD))
 
 # equivalence: the reference from the RTL, the job, then the proof
 EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP)
@@ -34,3 +35,6 @@ tools-present:
 
 # synthesis log: every constraint line applied
 SYNTH_LOG_CHECK = tools/synth_log_check.sh
+
+# the new cells of an ECO whose pins the router could not reach, from its log
+SHUT_IN_CELLS = sed -n 's/.*No access point for \(eco1_cell_[0-9]*\)\/.*/\1/p'
