@@ -50,3 +50,30 @@ reason = "raw resets, asserted asynchronously, into their reset synchronizers an
 synth = "build/ofe_top_eco1/synth.v"
 def = "build/ofe_top_eco1/final.def"
 gds = "build/ofe_top_eco1/final.gds"
+
+# The release database is the start. The ECO adds cells on fill and routes only the nets that it changed;
+# the frozen check does not count fill cells, so the fill taken and put back is listed in the run record.
+[frozen]
+start = "build/ofe_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["rebuffer29732", "rebuffer29735", "rebuffer29742", "rebuffer3553"]
+reason = "repeaters of the clk_tx reset tree whose only loads were reset pins that the ECO moves to each session's kill, so nothing reads them and they are taken out"
+
+# ECO size, from the trial run eco1-t1: 32 sessions of kill select, state decode and reset-or-kill gate,
+# an inverter each where the reset reaches the session inverted (all 32), 6 cells of address decode for the
+# scoreboard and 4 for the target decode; the rerouted nets are the new and changed ones and the 4 removed
+[[goal]]
+figure = "cells_added"
+max = 138
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 310
