@@ -3,9 +3,12 @@ Umpqua-OFE design review
 
 The plan was reviewed by reading it against the requirements and working concrete cases through it,
 and nothing was run in the review itself. Cases R1 to R14 come from the first reading and F1 to F6 from
-a second one; F7 and F8 come from sign-off runs of the layout. Each fix now stands in the interface specification or the implementation plan. High
-marks a wrong frame, a hung session or a missed target, medium a fault that costs function or margin
-in some cases, and low an inconvenience with a simple rule.
+a second one; F7 and F8 come from sign-off runs of the layout. E1 to E7 come from the review of ECO 1,
+the session kill of release 1.1, which was read against the interface specification and the release
+layout in the same way. Each fix now stands in the interface specification or the implementation plan,
+except that of E3, which stands in the ECO stage of the flow. High marks a wrong frame, a hung session
+or a missed target, medium a fault that costs function or margin in some cases, and low an
+inconvenience with a simple rule.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +191,63 @@ in some cases, and low an inconvenience with a simple rule.
        it, and the two meet a cycle later; ``IGNORED_VERDICTS`` counts four edges after the verdict.
      - Sign-off slack at SS (signoff-l4 meets it by 24.1 ps), ``make formal``, bench final checks of
        ``IGNORED_VERDICTS``
+   * - E1
+     - Sessions 0 to 3 of port 0 are accepted at E1 and committed by one verdict at E8. Software clears
+       ``SESSION_ENABLE`` and kills every session at E12, which finds none QUEUED or WAITING. The frames
+       of sessions 1 to 3 still start near E45, E88 and E132 and leave clean, the last about 150 ns after
+       the kill's response, so "disable then kill" did not stop the frames already committed.
+     - High
+     - The guarantee is restated: a frame of a selected session accepted before the kill's edge leaves
+       unpoisoned only if its commit was captured at or before that edge, because the risk gate counts a
+       committed frame as sent. The interface specification bounds, with ``eg_tready`` held high, when the
+       last such frame leaves.
+     - Patched testbench: a commit of four queued sessions, then the stop sequence, with the poison bit,
+       outcome and ``SEQ`` of every frame compared with the model
+   * - E2
+     - Killing session 22 out of WAITING changes all three bits of ``u_sb.state_q[66..68]``, whose logic
+       ends at the release's worst endpoint (``vd_mask[22]`` into ``u_sb.state_q[67]``, +4.7 ps at SS). An
+       incremental route moves neighbouring wires and clock trunks, so a shift of 5 ps fails setup, and
+       "no added gate" bounds only the logic depth.
+     - High
+     - The ECO routes only its new and changed nets and holds every other wire, the clock and ``vd_*``
+       nets included. The SS slack of every ``vd_*`` endpoint is recorded before and after the ECO.
+     - Sign-off run of the ECO, with the before-and-after table of ``vd_*`` endpoints in its run record
+   * - E3
+     - Fill takes every empty site of the released layout, so a new cell can only be placed where fill is
+       removed, and the frozen-placement check counts each removed fill cell as a change.
+     - Low
+     - Fill is taken out where the new cells go and put back after them. Sign-off's frozen-placement
+       check leaves fill cells out, and takes no exception for them, so the changed fill is listed in the
+       ECO's run record instead.
+     - Frozen-placement check of the ECO's sign-off run, and the fill list in its run record
+   * - E4
+     - About 8 cells a session and 10 for the register decode give about 270 cells before hold buffers,
+       above the estimate of 100 to 200 cells.
+     - Low
+     - About 300 cells are planned, replaced by the count of a synthesis of the patched copy before the ECO
+       script is written.
+     - Goals of the ECO on cells added, set from a trial run
+   * - E5
+     - A frame starts at E2, but its session stays QUEUED until the beat 0 write at E4. A kill at E3 finds
+       a QUEUED session whose beat 0 is written at E4, so QUEUED cannot stand for "not started", and the
+       rules that time beat 15 after the session leaves QUEUED and WAITING and that enter WAITING at E4
+       did not cover a kill.
+     - Low
+     - The interface specification counts a frame as started from its start edge (E2), and restates the
+       beat 15 rule and the entry to WAITING for a kill.
+     - Patched testbench: kills at E2, E3 and E4 of a frame
+   * - E6
+     - A QUEUED or WAITING session whose frame a clk_tx reset abandons and releases goes to RELEASED. Read
+       literally, a kill at the same edge sent it to EXPIRED, where it would wait for a release that had
+       already happened.
+     - Low
+     - A release at the kill's edge wins.
+     - Patched testbench: a kill at the edge at which a clk_tx reset abandons the frame; Murphi pipeline
+       model (cover of a kill beside an abandonment)
+   * - E7
+     - The clock section of the implementation plan still listed a +40 ps scoreboard group, which release
+       1.0 had dropped from the skew schedule after F7. The verdict path's 4.7 ps is measured with the
+       state registers at the clk_core mean.
+     - Low
+     - The clock section lists only the divider gate and the bank clock pins, as the skew schedule does.
+     - Skew schedule script

@@ -8,6 +8,11 @@ last beat, so the MAC poisons its FCS. This document gives everything that can b
 ports and registers, to the cycle where the ports allow it. The structure behind it is in the
 implementation plan.
 
+This document describes release 1.1. It differs from release 1.0 only by the write-only register
+``SESSION_KILL``, through which software kills sessions whose verdict is still pending, and by the
+transition from QUEUED or WAITING to EXPIRED that a kill causes. Both are marked "release 1.1" below, and
+everything else holds for both releases.
+
 Ports
 -----
 
@@ -203,7 +208,9 @@ Frame order
 A port sends one frame at a time. It finishes the sessions accepted at an earlier edge before those of a
 later one, and takes the sessions accepted at one edge in ascending order. A session that is KILLED in the
 cycle in which its frame would start is skipped: nothing is sent for it, and it is released as not sent
-without delay, unless the port's previous record is still pending (see Commit record).
+without delay, unless the port's previous record is still pending (see Commit record). Every other
+session is started, including one that a kill has left EXPIRED before its start (release 1.1), whose
+frame is then sent poisoned.
 
 Each beat is written into the port's egress FIFO in one clk_core cycle while the FIFO has room. In an
 idle port (no session queued, no frame in progress, FIFO and output stage empty) the pipeline is:
@@ -222,14 +229,17 @@ idle port (no session queued, no frame in progress, FIFO and output stage empty)
    * - E3
      - Beat 0 is patched
    * - E4
-     - Beat 0 is written into the egress FIFO, and the session enters WAITING unless a verdict has already
-       been captured for it
+     - Beat 0 is written into the egress FIFO, and the session enters WAITING if it is still QUEUED and no
+       verdict, clk_tx reset or kill (release 1.1) acts at this edge
 
-The trigger latency is E4 minus E0, exactly 4 clk_core cycles, against a limit of 5. Beats 1 to 15 follow
-one per cycle while the FIFO has room, except that beat 15 is written only after the session has left
-QUEUED and WAITING. It is then written at most three clk_core edges after the edge at which the session
-left those states, provided the FIFO has room, and the session is released at the edge that writes it. The next queued frame of the
-port starts at the earliest in the cycle after the previous frame's beat 15 has been read from its bank.
+A frame has started from the edge at which its beat 0 is read (E2 above), although its session stays
+QUEUED until the beat 0 write. The trigger latency is E4 minus E0, exactly 4 clk_core cycles, against a
+limit of 5. Beats 1 to 15 follow one per cycle while the FIFO has room, except that beat 15 is held
+until the session has left QUEUED and WAITING, by a verdict, an expiry, a clk_tx reset or a kill
+(release 1.1). A held beat 15 is written at most three clk_core edges after the edge at which the
+session left those states, provided the FIFO has room. A session is released at the edge that writes its
+beat 15. The next queued frame of the port starts at the earliest in the cycle after the previous frame's
+beat 15 has been read from its bank.
 
 Egress
 ~~~~~~
@@ -267,7 +277,7 @@ Each session has one state machine in the scoreboard, with these states (encodin
      - low
    * - QUEUED
      - 1
-     - Accepted, frame not started
+     - Accepted, beat 0 not written
      - high
    * - WAITING
      - 2
@@ -283,7 +293,7 @@ Each session has one state machine in the scoreboard, with these states (encodin
      - low
    * - EXPIRED
      - 5
-     - Timed out or abandoned, verdict still owed, frame not released
+     - Timed out, abandoned or killed (release 1.1), verdict still owed, frame not released
      - high
    * - RELEASED
      - 6
@@ -310,7 +320,7 @@ session held in the cycle before that edge, so it follows the state by one cycle
      - Verdict selecting the session, ``vd_kill`` high
      - KILLED
    * - QUEUED
-     - Beat 0 written, no verdict at this edge
+     - Beat 0 written, no verdict, clk_tx reset or kill at this edge
      - WAITING
    * - WAITING
      - Timer reaches the limit, no verdict at this edge
@@ -321,6 +331,9 @@ session held in the cycle before that edge, so it follows the state by one cycle
    * - QUEUED, WAITING
      - clk_tx reset seen in clk_core together with the release of the abandoned frame, no verdict
      - RELEASED
+   * - QUEUED, WAITING
+     - Kill by ``SESSION_KILL`` (release 1.1), no verdict or release at this edge
+     - EXPIRED
    * - COMMITTED
      - Release of a sent frame
      - IDLE, and the session advances
@@ -345,9 +358,9 @@ session held in the cycle before that edge, so it follows the state by one cycle
 
 A verdict captured at an edge acts at that edge. A verdict that selects a session in IDLE, COMMITTED or
 KILLED is ignored and adds one to ``IGNORED_VERDICTS`` for each such session. A verdict for an EXPIRED or
-RELEASED session is consumed without effect on its frame, which was or will be poisoned. A verdict at the
-edge at which a session would expire wins. A session accepted at E1 cannot take a verdict captured at E1,
-which is ignored for it and counted in ``IGNORED_VERDICTS``.
+RELEASED session is consumed without effect on its frame, which leaves poisoned or not at all. A verdict
+at the edge at which a session would expire wins. A session accepted at E1 cannot take a verdict
+captured at E1, which is ignored for it and counted in ``IGNORED_VERDICTS``.
 
 The verdict timer of a session is cleared at every entry to WAITING and to EXPIRED, and counts clk_core
 cycles in WAITING, EXPIRED and RELEASED. A session expires at the edge 34 cycles after the edge that wrote
@@ -356,8 +369,8 @@ earliest one clk_tx cycle after its write, so beat 15 must be written within 14 
 38.08 clk_core cycles) of beat 0. Expiry at 34 cycles and the write three edges later leave 1.08 cycles.
 The guard time (``GUARD_TIME``, in clk_core cycles, where 0 acts as 1) counts from the entry to EXPIRED. It must be longer
 than the risk gate's longest latency from a rise of ``st_inflight`` to its verdict, because a clk_tx reset
-can expire a session in the cycle in which its status rises, and the same bound protects new frames after
-a clk_core reset.
+or a kill can expire a session in the cycle in which its status rises, and the same bound protects new
+frames after a clk_core reset.
 
 A frame is released at the edge that writes its beat 15, or when it is skipped or abandoned. A port
 releases at most one session at an edge. The release of a committed frame that was sent advances its
@@ -411,6 +424,99 @@ that follows another release of the port can wait.
      - 63:56
      - Outcome: 1 sent and committed, 2 sent and poisoned, 3 not sent because killed before its start,
        4 not sent because a clk_tx reset abandoned it
+
+Session kill
+~~~~~~~~~~~~
+
+From release 1.1 software can end the frames of sessions whose verdict is still pending. A write of
+``SESSION_KILL`` is taken by the scoreboard at one clk_core edge, the kill's edge, which is the edge at
+which a write of ``SEQ`` would load, and it is answered after that edge. At the kill's edge every session
+whose bit is set and that is QUEUED or WAITING moves to EXPIRED, and its timer is cleared. Sessions in
+other states are left alone. A COMMITTED session keeps its commit even when its frame has not started,
+because the risk gate has counted that frame as sent.
+
+A killed session is then handled as an expired one. Its ``st_inflight`` bit stays high, its verdict is
+still owed and is consumed without effect when it comes, and its guard time runs from the kill. Its
+frame leaves poisoned or not at all, and does not advance ``SEQ`` or ``IPID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame at the kill's edge
+     - What is sent
+     - Outcome
+   * - Started (the kill at E2 or later)
+     - The rest of the frame at line rate, beat 15 poisoned. A beat 15 held at the kill's edge is written
+       at most three edges after it.
+     - 2
+   * - Not started, session still EXPIRED in the cycle of its start
+     - The whole frame at its turn, beat 15 poisoned
+     - 2
+   * - Not started, session KILLED by then (its verdict or its guard time came first)
+     - Nothing, the frame is skipped
+     - 3
+
+A kill at E3 leaves the session EXPIRED when beat 0 is written at E4, so it never enters WAITING. The
+table below gives the outcome for a selected session when the kill meets another event at its edge.
+Every case is fixed, and none leaves the order free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at the kill's edge
+     - Outcome for a selected session
+   * - Verdict selecting the session
+     - The verdict wins, as it does over expiry. A commit gives COMMITTED and a clean frame, a kill gives
+       KILLED.
+   * - Acceptance
+     - The session was IDLE. It enters QUEUED and is not killed.
+   * - Frame start (E2)
+     - The frame has started. The session goes to EXPIRED and the frame leaves poisoned.
+   * - Beat 0 write (E4)
+     - The kill wins. The session goes to EXPIRED, not to WAITING.
+   * - Expiry of a WAITING session
+     - EXPIRED with the timer cleared, as for either event alone.
+   * - End of a guard time
+     - The guard time ends only in EXPIRED or RELEASED, which the kill leaves alone, so it acts as in
+       release 1.0.
+   * - Release
+     - A QUEUED or WAITING session is released only when a clk_tx reset abandons its frame. The release
+       wins and the session goes to RELEASED, or to IDLE with a verdict at the same edge. A release in
+       another state is not affected.
+   * - clk_tx reset seen in clk_core, no release
+     - EXPIRED, as for either event alone.
+   * - clk_core reset
+     - The write is not taken and is answered SLVERR. Every session returns to IDLE.
+   * - Session already EXPIRED, for example by an earlier kill
+     - No effect. The timer keeps counting, so the guard time is not restarted.
+
+Of the frames of the selected sessions accepted before the kill's edge, the only ones that can leave
+without ``eg_tuser`` on their last beat are those whose commit was captured at or before the kill's edge.
+A session accepted at the kill's edge itself is not killed. Every rise of ``st_inflight`` is still owed
+exactly one verdict.
+
+To stop every session, software writes 0 to ``SESSION_ENABLE``, waits for its response, and then writes
+0xFFFFFFFF to ``SESSION_KILL``. No session is accepted at or after the kill's edge. Each port then sends
+at most the frames that were queued or in progress at that edge, four at most, one after another.
+Without a reset, the ones that leave unpoisoned are exactly those committed at or before the kill's
+edge, and with ``eg_tready`` held high every frame of the port has left, its last beat taken, by the
+68th clk_tx edge after the kill's edge (174.08 ns). The bound follows from the sections Frames and
+Egress:
+
+- The last acceptance comes before the kill's edge, so in a port that was idle when its sessions were
+  accepted the first frame starts at the kill's edge at the latest, and its beat 0 is written two edges
+  later (E4), 1.88 ns after the kill's edge.
+- That beat is presented after the third clk_tx edge strictly after the write. The first clk_tx edge
+  after the kill's edge can come before the write, so this is at the latest the fourth clk_tx edge after
+  the kill's edge, and the beat is taken at the fifth.
+- A frame takes 16 clk_tx cycles and the next one follows without a gap, so the last beat of the fourth
+  frame is taken 63 cycles after the first beat, at the 68th clk_tx edge after the kill's edge.
+
+A port with a frame in progress at the kill's edge finishes sooner. A held beat 15 is written within
+three edges of the kill and presented by the fifth clk_tx edge, with at most three frames behind it, and
+a skipped frame waits at most 12 clk_core cycles for the port's previous record, which is less than the
+frame it replaces. The bound also assumes that the port's egress path holds no beat of a frame released
+before the kill's edge. Such beats leave first and add one clk_tx cycle each.
 
 Clocks and resets
 -----------------
@@ -510,6 +616,11 @@ after its address is accepted.
      - RO
      - 0 (core)
      - Ignored verdict selections, wrapping at 2^32, counted four edges after the verdict
+   * - 0x0018
+     - ``SESSION_KILL``
+     - WO
+     -
+     - Release 1.1. Bit s kills session s if it is QUEUED or WAITING (section Session kill); reads 0
    * - 0x0040 + 4k
      - ``SESSION_STATE[k]``
      - RO
@@ -595,6 +706,9 @@ Where requests meet
    * - Session state
      - Verdict and clk_tx reset at one edge
      - The verdict wins; the frame is then abandoned and released as not sent.
+   * - Session state
+     - A write of ``SESSION_KILL`` and any other event at one edge (release 1.1)
+     - As given in section Session kill.
 
 Scan
 ----

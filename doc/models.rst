@@ -44,7 +44,7 @@ write stages, the beat 15 hold and the release. The sizes are shrunk as follows.
      - 3 cycles
    * - Sequence number
      - 32 bits, any payload length
-     - modulo 4, payload length 1
+     - modulo 4 (modulo 2 from release 1.1), payload length 1
 
 The risk gate answers each rise of ``st_inflight`` at any later edge or never, but never after the guard
 time that covers the rise. A clk_core reset is one step between two edges, and the egress flush and
@@ -272,3 +272,105 @@ edge E0 that captures the first trigger, on an idle port with ``GUARD_TIME`` at 
        0 again after the reset and commit it.
      - Record outcome 1 and ``SEQ[0]`` advanced for the first frame, which never leaves clean. The
        second frame carries the advanced sequence number.
+
+Session kill (release 1.1)
+--------------------------
+
+Release 1.1 adds the session kill of the interface specification, section Session kill. Its models are
+those of release 1.0 with the patch in ``eco/``, which the build applies to a copy of the sources, and
+the committed models stay as release 1.0 has them.
+
+The SystemVerilog reference model of release 1.1 takes a write of ``SESSION_KILL`` at the kill's edge and
+applies the specification's order there. A clk_core reset drops the write, a verdict for the session
+wins, then a release, and otherwise a QUEUED or WAITING session goes to EXPIRED with its timer cleared.
+It places the frames of killed sessions by the fire unit's rules: a frame started by the kill's edge is
+sent poisoned, a frame not yet started is sent poisoned at its turn, or skipped with outcome 3 when its
+session has become KILLED by its start, and only a sent and committed frame advances ``SEQ`` and
+``IPID``. The reference model has no check of its own. It is checked only by the runs of the patched
+testbench, which compare every egress beat, every commit record and both counters with it.
+
+In the Murphi models the kill is a free event. The message model kills any nonzero mask in one atomic
+step. The pipeline model takes a kill mask as one more input of every edge, where a verdict goes first,
+then a release, and then the kill, which goes before the beat 0 write and acts with expiry and the clk_tx
+reset as either does alone. A frame start takes an EXPIRED session and sends it poisoned, and a KILLED
+one is skipped as in release 1.0. The pipeline model fires only the bits of QUEUED and WAITING sessions,
+and the message model only masks that select one of them, because a bit of any other session changes
+nothing, so its successor is already reached by the mask without it.
+
+The models then check every property of release 1.0 with killed sessions in the queue, in the pipeline
+and in EXPIRED, and two more points:
+
+- A frame whose session a kill found QUEUED or WAITING never leaves with ``eg_tuser`` low (message model,
+  assertion at the beat 15 write).
+- Each kill case is reached: a kill between frame start and the beat 0 write, the frame of a killed
+  session started and skipped (message model), and a kill beside a verdict, beside an abandonment, at the
+  beat 0 write, at expiry and at the frame start, the frame of a killed session started, and a killed
+  session KILLED before its start (pipeline model).
+
+They leave out:
+
+- The AXI4-Lite path. The kill's edge is an input, and its place within the access is not modelled.
+- A clk_core reset at the kill's edge, since the reset is a step between two edges.
+- In the pipeline model, a kill of a session being accepted at the kill's edge and a second kill of an
+  EXPIRED session. Neither bit is fired, and the state table makes both do nothing.
+- A kill beside a clk_tx reset without a release. The pipeline model releases every abandoned frame at
+  the reset's edge, so a QUEUED or WAITING session never sees the reset without its release.
+- The bound after which no unpoisoned frame leaves, since no model counts clk_tx cycles.
+- A per-frame record of the kill in the pipeline model. There the guarantee of the interface
+  specification, section Session kill, rests on the state table and the poison rule, and the message
+  model checks it directly.
+
+The pipeline model takes sequence numbers modulo 2 from release 1.1. ``SEQ`` and the count of clean
+frames each move by one at a step, so they first differ by exactly one, and modulo 2 still finds it. With
+modulo 4, as in release 1.0, the pipeline model with the kill had explored about 600,000 states after
+164 s on two threads when it was stopped.
+
+Both models passed on the patched copy with ``make model``, the sources taken from the copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (2 threads)
+     - Result
+   * - ``ofe_messages``
+     - 110,816
+     - 1,008,400
+     - 3 s
+     - No error
+   * - ``ofe_pipeline``
+     - 141,904
+     - 12,850,784
+     - 225 s
+     - No error
+
+Each new check was seen to fail once on a copy of the patched models with one rule broken, on one
+thread:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Rule broken
+     - Error
+     - Trace
+   * - A verdict commits an EXPIRED session (messages)
+     - Frame found QUEUED or WAITING by a kill leaves clean
+     - Trigger on session 0, kill of session 0, commit, frame start, beat 0 write, beat 15 write.
+       Release 1.0's models pass every check with the same rule broken.
+   * - A kill wins over the release of a frame abandoned by a clk_tx reset (pipeline)
+     - Liveness
+     - Session 0 is QUEUED when a clk_tx reset and a kill of session 0 meet at one edge. It goes to
+       EXPIRED instead of RELEASED, becomes KILLED when its guard time ends, and waits for a release
+       that came at the reset's edge.
+   * - A committed frame abandoned by a clk_tx reset advances ``SEQ`` (pipeline, modulo 2)
+     - ``SEQ`` counts the frames that left committed
+     - Session 0 is accepted at edge 2 and committed at edge 4, and the clk_tx reset is seen at edge 5,
+       as with modulo 4.
+   * - The guarantee taken to cover a session accepted at the kill's edge (pipeline)
+     - Frame accepted at or before a kill leaves clean
+     - A trigger for session 0 is captured at edge 1, and session 0 is accepted at edge 2, where a kill
+       selects it. It is committed at edge 5 and its frame leaves clean, so the guarantee holds only for
+       sessions accepted before the kill's edge.

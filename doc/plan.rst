@@ -678,3 +678,33 @@ The block is signed off by the machine's ``signoff`` command with the locked lim
 scan shift simulation, the four-state simulation and the scripts above. CI runs the lock, design and
 testbench checks, the flow through global placement and an equivalence check of its netlist, and the
 early sign-off checks. A miss that is not yet fixed stands in signoff/pending with its figure.
+
+Change after release 1.0: software session kill (ECO 1)
+-------------------------------------------------------
+
+Release 1.0 lets software stop new acceptances through ``SESSION_ENABLE`` but gives it no way to act on
+frames whose verdict is still pending. ECO 1, release 1.1, adds the write-only register ``SESSION_KILL``
+(0x0018) and one transition of the session state machine, from QUEUED or WAITING to EXPIRED. It adds no
+state or encoding, no port, no new register bit in another clock, no scan flop and no clock sink. Its
+behaviour is given in the interface specification, section Session kill.
+
+The write reaches the scoreboard on the clk_core request that already carries ``SEQ`` and ``IPID``
+writes, and is answered like them. In the scoreboard the kill enters only the next-state candidate
+without a verdict, as the clk_tx reset does in QUEUED and WAITING, so ``vd_*`` still selects among the
+same three candidates and the verdict path gains no gate.
+
+The change is built as an ECO on the release database. The committed RTL, testbench, models and proofs
+stay as release 1.0 has them, and every change to them is a patch in ``eco/``. ``make eco-src`` copies the
+sources under ``build/`` and applies the patches in name order, and the ECO's sign-off reads that copy.
+
+The size of the change is taken from a synthesis of the patched copy with the synthesis script of release
+1.0, compared with release 1.0's count from the same script. It gave 86,229 cells against 85,990, so the
+change costs 239 cells and 11.0 um2 of cell area. This figure replaces the estimate of about 300 cells and
+sets the ECO's goals on cells added. The ECO script added [count from the ECO run, to be entered] cells
+to the routed layout.
+
+The ECO is a scripted stage on the routed release database. It adds the new cells and routes only the
+new and changed nets, and it holds every other wire, the clock and ``vd_*`` nets included, because the
+verdict path (``vd_mask[22]`` into ``u_sb.state_q[67]``) had only +4.7 ps of setup at SS in release 1.0
+and must gain no gate and no wire change. The slack of every ``vd_*`` endpoint at SS is recorded before
+and after the ECO in its run record.
