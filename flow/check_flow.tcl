@@ -28,10 +28,13 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 set failures {}
 foreach query $unmatched { lappend failures "constraint matches nothing: $query" }
 
+# a broken case under tests/cases writes reports of its own, so that they never stand for the layout's
+set report_name [expr {[info exists ::env(CHECK_CASE)] ? "${mode}_[file tail $::env(CHECK_CASE)]" : $mode}]
+
 # Unconstrained endpoints and clock pins without a clock. An endpoint that only a set_max_delay bounds, such as a
 # bit synchronizer behind a raw reset, is listed by check_setup but has a timed path, so it counts as constrained.
-check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report_dir/check_setup_$mode.rpt
-set report [open $report_dir/check_setup_$mode.rpt]
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report_dir/check_setup_$report_name.rpt
+set report [open $report_dir/check_setup_$report_name.rpt]
 set lines [split [read $report] \n]
 close $report
 set heading ""
@@ -93,7 +96,7 @@ foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net {*}$grid_options} message]} { lappend failures "grid $net: $message" }
 }
 
-set report [open $report_dir/check_flow_$mode.rpt w]
+set report [open $report_dir/check_flow_$report_name.rpt w]
 foreach failure $failures { puts $report $failure }
 close $report
 if {[llength $failures]} {

@@ -105,8 +105,11 @@ foreach group [dict keys $skew_schedule] {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $planned]
 }
 
+# a broken case under tests/cases writes a report of its own, so that it never stands for the layout's
+set report_name clock_tree_${mode}_$corner
+if {[info exists ::env(CHECK_CASE)]} { append report_name _[file tail $::env(CHECK_CASE)] }
 file mkdir $report_dir
-set report [open $report_dir/clock_tree_${mode}_$corner.rpt w]
+set report [open $report_dir/$report_name.rpt w]
 puts $report [join [concat $lines [lmap failure $failures { string cat "FAIL: " $failure }]] \n]
 close $report
 # Measured arrivals for the hand-off schedule table. A broken case under tests/cases writes none.
