@@ -412,9 +412,161 @@ netlists name the same ports, and the abstract and the GDS the same outline. The
 view: a truncated abstract and constraints that source an installed file are kept as bad cases.
 
 Not read: the GDS was not compared with the power netlist, since the kit has no LVS deck (sign-off traced
-the GDS metal to the cells' pins instead); the timing models were not compared with flat timing of the
-netlist; and the model writer leaves out path exceptions given with ``-through`` or ``-to``, which in
-these constraints bind only paths inside the block. The scan chain order is not a view of its own.
+the GDS metal to the cells' pins instead), and the model writer leaves out path exceptions given with
+``-through`` or ``-to``, which in these constraints bind only paths inside the block. The timing models are
+compared with flat timing below. The scan chain order is not a view of its own.
+
+Timing models against flat timing
+---------------------------------
+
+``make views-compare`` times the routed netlist with its SPEF flat, one mode and corner a session, and
+compares every arc and check of the timing model of that mode and corner with the same arc measured there.
+Each comparison is written to ``reports/views_compare_MODE_CORNER.rpt``, every arc with its difference. An
+arc further from flat timing than the bound fails the target, and so does an arc found on one side only.
+The flat timing runs in the layout tool, which also writes the models, so that a difference belongs to the
+model and not to a second timer. ``COMPARE_BUILD`` points the target at another build with files of the
+same names. ``make views-compare-bad`` runs the comparison on a copy of the functional SS model with the
+setup of ``vd_valid`` 200 ps longer and the hold of ``trig_valid`` left out, where it must fail on both.
+
+Both sides are taken under the model writer's conditions. The constraints are read without
+``set_driving_cell`` and with their derates, and every clock is propagated from an ideal edge at its port.
+Every output carries 10 fF, the load of the port budgets, and every input has a transition of 0 ps. The
+model is read at 10 fF plus its output pin's own capacitance, which is how OpenSTA loads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Measured flat
+     - Read from the model
+   * - Clock to output, latest and earliest
+     - Latest and earliest arrival at the output after the edge at the clock port
+     - ``rising_edge`` tables, the early ones from the group with an ``sdf_cond``
+   * - Output transition
+     - Slew at the output
+     - Transition tables of the same groups
+   * - Setup and hold
+     - Latest and earliest arrival at the input, after the edge of its clock at the port, that the block's
+       constraints accept. The input delay is 0 on that clock, paths into other clocks' registers are cut,
+       and the clock uncertainty is left out, because the chip adds its own.
+     - ``setup_rising`` and ``hold_rising`` tables
+   * - Minimum period
+     - The clock's own register paths, with the uncertainty of the constraints as the writer counts it
+     - ``minimum_period``
+   * - Minimum pulse width
+     - The shortest pulse at the clock port that meets every register's pulse check
+     - ``min_pulse_width``
+   * - Clock tree
+     - Earliest and latest clock arrival at a register or macro clock pin
+     - ``min_clock_tree_path`` and ``max_clock_tree_path``
+
+No input reaches an output without passing a register, in either mode, so the models hold no combinational
+arc. An arc of any other kind than these fails the comparison.
+
+The model has no clk_cfg, so its ``axil_*`` arcs refer to clk_core, and flat timing measures them with the
+input delay on clk_core, one clk_core period from launch to capture. A chip that times these ports on its
+own divided clock must give the paths to and from them two clk_core periods for setup. The recovery checks
+of the reset synchronizers stand in the model as setup checks and are compared as such.
+
+The bound is 5 ps on every arc, in either direction. Between two index points a table lookup is only as
+good as the line between them. In |views|, flat timing without derates agrees with the clock-to-output arcs
+within 1.8 ps, and the output transitions agree within 2.3 ps, so lookup costs about 2 ps at these
+conditions. The thinnest margin that integration keeps at the block's edge is the hold slack of its ports at
+FF, 5.7 ps in sign-off (see Port budgets). A model error beyond that could hide a hold miss at the chip, or
+show one that flat timing does not have. The writer's other known simplification, the exceptions with
+``-through`` or ``-to`` that it leaves out, binds only paths inside the block and adds nothing at the ports.
+
+.. list-table:: Largest difference, model less flat timing (ps), |views|
+   :header-rows: 1
+
+   * - Arcs
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Clock to output, latest (1,252)
+     - -62.2
+     - -32.2
+     - -63.9
+     - -33.0
+   * - Clock to output, earliest (1,252)
+     - +45.0
+     - +25.0
+     - +45.9
+     - +25.3
+   * - Output transition (2,504)
+     - -2.3
+     - -1.2
+     - -2.3
+     - -1.2
+   * - Setup of ``core_rst_n``, ``cfg_rst_n``, ``tx_rst_n`` (8, functional mode only)
+     - -1,904.2
+     - -1,797.6
+     - none
+     - none
+   * - Setup of the other inputs (760)
+     - +1.2
+     - +0.7
+     - +6.9
+     - +3.0
+   * - Hold (760)
+     - +0.2
+     - +1.0
+     - +0.4
+     - +1.0
+   * - Minimum period
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Minimum pulse width
+     - +32.9
+     - +19.3
+     - +33.9
+     - +18.4
+   * - Clock tree, latest
+     - -18.8
+     - -11.8
+     - -20.0
+     - -12.3
+   * - Clock tree, earliest
+     - +16.1
+     - +9.3
+     - +14.5
+     - +8.6
+   * - Arcs above the bound
+     - 2,524 of 6,552
+     - 2,524 of 6,552
+     - 2,514 of 6,536
+     - 2,510 of 6,536
+
+Four differences lie above the bound. They are real, the bound stays as derived, and each stays open.
+
+#. The clock-to-output arcs and the clock tree delays are written without the derates of the constraints
+   (0.95 early, 1.05 late), which the model's checks do include. The latest clock-to-output times are
+   therefore up to 5% early and the earliest up to 5% late, optimistic for setup and for hold at the chip.
+   Timed again without derates, flat timing agrees with these arcs within 1.8 ps at SS and 0.9 ps at FF,
+   and with the clock tree delays exactly. Until the models are written with the derates, the chip's timing
+   must derate the model's delay arcs by the block's factors (``set_timing_derate -cell_delay`` on its
+   cell), and not its checks.
+#. The setup arcs of the three resets count the clock tree and refer to the next edge of their clock, while
+   the block bounds each reset wire to one clk_core period with the clock latency ignored. At SS the model
+   accepts a reset about 300 ps later than the block does against clk_core, and 1,904.2 ps later against
+   clk_tx. The chip must bound the reset pins with its own ``set_max_delay -ignore_clock_latency`` and not
+   rely on these arcs. Inside the block, the path and the recovery or setup time take 20.9 to 52.7 ps at SS.
+#. The minimum pulse widths leave out the removal of clock reconvergence pessimism, so they ask 18 to 34 ps
+   more than flat timing. This is pessimistic, and the widest of them, 132.6 ps at SS, is 28% of clk_core's
+   high phase.
+#. In shift mode at SS, four setup checks of ``axil_awaddr`` bits are 6.5 to 6.9 ps larger than flat timing.
+   This is pessimistic. The writer gives the same values when it is run again from the netlist, and flat
+   timing in the same tool finds no path that long, so the cause is not known. Scan shift keeps 3,695.2 ps
+   of setup slack.
+
+Not compared: each table was read at one point only, the writer's own input transition and the port
+budgets' load, so other slews and loads are not covered. The model's pin capacitances and its transition and
+capacitance limits were not compared. Flat timing in OpenSTA, the tool that integration uses, was not
+compared either, and it differs from the layout tool's. In a trial at func SS, OpenSTA gave the hold of
+``vd_mask[11]`` as 203.8 ps, 20.1 ps below the model and the layout tool.
 
 What the figures rest on
 ------------------------
@@ -445,6 +597,9 @@ What the figures rest on
    * - Scan chains
      - route-l7
      - The stitched netlist
+   * - Timing models against flat timing
+     - |views|
+     - The routed netlist and SPEF, timed flat in the layout tool under the model writer's conditions
 
 .. |run| replace:: signoff-l7
 .. |views| replace:: views-l7
