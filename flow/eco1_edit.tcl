@@ -18,7 +18,8 @@ proc address_bit {bit} { register_output "u_axil.acc_addr_q\[$bit\]" }
 set core_reset [register_output u_clk_rst.u_core_rst_sync.sync_q2]
 set decode_point [inst_centre [list [dict get $registers_by_name u_axil.core_sel_q\[0\]] \
   [dict get $registers_by_name u_sb.cfg_ack]]]
-set reset_net [nearest_repeater_net $core_reset 0 $decode_point]
+# The reset register's own output, because the tree's far branches near the decode come 300 ps later.
+set reset_net $core_reset
 
 set upper_low [eco_cell $eco_and5 [list A [address_bit 15] B [address_bit 14] C [address_bit 13] D [address_bit 12] E [address_bit 11]] $decode_point]
 set middle_low [eco_cell $eco_and5 [list A [address_bit 10] B [address_bit 9] C [address_bit 8] D [address_bit 7] E [address_bit 6]] $decode_point]
@@ -31,56 +32,81 @@ set kill_write_n [eco_cell $eco_kill_driver [list A $low_bits B $high_bits] $dec
 # The kill runs on a trunk along the scoreboard to one buffer for the four sessions of each port.
 set kill_trunk [eco_cell $eco_trunk_buffer [list A $kill_write_n] $decode_point]
 
-# Each session's kill acts as the clk_tx reset does in QUEUED and WAITING. The pins where the session's
-# state and timer logic reads that reset are moved to the reset ORed with the kill of a QUEUED or WAITING
-# session, so the verdict's gates and wires stay as they are.
+# Each session's kill. The verdict inputs reach the state registers through a few gates of their own, which
+# stay as they are. Where the kill takes a QUEUED or WAITING session with no clk_tx reset, other inputs of
+# those gates are held at the constants that eco1_overrides.txt gives, which make them give COMMITTED or
+# KILLED on a verdict and EXPIRED without one, and inputs of the gates that only the timer uses are held so
+# that the timer is cleared.
 set tx_reset [register_output u_clk_rst.u_tx_rst_core_sync.sync_q2]
-set session_pins [dict create]
-foreach {iterm polarity} [repeater_loads $tx_reset] {
-  set sessions {}
-  foreach register [fanout_registers $iterm 400] {
-    if {[regexp {^u_sb\.state_q\[(\d+)\]} $register -> bit]} {
-      lappend sessions [expr {$bit / 3}]
-    } elseif {[regexp {^u_sb\.timer_q\[(\d+)\]} $register -> bit]} {
-      lappend sessions [expr {$bit / 16}]
-    } else {
-      lappend sessions other
-    }
-  }
-  set sessions [lsort -unique $sessions]
-  if {[llength $sessions] == 1 && $sessions ne "other"} { dict lappend session_pins $sessions $iterm $polarity }
+set session_points [dict create]
+for {set session 0} {$session < 32} {incr session} {
+  set flops {}
+  foreach bit {0 1 2} { lappend flops [dict get $registers_by_name "u_sb.state_q\[[expr {3 * $session + $bit}]\]"] }
+  dict set session_points $session [inst_centre $flops]
 }
-if {[dict size $session_pins] != 32} { fail "reset pins found for [dict size $session_pins] sessions, not 32" }
 
-set rewired 0
+set overrides [dict create]
+set channel [open $build_dir/eco1_overrides.txt]
+foreach line [split [read $channel] \n] {
+  if {[llength $line] != 5} continue
+  lassign $line session inst_name pin net_name value
+  dict lappend overrides $session [list $inst_name $pin $value]
+}
+close $channel
+if {[dict size $overrides] != 32} { fail "held pins given for [dict size $overrides] sessions, not 32" }
+set insts_by_name [dict create]
+foreach inst [$block getInsts] { dict set insts_by_name [plain_name $inst] $inst }
+
 set port_points [dict create]
-dict for {session pins} $session_pins {
-  dict lappend port_points [expr {$session / 4}] {*}[dict keys $pins]
+dict for {session point} $session_points {
+  dict lappend port_points [expr {$session / 4}] $point
 }
-dict for {port pins} $port_points {
-  dict set port_kill $port [eco_cell $eco_port_buffer [list A $kill_trunk] [pin_centre $pins]]
+dict for {port points} $port_points {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  set centre [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  dict set port_kill $port [eco_cell $eco_port_buffer [list A $kill_trunk] $centre]
 }
 
+set held 0
 set far_taps 0
-dict for {session pins} $session_pins {
+dict for {session session_point} $session_points {
   set state_bits {}
   foreach bit {0 1 2} { lappend state_bits [register_output "u_sb.state_q\[[expr {3 * $session + $bit}]\]"] }
   lassign $state_bits state0_n state1_n state2_n
-  set reset_point [pin_centre [dict keys $pins]]
-  set data_tap [nearest_repeater_net [register_output "u_axil.acc_wdata_q\[$session\]"] 0 $reset_point]
-  if {[distance $data_tap $reset_point] > 30} { incr far_taps }
-  set kill [eco_cell $eco_kill_select [list A [dict get $port_kill [expr {$session / 4}]] B $data_tap] $reset_point]
-  set queued_or_waiting [eco_cell $eco_xor [list A $state0_n B $state1_n] $reset_point]
-  set reset_or_kill [eco_cell $eco_reset_or_kill [list A1 $kill A2 $state2_n A3 $queued_or_waiting \
-    B [nearest_repeater_net $tx_reset 0 $reset_point]] $reset_point]
-  set inverted ""
-  foreach {iterm polarity} $pins {
-    if {$polarity && $inverted eq ""} { set inverted [eco_cell $eco_inverter [list A $reset_or_kill] $reset_point] }
-    move_pin $iterm [expr {$polarity ? $inverted : $reset_or_kill}]
-    incr rewired
+  set data_tap [nearest_repeater_net [register_output "u_axil.acc_wdata_q\[$session\]"] 0 $session_point]
+  if {[distance $data_tap $session_point] > 30} { incr far_taps }
+  set kill [eco_cell $eco_kill_select [list A [dict get $port_kill [expr {$session / 4}]] B $data_tap] $session_point]
+  set queued_or_waiting [eco_cell $eco_xor [list A $state0_n B $state1_n] $session_point]
+  set taken [eco_cell $eco_kill_taken [list A $kill B $state2_n C $queued_or_waiting \
+    D [nearest_repeater_net $tx_reset 1 $session_point]] $session_point]
+  set taken_n [eco_cell $eco_inverter [list A $taken] $session_point]
+
+  # held inputs of the verdict's and the timer's gates, one gate for each net held
+  set held_nets [dict create]
+  foreach entry [dict get $overrides $session] {
+    lassign $entry inst_name pin value
+    if {![dict exists $insts_by_name $inst_name]} { fail "no instance $inst_name" }
+    set iterm [[dict get $insts_by_name $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} { fail "$inst_name has no pin $pin" }
+    set net [$iterm getNet]
+    set key [list [$net getName] $value]
+    if {![dict exists $held_nets $key]} {
+      if {$value} {
+        dict set held_nets $key [eco_cell $eco_hold_high [list A $net B $taken] [pin_centre [list $iterm]]]
+      } else {
+        dict set held_nets $key [eco_cell $eco_hold_low [list A $net B $taken_n] [pin_centre [list $iterm]]]
+      }
+    }
+    move_pin $iterm [dict get $held_nets $key]
+    incr held
   }
 }
-puts "eco1: $rewired reset pins of 32 sessions moved to their kill, $far_taps data taps over 30 um away"
+puts "eco1: $held pins of the verdict and timer gates held for the kill, $far_taps data taps over 30 um away"
 
 # A write of 0x0018 is sent to the scoreboard as a write of its SEQ page would be: the address decode of
 # that target reads bit 9 set for it. The address register itself keeps the written address.
@@ -104,31 +130,6 @@ foreach {iterm polarity} $page_loads {
 }
 if {$page_pins == 0} { fail "no pin of the target decode reads address bit 9" }
 puts "eco1: $page_pins target decode pins read the kill address as the SEQ page"
-
-# repeaters left without loads by the moves are taken out
-set removed_cells {}
-set swept 1
-while {$swept} {
-  set swept 0
-  dict for {name net} $touched_nets {
-    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-    }
-    if {$loads || $driver eq ""} continue
-    if {![is_repeater $driver]} { fail "[$driver getName] is left without loads" }
-    touch [[$driver findITerm A] getNet]
-    lappend removed_cells [$driver getName]
-    dict unset touched_nets $name
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set swept 1
-    break
-  }
-}
-puts "eco1: [llength $removed_cells] repeaters without loads taken out: [lsort $removed_cells]"
 
 # placement on fill, each cell near the pins that it connects
 set fill_by_row [fill_rows]
@@ -166,9 +167,6 @@ foreach inst $eco_cells {
   set box [$inst getBBox]
   puts $channel "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
-close $channel
-set channel [open $build_dir/eco1_removed.txt w]
-puts $channel [join [lsort $removed_cells] \n]
 close $channel
 set channel [open $build_dir/eco1_fill_taken.txt w]
 puts $channel [join [lsort $removed_fill] \n]

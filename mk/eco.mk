@@ -32,8 +32,16 @@ eco-function-checks: $(ECO_BUILD)/design.json
 # synthesis of the patched copy, for the cell count and for sign-off's equivalence
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
+ifneq ($(BUILD),$(ECO_BUILD))
+
+define eco_logged
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "$(1)"
+	@$(2) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -40 $(ECO_BUILD)/logs/$(1).log; rm -f $@; exit 1; }
+endef
+
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/design.json tools/synth.tcl flow/settings.tcl $(CONSTRAINTS)
-	$(call run_logged,eco1_synth,$(SYNTHESIZE) $(ECO_BUILD) constraints/func.sdc $(ECO_RTL))
+	$(call eco_logged,synth,$(SYNTHESIZE) $(ECO_BUILD) constraints/func.sdc $(ECO_RTL))
 	@sed -n 's/^cells /eco1 synthesis: cells /p' $(ECO_BUILD)/results.rpt
 
 # The ECO on the routed release database: new cells on fill beside their loads, then a route of the
@@ -42,8 +50,15 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/design.json tools/synth.tcl flow/settings.tcl
 ECO_LAYOUT = RELEASE_DIR=$(BUILD) $(call LAYOUT_IN,$(ECO_BUILD))
 ECO_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_ROUNDS := 6
-ECO_ROUTE_INPUTS := $(BUILD)/fill.odb eco/rtl.patch flow/eco1_edit.tcl flow/eco1_procs.tcl flow/eco1_settings.tcl \
+ECO_ROUTE_INPUTS := $(BUILD)/fill.odb $(ECO_BUILD)/eco1_overrides.txt eco/rtl.patch flow/eco1_edit.tcl flow/eco1_procs.tcl flow/eco1_settings.tcl \
   flow/eco1_route.tcl scripts/held_wiring.py flow/backend_settings.tcl $(FLOW_COMMON)
+
+# the pins of each session's verdict gates that a kill holds, from the release netlist
+$(ECO_BUILD)/eco1_overrides.txt: $(BUILD)/final.v scripts/eco1_overrides.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) scripts/eco1_overrides.py $(BUILD)/final.v $(FLOW_HOME)/platforms/asap7/lib/NLDM $@.new \
+	  > $(ECO_BUILD)/eco1_overrides.log || { tail -5 $(ECO_BUILD)/eco1_overrides.log; exit 1; }
+	@mv $@.new $@
 
 $(ECO_BUILD)/stamps/eco1: $(ECO_ROUTE_INPUTS) FORCE
 	$(call stamp,$(ECO_ROUTE_INPUTS),$(ECO_LAYOUT))
@@ -73,15 +88,15 @@ $(ECO_BUILD)/eco1_routed.def: $(ECO_BUILD)/stamps/eco1
 
 # The ECO's database is saved under the fill stage's name, so the release's hand-off and check scripts read it.
 $(ECO_BUILD)/fill.odb: $(ECO_BUILD)/eco1_routed.def flow/eco1_fill.tcl
-	$(call run_logged,eco1_fill,$(call LAYOUT_IN,$(ECO_BUILD)) flow/eco1_fill.tcl)
+	$(call eco_logged,fill,$(call LAYOUT_IN,$(ECO_BUILD)) flow/eco1_fill.tcl)
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/fill.odb flow/final.tcl flow/eco_procs.tcl $(FLOW_COMMON)
-	$(call run_logged,eco1_final,$(call LAYOUT_IN,$(ECO_BUILD)) flow/final.tcl)
+	$(call eco_logged,final,$(call LAYOUT_IN,$(ECO_BUILD)) flow/final.tcl)
 
 $(filter-out %/final.def,$(addprefix $(ECO_BUILD)/,$(notdir $(FINAL_FILES)))): $(ECO_BUILD)/final.def
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
-	$(call run_logged,eco1_gds,$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final.def $@)
+	$(call eco_logged,gds,$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final.def $@)
 
 # the floorplan is the release's, which the ECO keeps
 $(ECO_BUILD)/floorplan.odb: $(BUILD)/floorplan.odb
@@ -90,3 +105,71 @@ $(ECO_BUILD)/floorplan.odb: $(BUILD)/floorplan.odb
 
 .PHONY: eco
 eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/floorplan.odb
+
+endif
+
+ifneq ($(BUILD),$(ECO_BUILD))
+
+# The release's hand-off and own checks on the ECO database, run by make on the ECO's build folder. Its
+# database and floorplan are made above, so the sub-make takes them as they are.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/fill.odb -o $(ECO_BUILD)/floorplan.odb
+ECO_OWN_CHECKS := eco-checks eco-views-read eco-views-compare eco-scan-sim eco-xcheck eco-formal eco-formal-bad \
+  eco-fifo-test
+.PHONY: eco-views $(ECO_OWN_CHECKS) eco-own-checks eco-verdict eco-signoff
+
+views: eco-views
+
+eco-views: eco
+	$(ECO_MAKE) views
+
+eco-checks: eco
+	$(ECO_MAKE) checks
+
+eco-views-read: eco-views
+	$(ECO_MAKE) views-read
+
+eco-views-compare: eco-views
+	$(ECO_MAKE) views-compare
+
+# The ECO adds no register, so its chains are the release's.
+eco-scan-sim: eco
+	$(call scan_sim,eco1_final,$(ECO_BUILD)/final.v)
+
+eco-xcheck: eco-src
+	$(DFT_PYTHON) scripts/xcheck.py --design $(ECO_BUILD)/design.json --dir $(DFT_DIR)/xcheck_eco1 \
+	  -- $(call SIM_RTL_RUN,$(DFT_DIR)/xcheck_eco1/files.f,xcheck_tb,1)
+
+eco-formal: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) formal FORMAL_OUT=$(abspath $(ECO_BUILD)/formal)
+
+eco-formal-bad: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) formal-bad FORMAL_OUT=$(abspath $(ECO_BUILD)/formal)
+
+eco-fifo-test: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) fifo-test FIFO_TEST_DIR=$(abspath $(ECO_BUILD)/fifo-test)
+
+eco-model: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) model MODEL_DIR=$(abspath $(ECO_BUILD)/murphi)
+
+# Every own check on the ECO, each run even after a failure.
+eco-own-checks:
+	@status=0; \
+	for step in $(ECO_OWN_CHECKS); do \
+	  echo "== make $$step"; $(MAKE) --no-print-directory $$step || { echo "FAILED: make $$step"; status=1; }; \
+	done; \
+	exit $$status
+
+# Setup slack at every verdict endpoint, from sign-off's timing tables of the release and the ECO.
+eco-verdict:
+	$(CHECK_PYTHON) scripts/verdict_slack.py build/signoff/$(TOP)/timing/func/SS/sta.tsv \
+	  build/signoff/$(ECO)/timing/func/SS/sta.tsv $(ECO_BUILD)/reports/verdict_slack.rst
+
+ECO_SIGNOFF_ARGS ?=
+eco-signoff: eco eco-views
+	@status=0; \
+	signoff run signoff/$(ECO).toml $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-verdict || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+endif
