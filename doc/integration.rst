@@ -425,56 +425,93 @@ Each comparison is written to ``reports/views_compare_MODE_CORNER.rpt``, every a
 arc further from flat timing than the bound fails the target, and so does an arc found on one side only.
 The flat timing runs in the layout tool, which also writes the models, so that a difference belongs to the
 model and not to a second timer. ``COMPARE_BUILD`` points the target at another build with files of the
-same names. ``make views-compare-bad`` runs the comparison on a copy of the functional SS model with the
-setup of ``vd_valid`` 200 ps longer and the hold of ``trig_valid`` left out, where it must fail on both.
+same names. ``make views-compare-bad`` runs two broken cases, where each must fail. The first is a copy of
+the functional SS model with the setup of ``vd_valid`` 200 ps longer and the hold of ``trig_valid`` left
+out. The second is the functional SS flat timing with the reset wire of ``core_rst_n`` into clk_tx
+1,000 ps long and the reset wires of ``tx_rst_n`` left out.
 
 Both sides are taken under the model writer's conditions. The constraints are read without
-``set_driving_cell`` and with their derates, and every clock is propagated from an ideal edge at its port.
-Every output carries 10 fF, the load of the port budgets, and every input has a transition of 0 ps. The
-model is read at 10 fF plus its output pin's own capacitance, which is how OpenSTA loads it.
+``set_driving_cell``, and every clock is propagated from an ideal edge at its port. Every output carries
+10 fF, the load of the port budgets, and every input has a transition of 0 ps. The model is read at 10 fF
+plus its output pin's own capacitance, which is how OpenSTA loads it. The writer does not treat every kind
+of arc alike, so flat timing measures each kind as the writer does, and the chip must add what the model
+leaves out.
 
 .. list-table::
    :header-rows: 1
 
-   * - Arc
+   * - Arc in the model
+     - Contains
      - Measured flat
-     - Read from the model
-   * - Clock to output, latest and earliest
-     - Latest and earliest arrival at the output after the edge at the clock port
-     - ``rising_edge`` tables, the early ones from the group with an ``sdf_cond``
-   * - Output transition
+     - The chip adds
+   * - Clock to output, latest and earliest (``rising_edge`` tables, the early ones in the group with an
+       ``sdf_cond``)
+     - Delay from the edge at the clock port through the clock tree and the register to the output,
+       without the derates of the constraints
+     - Latest and earliest arrival at the output, with the derates removed
+     - The block's derates, 0.95 early and 1.05 late
+   * - Output transition (transition tables of the same groups)
      - Slew at the output
-     - Transition tables of the same groups
-   * - Setup and hold
-     - Latest and earliest arrival at the input, after the edge of its clock at the port, that the block's
-       constraints accept. The input delay is 0 on that clock, paths into other clocks' registers are cut,
-       and the clock uncertainty is left out, because the chip adds its own.
-     - ``setup_rising`` and ``hold_rising`` tables
+     - Slew at the output, with the derates removed
+     - Nothing
+   * - Clock tree (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - Earliest and latest clock arrival at a register or macro clock pin, without derates
+     - The same arrivals, with the derates removed
+     - The block's derates, as for clock to output
+   * - Setup and hold of the other inputs (``setup_rising``, ``hold_rising``)
+     - Latest and earliest arrival at the input, after the edge of its clock at the port, that the block
+       accepts, with the derates and without the clock uncertainty
+     - The same, with an input delay of 0 on that clock and the paths into other clocks' registers cut
+     - Its own clock uncertainty
+   * - Setup of ``core_rst_n``, ``cfg_rst_n`` and ``tx_rst_n`` (``recovery_rising`` or ``setup_rising``,
+       functional models only)
+     - The recovery or setup check at the reset synchronizers, with the clock latency counted and against
+       the next edge of the related clock, as for any other input
+     - The same, with the block's latency-free bound on the reset pins removed
+     - Nothing from these arcs, which are not budgets. The chip bounds each reset wire itself (below).
    * - Minimum period
-     - The clock's own register paths, with the uncertainty of the constraints as the writer counts it
-     - ``minimum_period``
+     - The clock's own register paths, with the derates and the uncertainty of the constraints
+     - The same
+     - Nothing
    * - Minimum pulse width
-     - The shortest pulse at the clock port that meets every register's pulse check
-     - ``min_pulse_width``
-   * - Clock tree
-     - Earliest and latest clock arrival at a register or macro clock pin
-     - ``min_clock_tree_path`` and ``max_clock_tree_path``
+     - The shortest pulse at the clock port that meets every register's pulse check, with derated edges and
+       without clock reconvergence pessimism removal
+     - The same, with the removal turned off
+     - Nothing. The requirement is pessimistic.
 
-No input reaches an output without passing a register, in either mode, so the models hold no combinational
-arc. An arc of any other kind than these fails the comparison.
+The delay arcs carry no derate while the checks do, so the chip's timing must derate the model's
+clock-to-output and clock tree arcs by the block's factors (``set_timing_derate -cell_delay`` on the
+block's instance) and must not derate its checks. Without that, the latest clock-to-output times are up to
+5% early and the earliest up to 5% late, which is optimistic for setup and for hold at the chip. In
+|views| that is up to 63.9 ps at SS and 33.0 ps at FF on the latest, and 45.9 ps and 25.3 ps on the
+earliest. Whether the chip's timer applies a cell derate to the clock tree arcs of a model was not checked.
+
+The minimum pulse widths keep the spread between the derated early and late edges of a pin that clock
+reconvergence pessimism removal would take out. They ask 18.4 to 33.9 ps more than the block needs
+(|views|), and the widest, 132.6 ps at SS, is 28% of clk_core's high phase.
+
+The block bounds each reset wire, from the pin to the synchronizer with the recovery or setup time, to one
+clk_core period with the clock latency ignored (``set_max_delay -ignore_clock_latency``). A Liberty check
+always counts from the related clock pin through the model's clock tree, so the model cannot state such a
+bound, and its reset arcs come out as ordinary recovery checks against the clock latency. They are compared
+as such. The bound itself is checked flat as the reset wire check, which fails on a wire above its bound
+and on a reset pin that has arcs on one side only. In |views| the block's part of a reset wire is 16.2 to
+52.7 ps at SS and 7.5 to 25.5 ps at FF, and at least 888.5 ps of the period are left. The chip must bound
+the wire to each reset pin with its own ``set_max_delay -ignore_clock_latency``, so that the whole path to
+the synchronizers stays within one clk_core period. In shift mode the resets are held by case analysis, and
+neither side has a reset arc.
 
 The model has no clk_cfg, so its ``axil_*`` arcs refer to clk_core, and flat timing measures them with the
 input delay on clk_core, one clk_core period from launch to capture. A chip that times these ports on its
-own divided clock must give the paths to and from them two clk_core periods for setup. The recovery checks
-of the reset synchronizers stand in the model as setup checks and are compared as such.
+own divided clock must give the paths to and from them two clk_core periods for setup.
 
 The bound is 5 ps on every arc, in either direction. Between two index points a table lookup is only as
-good as the line between them. In |views|, flat timing without derates agrees with the clock-to-output arcs
-within 1.8 ps, and the output transitions agree within 2.3 ps, so lookup costs about 2 ps at these
-conditions. The thinnest margin that integration keeps at the block's edge is the hold slack of its ports at
-FF, 5.7 ps in sign-off (see Port budgets). A model error beyond that could hide a hold miss at the chip, or
-show one that flat timing does not have. The writer's other known simplification, the exceptions with
-``-through`` or ``-to`` that it leaves out, binds only paths inside the block and adds nothing at the ports.
+good as the line between them. In |views| the clock-to-output arcs agree within 1.8 ps and the output
+transitions within 2.3 ps, so lookup costs about 2 ps at these conditions. The thinnest margin that
+integration keeps at the block's edge is the hold slack of its ports at FF, 5.7 ps in sign-off (see Port
+budgets). A model error beyond that could hide a hold miss at the chip, or show one that flat timing does
+not have. The writer's other known simplification, the exceptions with ``-through`` or ``-to`` that it
+leaves out, binds only paths inside the block and adds nothing at the ports.
 
 .. list-table:: Largest difference, model less flat timing (ps), |views|
    :header-rows: 1
@@ -485,23 +522,23 @@ show one that flat timing does not have. The writer's other known simplification
      - shift, SS
      - shift, FF
    * - Clock to output, latest (1,252)
-     - -62.2
-     - -32.2
-     - -63.9
-     - -33.0
+     - +1.8
+     - +0.9
+     - +1.0
+     - +0.7
    * - Clock to output, earliest (1,252)
-     - +45.0
-     - +25.0
-     - +45.9
-     - +25.3
+     - -0.8
+     - -0.5
+     - -0.8
+     - -0.5
    * - Output transition (2,504)
      - -2.3
      - -1.2
      - -2.3
      - -1.2
-   * - Setup of ``core_rst_n``, ``cfg_rst_n``, ``tx_rst_n`` (8, functional mode only)
-     - -1,904.2
-     - -1,797.6
+   * - Setup of the resets (8, functional mode only)
+     - 0.0
+     - 0.0
      - none
      - none
    * - Setup of the other inputs (760)
@@ -520,47 +557,36 @@ show one that flat timing does not have. The writer's other known simplification
      - 0.0
      - 0.0
    * - Minimum pulse width
-     - +32.9
-     - +19.3
-     - +33.9
-     - +18.4
-   * - Clock tree, latest
-     - -18.8
-     - -11.8
-     - -20.0
-     - -12.3
-   * - Clock tree, earliest
-     - +16.1
-     - +9.3
-     - +14.5
-     - +8.6
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Clock tree, latest and earliest
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
    * - Arcs above the bound
-     - 2,524 of 6,552
-     - 2,524 of 6,552
-     - 2,514 of 6,536
-     - 2,510 of 6,536
+     - 0 of 6,552
+     - 0 of 6,552
+     - 4 of 6,536
+     - 0 of 6,536
+   * - Reset wires within one clk_core period (9, functional mode only)
+     - 9 of 9
+     - 9 of 9
+     - none
+     - none
 
-Four differences lie above the bound. They are real, the bound stays as derived, and each stays open.
-
-#. The clock-to-output arcs and the clock tree delays are written without the derates of the constraints
-   (0.95 early, 1.05 late), which the model's checks do include. The latest clock-to-output times are
-   therefore up to 5% early and the earliest up to 5% late, optimistic for setup and for hold at the chip.
-   Timed again without derates, flat timing agrees with these arcs within 1.8 ps at SS and 0.9 ps at FF,
-   and with the clock tree delays exactly. Until the models are written with the derates, the chip's timing
-   must derate the model's delay arcs by the block's factors (``set_timing_derate -cell_delay`` on its
-   cell), and not its checks.
-#. The setup arcs of the three resets count the clock tree and refer to the next edge of their clock, while
-   the block bounds each reset wire to one clk_core period with the clock latency ignored. At SS the model
-   accepts a reset about 300 ps later than the block does against clk_core, and 1,904.2 ps later against
-   clk_tx. The chip must bound the reset pins with its own ``set_max_delay -ignore_clock_latency`` and not
-   rely on these arcs. Inside the block, the path and the recovery or setup time take 20.9 to 52.7 ps at SS.
-#. The minimum pulse widths leave out the removal of clock reconvergence pessimism, so they ask 18 to 34 ps
-   more than flat timing. This is pessimistic, and the widest of them, 132.6 ps at SS, is 28% of clk_core's
-   high phase.
-#. In shift mode at SS, four setup checks of ``axil_awaddr`` bits are 6.5 to 6.9 ps larger than flat timing.
-   This is pessimistic. The writer gives the same values when it is run again from the netlist, and flat
-   timing in the same tool finds no path that long, so the cause is not known. Scan shift keeps 3,695.2 ps
-   of setup slack.
+One difference stays above the bound, and the comparison fails on it. In shift mode at SS, four setup
+checks of ``axil_awaddr`` bits are 6.5 to 6.9 ps larger than flat timing, which is pessimistic. All four
+end at ``u_axil.req_q`` with the data falling at its D pin, and the ``axil_araddr`` and ``axil_awaddr`` arcs
+that end there with the data rising are 3.5 to 4.7 ps apart, whichever input the path starts from. The
+difference therefore lies at the endpoint, in its last stage or its setup time, and not in the input paths
+or the clock. Two other registers show the same, by up to 4.9 ps (``g_port[2].u_tx.data_q[27]``, from
+``eg_tready[2]``) and 3.7 ps (``u_axil.state_q[2]``). The writer gives the same values when it is run again from the netlist. Flat timing gives the same values from
+the routed database as from the netlist, and with the case analysis on ``scan_en`` or on the resets taken
+out. The cause is not known. In functional mode the same ports differ by 1.2 ps at most, and scan shift
+keeps 3,695.2 ps of setup slack.
 
 Not compared: each table was read at one point only, the writer's own input transition and the port
 budgets' load, so other slews and loads are not covered. The model's pin capacitances and its transition and
@@ -599,7 +625,8 @@ What the figures rest on
      - The stitched netlist
    * - Timing models against flat timing
      - |views|
-     - The routed netlist and SPEF, timed flat in the layout tool under the model writer's conditions
+     - The routed netlist and SPEF, timed flat in the layout tool under the model writer's conditions, each
+       kind of arc as the writer measures it
 
 .. |run| replace:: signoff-l7
 .. |views| replace:: views-l7

@@ -1,6 +1,9 @@
-# usage: MODE=func|shift CORNER=slow|fast NETLIST=file SPEF=file FLAT=file [LOAD=fF] [SLEW=ps]
+# usage: MODE=func|shift CORNER=slow|fast NETLIST=file SPEF=file FLAT=file [LOAD=fF] [SLEW=ps] [RESETS=ports]
 # Flat timing of the routed netlist, measured arc by arc as the timing model states it: every port clock
 # propagated from an ideal edge at its port, no input driver, LOAD on every output and SLEW at every input.
+# Each kind of arc is measured as the model writer measures it (see the integration notes, Timing models
+# against flat timing): checks with the derates, delays and clock tree without them, pulse width without
+# reconvergence pessimism removal, reset pins with their clock latency.
 source flow/settings.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set mode $::env(MODE)
@@ -8,6 +11,7 @@ set corner $::env(CORNER)
 set flat $::env(FLAT)
 set load [expr {[info exists ::env(LOAD)] ? $::env(LOAD) : 10.0}]
 set slew [expr {[info exists ::env(SLEW)] ? $::env(SLEW) : 0.0}]
+set reset_names [expr {[info exists ::env(RESETS)] ? $::env(RESETS) : {}}]
 
 proc fail {message} {
   puts "FAIL: compare views $::mode $::corner: $message"
@@ -36,6 +40,12 @@ set_propagated_clock [all_clocks]
 if {[catch {read_spef $::env(SPEF)} message]} { fail "the parasitics do not read: $message" }
 set_load $load [all_outputs]
 set_input_transition $slew [all_inputs]
+set resets {}
+foreach name $reset_names {
+  set port [get_ports -quiet $name]
+  if {![llength $port]} { fail "no reset port $name" }
+  lappend resets $port
+}
 
 # port clock of every clock: itself on a port, or the clock port that drives a generated clock's source
 set port_clock {}
@@ -95,9 +105,12 @@ dict for {clock period} $periods {
 }
 
 # The pulse that a port must give, from each register's pulse check: a pulse at a generated clock's register
-# shrinks by as much as the port's pulse does.
+# shrinks by as much as the port's pulse does. The writer keeps the derated edges' full spread here, so clock
+# reconvergence pessimism removal is off for this report only.
 set pulse_report [file rootname $flat]_pulse.rpt
+set ::sta_crpr_enabled 0
 report_check_types -min_pulse_width -verbose -max_count 1000000 -digits 4 > $pulse_report
+set ::sta_crpr_enabled 1
 set channel [open $pulse_report]
 set pulses {}
 set clock ""
@@ -125,48 +138,28 @@ dict for {key width} $pulses {
   row min_pulse_width $clock $clock rise $level max [sta::time_ui_sta $width]
 }
 
-# clock tree: the earliest and latest arrival at a register or macro clock pin
-set tree {}
-foreach pin [all_registers -clock_pins] {
+# The block's own bound on each reset wire, from the pin to the synchronizer with the clock latency ignored.
+# The model cannot state it, so it is checked here and not compared.
+foreach port $resets {
   foreach transition {rise fall} {
-    foreach side {min max} {
-      dict for {key time} [clocked_times $pin $transition $side] {
-        lassign $key clock edge
-        if {$edge ne $transition} continue
-        set key [list $clock $transition $side]
-        if {![dict exists $tree $key] || ($side eq "max" ? $time > [dict get $tree $key] : $time < [dict get $tree $key])} {
-          dict set tree $key $time
-        }
-      }
+    foreach end [find_timing_paths -from $port -${transition}_from $port -group_path_count 1 -endpoint_path_count 1] {
+      if {![$end is_path_delay]} continue
+      set clock [get_name [$end target_clk]]
+      set margin [$end margin]
+      row reset_wire [get_full_name $port] $clock rise $transition max [expr {[$end data_arrival_time] + $margin}]
+      row reset_limit [get_full_name $port] $clock rise $transition max [expr {[$end data_required_time] + $margin}]
     }
   }
-}
-dict for {key time} $tree {
-  lassign $key clock transition side
-  row clock_tree $clock $clock rise $transition $side $time
 }
 
 # Port arcs without the block's uncertainty, which the chip adds to the model's checks.
 set_clock_uncertainty 0 [all_clocks]
 sta::find_requireds
 
-# clock to output and output transition
-foreach port [all_outputs] {
-  set pin [sta::get_port_pin $port]
-  set vertex [lindex [$pin vertices] 0]
-  foreach transition {rise fall} {
-    foreach side {max min} {
-      dict for {key time} [clocked_times $pin $transition $side] {
-        lassign $key clock edge
-        row clock_to_output [get_full_name $port] $clock $edge $transition $side $time
-        row output_transition [get_full_name $port] $clock $edge $transition $side [$vertex slew $transition $side]
-      }
-    }
-  }
-}
-
 # Setup and hold of each input against each port clock: an input delay of 0 on that clock, and paths into
-# the registers of other port clocks cut. The slack at the input pin is that of its worst path.
+# the registers of other port clocks cut. The slack at the input pin is that of its worst path. The reset
+# pins lose their latency-free bound here, because the writer times them as ordinary recovery checks.
+if {[llength $resets]} { unset_path_exceptions -setup -from $resets }
 set inputs [all_inputs -no_clocks]
 dict for {launch period} $periods {
   set others [lmap clock [all_clocks] {
@@ -193,7 +186,8 @@ dict for {launch period} $periods {
         $paths finish
         if {$worst eq ""} continue
         if {$side eq "max"} {
-          row setup [get_full_name $input] $launch rise $transition max [expr {$period - $worst}]
+          set kind [expr {$input in $resets ? "reset_setup" : "setup"}]
+          row $kind [get_full_name $input] $launch rise $transition max [expr {$period - $worst}]
         } else {
           row hold [get_full_name $input] $launch rise $transition min [expr {-$worst}]
         }
@@ -204,8 +198,48 @@ dict for {launch period} $periods {
   if {[llength $others]} { unset_path_exceptions -from [get_clocks $launch] -to $others }
 }
 
+# Delay arcs and clock tree without derates, as the writer leaves them.
+unset_timing_derate
+sta::find_requireds
+
+# clock to output and output transition
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin $port]
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    foreach side {max min} {
+      dict for {key time} [clocked_times $pin $transition $side] {
+        lassign $key clock edge
+        row clock_to_output [get_full_name $port] $clock $edge $transition $side $time
+        row output_transition [get_full_name $port] $clock $edge $transition $side [$vertex slew $transition $side]
+      }
+    }
+  }
+}
+
+# clock tree: the earliest and latest arrival at a register or macro clock pin
+set tree {}
+foreach pin [all_registers -clock_pins] {
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      dict for {key time} [clocked_times $pin $transition $side] {
+        lassign $key clock edge
+        if {$edge ne $transition} continue
+        set key [list $clock $transition $side]
+        if {![dict exists $tree $key] || ($side eq "max" ? $time > [dict get $tree $key] : $time < [dict get $tree $key])} {
+          dict set tree $key $time
+        }
+      }
+    }
+  }
+}
+dict for {key time} $tree {
+  lassign $key clock transition side
+  row clock_tree $clock $clock rise $transition $side $time
+}
+
 set channel [open $flat w]
-puts $channel "# mode $mode corner $corner load $load slew $slew netlist $::env(NETLIST) spef $::env(SPEF)"
+puts $channel "# mode $mode corner $corner load $load slew $slew resets [expr {[llength $reset_names] ? [join $reset_names ,] : "none"}] netlist $::env(NETLIST) spef $::env(SPEF)"
 puts $channel [join $rows \n]
 puts $channel "# end, [llength $rows] arcs"
 close $channel

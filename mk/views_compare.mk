@@ -13,8 +13,11 @@ COMPARE_LOAD ?= 10
 COMPARE_SLEW ?= 0
 COMPARE_BOUND ?= 5
 
+# the asynchronous resets, whose model arcs cannot carry the block's latency-free bound
+COMPARE_RESETS ?= core_rst_n cfg_rst_n tx_rst_n
+
 compare_flat = MODE=$(1) CORNER=$(2) NETLIST=$(COMPARE_NETLIST) SPEF=$(COMPARE_SPEF) FLAT=$(3) \
-  LOAD=$(COMPARE_LOAD) SLEW=$(COMPARE_SLEW) $(LAYOUT) flow/compare_views.tcl
+  LOAD=$(COMPARE_LOAD) SLEW=$(COMPARE_SLEW) RESETS="$(COMPARE_RESETS)" $(LAYOUT) flow/compare_views.tcl
 
 .PHONY: views-compare views-compare-bad
 
@@ -33,7 +36,9 @@ views-compare:
 	done; \
 	exit $$status
 
-# The functional model at SS broken by tests/cases/views_compare_bad/model.awk, compared in a folder of its own.
+# Two broken cases, each compared in a folder of its own: the functional model at SS broken by
+# tests/cases/views_compare_bad/model.awk, and the flat timing of the same scene broken by
+# tests/cases/views_compare_bad_reset/flat.awk, which the reset wire check must fail.
 COMPARE_BAD := $(COMPARE_LOGS)/bad
 views-compare-bad:
 	@mkdir -p $(COMPARE_BAD)
@@ -43,3 +48,7 @@ views-compare-bad:
 	$(EXPECT_FAILURE) $(COMPARE_BAD)/compare.log tests/cases/views_compare_bad/expected \
 	  $(CHECK_PYTHON) scripts/views_compare.py $(COMPARE_BAD)/ofe_top_func_slow.lib $(COMPARE_BAD)/flat_func_slow.tsv \
 	  $(COMPARE_BAD)/views_compare_func_slow.rpt $(COMPARE_BOUND)
+	awk -f tests/cases/views_compare_bad_reset/flat.awk $(COMPARE_BAD)/flat_func_slow.tsv > $(COMPARE_BAD)/flat_reset_func_slow.tsv
+	$(EXPECT_FAILURE) $(COMPARE_BAD)/compare_reset.log tests/cases/views_compare_bad_reset/expected \
+	  $(CHECK_PYTHON) scripts/views_compare.py $(COMPARE_VIEWS)/ofe_top_func_slow.lib $(COMPARE_BAD)/flat_reset_func_slow.tsv \
+	  $(COMPARE_BAD)/views_compare_reset_func_slow.rpt $(COMPARE_BOUND)

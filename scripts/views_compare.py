@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """usage: views_compare.py MODEL.lib FLAT.tsv REPORT BOUND_PS -- every arc and check of a timing model against
 the same arc in flat timing (flow/compare_views.tcl); fails on an arc further apart than the bound or found on
-one side only"""
+one side only, and on a reset wire above the block's own bound or a reset pin checked on one side only"""
 import bisect
 import gzip
 import re
@@ -28,17 +28,24 @@ header = dict(re.findall(r"(\w+) (\S+)", lines[0].lstrip("# ")))
 try:
     scene = f"{header['mode']} {header['corner']}"
     load, slew = float(header["load"]), float(header["slew"])
+    resets = set() if header["resets"] == "none" else set(header["resets"].split(","))
 except (KeyError, ValueError):
     stop(f"{flat_file} has no conditions in its first line")
 flat = {}
+# the block's own bound on each reset wire, which no model arc states
+wires, limits = {}, {}
 for number, line in enumerate(lines[1:-1], 2):
     fields = line.split("\t")
     try:
-        flat[tuple(fields[:6])] = float(fields[6])
+        value = float(fields[6])
     except (IndexError, ValueError):
         stop(f"{flat_file}:{number}: not an arc: {line}")
     if len(fields) != 7:
         stop(f"{flat_file}:{number}: not an arc: {line}")
+    if fields[0] in ("reset_wire", "reset_limit"):
+        (wires if fields[0] == "reset_wire" else limits)[tuple(fields[1:6])] = value
+    else:
+        flat[tuple(fields[:6])] = value
 
 
 # model side: a Liberty reader for the groups, attributes and tables that a model holds
@@ -168,6 +175,8 @@ for pin in pins:
                         lookup(tables[f"cell_{transition}"], {"input_net_transition": slew}))
             elif role in KINDS:
                 kind, edge, side = KINDS[role]
+                if kind == "setup" and port in resets:
+                    kind = "reset_setup"
                 point = {"related_pin_transition": slew, "constrained_pin_transition": slew}
                 for transition in ("rise", "fall"):
                     if f"{transition}_constraint" in tables:
@@ -194,15 +203,42 @@ for key in sorted(set(model) | set(flat)):
             failures.append(f"{arc}: model {model[key]:.2f} ps, flat {flat[key]:.2f} ps, {difference:+.2f} ps")
 rows.sort(key=lambda row: -abs(row[3]))
 
+# reset pins: the wire inside the block against its bound, and the same pins on both sides
+wire_rows = []
+for key in sorted(set(wires) | set(limits)):
+    arc = " ".join(key)
+    if key[0] not in resets:
+        failures.append(f"reset wire {arc}: not a reset pin")
+    elif key not in limits:
+        failures.append(f"reset wire {arc}: no bound measured")
+    elif key not in wires:
+        failures.append(f"reset wire {arc}: bound without a wire")
+    else:
+        wire_rows.append((key, wires[key], limits[key]))
+        if wires[key] > limits[key]:
+            failures.append(f"reset wire {arc}: {wires[key]:.2f} ps inside the block, above its bound of {limits[key]:.2f} ps")
+model_resets = {key[1] for key in model if key[0] == "reset_setup"}
+wire_resets = {key[0] for key in wires}
+for port in sorted(model_resets - wire_resets):
+    failures.append(f"reset wire {port}: arcs in the model, no wire measured flat")
+for port in sorted(wire_resets - model_resets):
+    failures.append(f"reset wire {port}: wire measured flat, no arc in the model")
+
 kinds = sorted({row[0][0] for row in rows})
 report = [f"views-compare {scene}: {model_file} against flat timing in {flat_file}",
-          f"{load:g} fF on every output, {slew:g} ps at every input, bound {bound:g} ps, difference = model - flat", "",
+          f"{load:g} fF on every output, {slew:g} ps at every input, bound {bound:g} ps, difference = model - flat",
+          "flat: checks derated, delays and clock tree without derates, pulse width without reconvergence removal", "",
           f"{'kind':18} {'arcs':>6} {'above':>6} {'largest':>9}  arc"]
 for kind in kinds:
     chosen = [row for row in rows if row[0][0] == kind]
     worst = chosen[0]
     above = sum(abs(row[3]) > bound for row in chosen)
     report.append(f"{kind:18} {len(chosen):6} {above:6} {worst[3]:+9.2f}  {' '.join(worst[0][1:])}")
+report.append(f"{'reset_wire':18} {len(wire_rows):6} {sum(row[1] > row[2] for row in wire_rows):6} "
+              f"{max((row[1] - row[2] for row in wire_rows), default=0):+9.2f}  inside less bound, flat only")
+report += ["", f"{'reset wire':18} {'clock':9} {'data':5} {'inside':>9} {'bound':>9} {'slack':>9}"]
+for key, wire, limit in wire_rows:
+    report.append(f"{key[0]:18} {key[1]:9} {key[3]:5} {wire:9.2f} {limit:9.2f} {limit - wire:9.2f}")
 report += ["", f"{'kind':18} {'port':18} {'clock':9} {'edge':5} {'data':5} {'side':5} {'model':>9} {'flat':>9} {'diff':>8}"]
 for key, model_value, flat_value, difference in rows:
     kind, port, clock, edge, transition, side = key
@@ -211,7 +247,7 @@ report += [""] + [f"FAIL: {failure}" for failure in failures]
 with open(report_file, "w") as target:
     target.write("\n".join(report) + "\n")
 
-print("\n".join(report[:len(kinds) + 4]))
+print("\n".join(report[:len(kinds) + 6]))
 for failure in failures:
     print(f"FAIL: views-compare {scene}: {failure}")
 print(f"views-compare {scene}: {len(rows)} arcs on both sides, {len(failures)} failures, report {report_file}")
