@@ -38,3 +38,6 @@ SYNTH_LOG_CHECK = tools/synth_log_check.sh
 
 # the new cells of an ECO whose pins the router could not reach, from its log
 SHUT_IN_CELLS = sed -n 's/.*No access point for \(eco1_cell_[0-9]*\)\/.*/\1/p'
+
+# the nets that a route's violation report names
+ROUTE_DRC_NETS = sed -n 's/^[[:space:]]*srcs: //p'
