@@ -29,9 +29,6 @@ set high_bits [eco_cell $eco_or4 [list A [register_output u_axil.core_sel_q\[0\]
 set low_bits [eco_cell $eco_nand3 [list A $upper_low B $middle_low C $lower_low] $decode_point]
 set kill_write_n [eco_cell $eco_kill_driver [list A $low_bits B $high_bits] $decode_point]
 
-# The kill runs on a trunk along the scoreboard to one buffer for the four sessions of each port.
-set kill_trunk [eco_cell $eco_trunk_buffer [list A $kill_write_n] $decode_point]
-
 # Each session's kill. The verdict inputs reach the state registers through a few gates of their own, which
 # stay as they are. Where the kill takes a QUEUED or WAITING session with no clk_tx reset, other inputs of
 # those gates are held at the constants that eco1_overrides.txt gives, which make them give COMMITTED or
@@ -57,30 +54,15 @@ if {[dict size $overrides] != 32} { fail "held pins given for [dict size $overri
 set insts_by_name [dict create]
 foreach inst [$block getInsts] { dict set insts_by_name [plain_name $inst] $inst }
 
-set port_points [dict create]
-dict for {session point} $session_points {
-  dict lappend port_points [expr {$session / 4}] $point
-}
-dict for {port points} $port_points {
-  set x 0
-  set y 0
-  foreach point $points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
-  }
-  set centre [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-  dict set port_kill $port [eco_cell $eco_port_buffer [list A $kill_trunk] $centre]
-}
-
 set held 0
-set far_taps 0
 dict for {session session_point} $session_points {
   set state_bits {}
   foreach bit {0 1 2} { lappend state_bits [register_output "u_sb.state_q\[[expr {3 * $session + $bit}]\]"] }
   lassign $state_bits state0_n state1_n state2_n
-  set data_tap [nearest_repeater_net [register_output "u_axil.acc_wdata_q\[$session\]"] 0 $session_point]
-  if {[distance $data_tap $session_point] > 30} { incr far_taps }
-  set kill [eco_cell $eco_kill_select [list A [dict get $port_kill [expr {$session / 4}]] B $data_tap] $session_point]
+  set data_register [dict get $registers_by_name "u_axil.acc_wdata_q\[$session\]"]
+  set data_point [inst_centre [list $data_register]]
+  set kill_near [eco_cell $eco_kill_select [list A $kill_write_n B [output_net $data_register]] $data_point]
+  set kill [eco_cell $eco_kill_repeater [list A $kill_near] $data_point]
   set queued_or_waiting [eco_cell $eco_xor [list A $state0_n B $state1_n] $session_point]
   set taken [eco_cell $eco_kill_taken [list A $kill B $state2_n C $queued_or_waiting \
     D [nearest_repeater_net $tx_reset 1 $session_point]] $session_point]
@@ -106,7 +88,7 @@ dict for {session session_point} $session_points {
     incr held
   }
 }
-puts "eco1: $held pins of the verdict and timer gates held for the kill, $far_taps data taps over 30 um away"
+puts "eco1: $held pins of the verdict and timer gates held for the kill"
 
 # A write of 0x0018 is sent to the scoreboard as a write of its SEQ page would be: the address decode of
 # that target reads bit 9 set for it. The address register itself keeps the written address.

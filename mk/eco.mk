@@ -46,7 +46,8 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/design.json tools/synth.tcl flow/settings.tcl
 
 # The ECO on the routed release database: new cells on fill beside their loads, then a route of the
 # changed nets alone in a session where every other net is held as fixed metal. The router names a new cell
-# whose pins the held wiring shuts in, and that spot is left out in the next round.
+# whose pins the held wiring shuts in, and that spot is left out in the next round. A violation that the
+# router cannot clear beside a held net releases that net, which is routed again with the changed ones.
 ECO_LAYOUT = RELEASE_DIR=$(BUILD) $(call LAYOUT_IN,$(ECO_BUILD))
 ECO_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_ROUNDS := 6
@@ -65,25 +66,40 @@ $(ECO_BUILD)/stamps/eco1: $(ECO_ROUTE_INPUTS) FORCE
 
 $(ECO_BUILD)/eco1_routed.def: $(ECO_BUILD)/stamps/eco1
 	@mkdir -p $(ECO_BUILD)/logs
-	@rm -f $(ECO_BUILD)/eco1_avoid.txt $(ECO_BUILD)/reports/eco1_route_drc.rpt
-	@for round in $$(seq $(ECO_ROUNDS)); do \
+	@rm -f $(ECO_BUILD)/eco1_avoid.txt && : > $(ECO_BUILD)/eco1_released.txt
+	@edit=yes; \
+	for round in $$(seq $(ECO_ROUNDS)); do \
 	  echo "eco1: round $$round"; \
-	  $(ECO_LAYOUT) flow/eco1_edit.tcl > $(ECO_BUILD)/logs/eco1_edit.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/eco1_edit.log; exit 1; }; \
-	  grep '^eco1:' $(ECO_BUILD)/logs/eco1_edit.log; \
+	  if [ $$edit = yes ]; then \
+	    $(ECO_LAYOUT) flow/eco1_edit.tcl > $(ECO_BUILD)/logs/eco1_edit.log 2>&1 \
+	      || { tail -20 $(ECO_BUILD)/logs/eco1_edit.log; exit 1; }; \
+	    grep '^eco1:' $(ECO_BUILD)/logs/eco1_edit.log; \
+	  fi; \
 	  $(CHECK_PYTHON) scripts/held_wiring.py hold $(ECO_TECH_LEF) $(ECO_BUILD)/eco1_edit.def \
-	    $(ECO_BUILD)/eco1_nets.txt $(ECO_BUILD)/eco1_held.def || exit 1; \
-	  if $(call LAYOUT_IN,$(ECO_BUILD)) flow/eco1_route.tcl > $(ECO_BUILD)/logs/eco1_route.log 2>&1; then break; fi; \
-	  cells=$$($(SHUT_IN_CELLS) $(ECO_BUILD)/logs/eco1_route.log | sort -u); \
-	  test -n "$$cells" || { tail -20 $(ECO_BUILD)/logs/eco1_route.log; exit 1; }; \
-	  echo "eco1: shut in, placed again: $$cells"; \
-	  for cell in $$cells; do grep "^$$cell " $(ECO_BUILD)/eco1_cells.txt >> $(ECO_BUILD)/eco1_avoid.txt; done; \
-	  test $$round -lt $(ECO_ROUNDS) || { echo "eco1: pins still shut in after $(ECO_ROUNDS) rounds"; exit 1; }; \
+	    $(ECO_BUILD)/eco1_nets.txt $(ECO_BUILD)/eco1_released.txt $(ECO_BUILD)/eco1_held.def || exit 1; \
+	  rm -f $(ECO_BUILD)/reports/eco1_route_drc.rpt; \
+	  if $(call LAYOUT_IN,$(ECO_BUILD)) flow/eco1_route.tcl > $(ECO_BUILD)/logs/eco1_route.log 2>&1; then \
+	    test -s $(ECO_BUILD)/reports/eco1_route_drc.rpt || break; \
+	    nets=$$($(ROUTE_DRC_NETS) $(ECO_BUILD)/reports/eco1_route_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' \
+	      | grep -v '^eco1_net_' | sort -u); \
+	    test -n "$$nets" || { echo "eco1: violations among the new nets alone"; exit 1; }; \
+	    echo "eco1: violations beside held nets, released: $$nets"; \
+	    printf '%s\n' $$nets >> $(ECO_BUILD)/eco1_released.txt; \
+	    edit=no; \
+	  else \
+	    cells=$$($(SHUT_IN_CELLS) $(ECO_BUILD)/logs/eco1_route.log | sort -u); \
+	    test -n "$$cells" || { tail -20 $(ECO_BUILD)/logs/eco1_route.log; exit 1; }; \
+	    echo "eco1: shut in, placed again: $$cells"; \
+	    for cell in $$cells; do grep "^$$cell " $(ECO_BUILD)/eco1_cells.txt >> $(ECO_BUILD)/eco1_avoid.txt; done; \
+	    : > $(ECO_BUILD)/eco1_released.txt; \
+	    edit=yes; \
+	  fi; \
+	  test $$round -lt $(ECO_ROUNDS) || { echo "eco1: no clean route after $(ECO_ROUNDS) rounds"; exit 1; }; \
 	done
 	@test -f $(ECO_BUILD)/reports/eco1_route_drc.rpt && test ! -s $(ECO_BUILD)/reports/eco1_route_drc.rpt \
 	  || { echo "eco1: the route left violations, see $(ECO_BUILD)/reports/eco1_route_drc.rpt"; exit 1; }
 	$(CHECK_PYTHON) scripts/held_wiring.py splice $(ECO_BUILD)/eco1_edit.def $(ECO_BUILD)/eco1_routed_scratch.def \
-	  $(ECO_BUILD)/eco1_nets.txt $@.new
+	  $(ECO_BUILD)/eco1_nets.txt $(ECO_BUILD)/eco1_released.txt $@.new
 	@mv $@.new $@
 
 # The ECO's database is saved under the fill stage's name, so the release's hand-off and check scripts read it.

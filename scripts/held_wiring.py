@@ -1,11 +1,14 @@
 """Held wiring for a routed ECO, on DEF files.
 
-hold TECH_LEF PATCHED_DEF NETS OUT_DEF
-    Every net of the patched DEF that is not named in NETS becomes a special net whose shapes are its
-    present wires, vias and patches, so that the router sees them as fixed metal. The nets in NETS stay
-    regular and unrouted.
-splice PATCHED_DEF ROUTED_DEF NETS OUT_DEF
-    The nets in NETS take their wiring from the routed DEF; everything else is the patched DEF's.
+hold TECH_LEF PATCHED_DEF NETS RELEASED OUT_DEF
+    Every net of the patched DEF that is not named in NETS or RELEASED becomes a special net whose shapes
+    are its present wires, vias and patches, so that the router sees them as fixed metal. The nets in NETS
+    stay regular and unrouted, and so do those in RELEASED, which lose their wires: these are held nets
+    that a router violation showed to be in the way. A clock net or a net of a vd_* input is never
+    released.
+splice PATCHED_DEF ROUTED_DEF NETS RELEASED OUT_DEF
+    The nets in NETS and RELEASED take their wiring from the routed DEF; everything else is the patched
+    DEF's. RELEASED may be '-' for none, in both commands.
 """
 import re
 import sys
@@ -152,11 +155,14 @@ def read_nets(path):
     return set(names)
 
 
-def hold(tech_lef, patched, nets_file, out):
+def hold(tech_lef, patched, nets_file, released_file, out):
     lines = open(patched).readlines()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(lines[:50])).group(1))
     widths = layer_widths(tech_lef, units)
     routed = read_nets(nets_file)
+    released = set()
+    if released_file != "-":
+        released = {line.strip() for line in open(released_file) if line.strip()}
     found = sections(lines)
     nets_start, nets_end = found["NETS"]
     special_start, special_end = found["SPECIALNETS"]
@@ -170,9 +176,15 @@ def hold(tech_lef, patched, nets_file, out):
             regular.append("".join(entry))
             continue
         header, wiring = split_entry(entry)
+        if name in released:
+            if "+ USE CLOCK" in header or re.search(r"\( PIN vd_", header):
+                sys.exit(f"FAIL: {name} is a clock or verdict net and is never released")
+            seen.add(name)
+            regular.append(header.rstrip() + " ;\n")
+            continue
         rects, vias = wiring_shapes(wiring, widths, name)
         special.append(special_entry(header, rects, vias))
-    missing = routed - seen
+    missing = (routed | released) - seen
     if missing:
         sys.exit(f"FAIL: {len(missing)} nets to route are not in the DEF, such as {sorted(missing)[0]}")
     old_special = entries(lines, special_start, special_end)
@@ -188,11 +200,14 @@ def hold(tech_lef, patched, nets_file, out):
         target.writelines(regular)
         target.write("END NETS\n")
         target.writelines(lines[nets_end + 1:])
-    print(f"hold: {len(special)} nets held as special wiring, {len(regular)} left to the router")
+    print(f"hold: {len(special)} nets held as special wiring, {len(regular)} left to the router, "
+          f"{len(released)} of them released")
 
 
-def splice(patched, routed_def, nets_file, out):
+def splice(patched, routed_def, nets_file, released_file, out):
     names = read_nets(nets_file)
+    if released_file != "-":
+        names |= {line.strip() for line in open(released_file) if line.strip()}
     routed_lines = open(routed_def).readlines()
     routed_found = sections(routed_lines)
     wiring = {}
@@ -247,9 +262,9 @@ def splice(patched, routed_def, nets_file, out):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 6 and sys.argv[1] == "hold":
+    if len(sys.argv) == 7 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
-    elif len(sys.argv) == 6 and sys.argv[1] == "splice":
+    elif len(sys.argv) == 7 and sys.argv[1] == "splice":
         splice(*sys.argv[2:])
     else:
         sys.exit(__doc__)
