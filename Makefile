@@ -38,7 +38,12 @@ help:
 	@echo "  checks, checks-bad   the own checks on the routed layout, and on their broken inputs"
 	@echo "  skew-table RUN=name  the measured skew schedule in doc/skew_schedule.rst, from make checks"
 	@echo "  formal, formal-bad   the SBY proofs and covers, and the proofs on broken copies, which must fail"
-	@echo "  signoff              every stage to the GDS and views, then sign-off and every own check"
+	@echo "  views-compare        the timing models against flat timing; views-compare-bad must fail"
+	@echo "  eco-src, eco         ECO 1: the patched copy of the sources, and the ECO on the routed database (mk/eco.mk)"
+	@echo "  eco-function-checks  sign-off's function checks on the patched copy"
+	@echo "  eco-signoff          sign-off and every own check on the ECO database"
+	@echo "  signoff              every stage to the GDS and views, then sign-off and every own check, for release"
+	@echo "                       1.0 and then for ECO 1"
 	@echo "  ci                   the README's test command: the steps that CI runs"
 	@echo "Variables: THREADS=$(THREADS) (threads of each tool run)"
 
@@ -181,7 +186,7 @@ function-checks:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The README's test command. Every step runs even after a failure, and the closing line counts them.
-CI_STEPS := validate function-checks fifo-test synth-constraints synth-constraints-bad ci-flow equivalence flow-check-bad place floorplan-check \
+CI_STEPS := validate function-checks eco-function-checks fifo-test synth-constraints synth-constraints-bad ci-flow equivalence flow-check-bad place floorplan-check \
   floorplan-check-bad early
 ci:
 	@passed=0; failed=0; \

@@ -16,18 +16,33 @@ foreach inst [$block getInsts] {
 # kill decode: a write of SESSION_KILL (0x0018) taken by the scoreboard
 proc address_bit {bit} { register_output "u_axil.acc_addr_q\[$bit\]" }
 set core_reset [register_output u_clk_rst.u_core_rst_sync.sync_q2]
-set decode_point [inst_centre [list [dict get $registers_by_name u_axil.core_sel_q\[0\]] \
-  [dict get $registers_by_name u_sb.cfg_ack]]]
 # The reset register's own output, because the tree's far branches near the decode come 300 ps later.
 set reset_net $core_reset
+set decode_point [inst_centre [list [dict get $registers_by_name u_axil.core_sel_q\[0\]] \
+  [dict get $registers_by_name u_sb.cfg_ack]]]
 
-set upper_low [eco_cell $eco_and5 [list A [address_bit 15] B [address_bit 14] C [address_bit 13] D [address_bit 12] E [address_bit 11]] $decode_point]
-set middle_low [eco_cell $eco_and5 [list A [address_bit 10] B [address_bit 9] C [address_bit 8] D [address_bit 7] E [address_bit 6]] $decode_point]
-set lower_low [eco_cell $eco_and4 [list A [address_bit 5] B [address_bit 2] C [register_output u_sb.cfg_ack] D $reset_net] $decode_point]
+set upper_low [eco_cell $eco_and5 [list A [address_bit 15] B [address_bit 14] C [address_bit 13] D [address_bit 12] \
+  E [address_bit 11]] $decode_point]
+set middle_low [eco_cell $eco_and5 [list A [address_bit 10] B [address_bit 9] C [address_bit 8] D [address_bit 7] \
+  E [address_bit 6]] $decode_point]
+set lower_low [eco_cell $eco_and4 [list A [address_bit 5] B [address_bit 2] C [register_output u_sb.cfg_ack] \
+  D $reset_net] $decode_point]
 set high_bits [eco_cell $eco_or4 [list A [register_output u_axil.core_sel_q\[0\]] B [register_output u_axil.acc_write_q] \
   C [address_bit 4] D [address_bit 3]] $decode_point]
 set low_bits [eco_cell $eco_nand3 [list A $upper_low B $middle_low C $lower_low] $decode_point]
-set kill_write_n [eco_cell $eco_kill_driver [list A $low_bits B $high_bits] $decode_point]
+
+# A kill select is the NOR of the two halves of the decode and of the inverted data bit. Each half has a
+# buffer for each eight sessions, beside their data registers.
+set kill_drivers {}
+for {set group 0} {$group < 4} {incr group} {
+  set registers {}
+  for {set session [expr {8 * $group}]} {$session < 8 * $group + 8} {incr session} {
+    lappend registers [dict get $registers_by_name "u_axil.acc_wdata_q\[$session\]"]
+  }
+  set point [inst_centre $registers]
+  lappend kill_drivers [list [eco_cell $eco_kill_driver [list A $low_bits] $point] \
+    [eco_cell $eco_kill_driver [list A $high_bits] $point]]
+}
 
 # Each session's kill. The verdict inputs reach the state registers through a few gates of their own, which
 # stay as they are. Where the kill takes a QUEUED or WAITING session with no clk_tx reset, other inputs of
@@ -61,12 +76,22 @@ dict for {session session_point} $session_points {
   lassign $state_bits state0_n state1_n state2_n
   set data_register [dict get $registers_by_name "u_axil.acc_wdata_q\[$session\]"]
   set data_point [inst_centre [list $data_register]]
-  set kill_near [eco_cell $eco_kill_select [list A $kill_write_n B [output_net $data_register]] $data_point]
-  set kill [eco_cell $eco_kill_repeater [list A $kill_near] $data_point]
+  lassign [lindex $kill_drivers [expr {$session / 8}]] low_group high_group
+  set kill_near [eco_cell $eco_kill_select [list A $low_group B $high_group C [output_net $data_register]] $data_point]
+  # repeaters every eco_repeater_span along the way, the first beside the decode
+  lassign $data_point x0 y0
+  lassign $session_point x1 y1
+  set stages [expr {max(1, int(ceil([microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] / $eco_repeater_span)))}]
+  set kill $kill_near
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set point [list [expr {$x0 + ($x1 - $x0) * $stage / $stages}] [expr {$y0 + ($y1 - $y0) * $stage / $stages}]]
+    set kill [eco_cell $eco_kill_repeater [list A $kill] $point]
+  }
   set queued_or_waiting [eco_cell $eco_xor [list A $state0_n B $state1_n] $session_point]
-  set taken [eco_cell $eco_kill_taken [list A $kill B $state2_n C $queued_or_waiting \
-    D [nearest_repeater_net $tx_reset 1 $session_point]] $session_point]
-  set taken_n [eco_cell $eco_inverter [list A $taken] $session_point]
+  set killable [eco_cell $eco_killable [list A $state2_n B $queued_or_waiting \
+    C [nearest_repeater_net $tx_reset 1 $session_point]] $session_point]
+  set taken [eco_cell $eco_kill_taken [list A $kill B $killable] $session_point]
+  set taken_n [eco_cell $eco_kill_inverter [list A $taken] $session_point]
 
   # held inputs of the verdict's and the timer's gates, one gate for each net held
   set held_nets [dict create]

@@ -136,8 +136,9 @@ checks-bad: $(BUILD)/final.def $(BUILD)/floorplan.odb
 	$(EXPECT_FAILURE) $(BAD)/utilization.log tests/cases/utilization_bad/expected \
 	  env STAGE=floorplan CHECK_CASE=tests/cases/utilization_bad $(LAYOUT) scripts/utilization.tcl
 
-# Every stage from the RTL to the GDS, then sign-off and the own checks. Sign-off's open items and the own
-# checks' rows in signoff/pending do not fail it, anything else does.
+# Every stage from the RTL to the GDS, then sign-off and the own checks; then the same for ECO 1 on that
+# database (mk/eco.mk). Sign-off's open items and the own checks' rows in signoff/pending do not fail it,
+# anything else does.
 signoff: $(BUILD)/final.gds $(VIEWS)
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
@@ -145,9 +146,12 @@ signoff: $(BUILD)/final.gds $(VIEWS)
 	$(MAKE) --no-print-directory checks-bad || status=1; \
 	$(MAKE) --no-print-directory views-read || status=1; \
 	$(MAKE) --no-print-directory views-read-bad || status=1; \
+	$(OWN_CHECK) views_compare $(BUILD)/logs/views_compare.log $(MAKE) --no-print-directory views-compare || status=1; \
+	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	$(MAKE) --no-print-directory formal-bad || status=1; \
 	$(MAKE) --no-print-directory fifo-test || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

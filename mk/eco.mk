@@ -82,7 +82,8 @@ $(ECO_BUILD)/eco1_routed.def: $(ECO_BUILD)/stamps/eco1
 	    test -s $(ECO_BUILD)/reports/eco1_route_drc.rpt || break; \
 	    nets=$$($(ROUTE_DRC_NETS) $(ECO_BUILD)/reports/eco1_route_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' \
 	      | grep -v '^eco1_net_' | sort -u); \
-	    test -n "$$nets" || { echo "eco1: violations among the new nets alone"; exit 1; }; \
+	    nets=$$(printf '%s\n' $$nets | grep -vxF -f $(ECO_BUILD)/eco1_released.txt); \
+	    test -n "$$nets" || { echo "eco1: violations among the new and released nets alone"; exit 1; }; \
 	    echo "eco1: violations beside held nets, released: $$nets"; \
 	    printf '%s\n' $$nets >> $(ECO_BUILD)/eco1_released.txt; \
 	    edit=no; \
@@ -144,8 +145,9 @@ eco-checks: eco
 eco-views-read: eco-views
 	$(ECO_MAKE) views-read
 
+# under its own key in signoff/pending, apart from the release's
 eco-views-compare: eco-views
-	$(ECO_MAKE) views-compare
+	$(OWN_CHECK) eco_views_compare $(ECO_BUILD)/logs/views_compare.log $(ECO_MAKE) views-compare
 
 # The ECO adds no register, so its chains are the release's.
 eco-scan-sim: eco

@@ -153,12 +153,15 @@ def region(session, driver, cells, nets, gates):
     return ends, order, sorted(inputs)
 
 
-def evaluate(order, cells, functions, values, width):
+def evaluate(order, cells, functions, values, width, forced=None):
     mask = (1 << width) - 1
     for name in order:
         cell, pins = cells[name]
         for pin, net in pins.items():
             if pin not in OUTPUTS:
+                continue
+            if forced and net in forced:
+                values[net] = mask if forced[net] else 0
                 continue
             code = functions.get((base(cell), pin))
             if code is None:
@@ -245,21 +248,34 @@ def timer_holds(session, driver, cells, loads, functions):
     for net in ends:
         visit(net)
     inputs = sorted(inputs)
-    controls = [net for net in inputs if not (net in driver and "timer_q" in driver[net][0])]
+    internal = [net for name in order for pin, net in cells[name][1].items() if pin in OUTPUTS]
+    candidates = [net for net in inputs if not (net in driver and "timer_q" in driver[net][0])] + internal
+
+    # Holds nearest the registers first, so that the kill joins the timer's logic late. A net inside the
+    # region is held at all its loads.
+    stages = {net: 0 for net in ends}
+    for name in reversed(order):
+        cell, pins = cells[name]
+        depth = min(stages.get(net, len(order)) for pin, net in pins.items() if pin in OUTPUTS) + 1
+        for pin, net in pins.items():
+            if pin not in OUTPUTS:
+                stages[net] = min(stages.get(net, len(order)), depth)
+    candidates.sort(key=lambda net: (stages.get(net, len(order)), net))
     width = 4096
     patterns = random.Random(session)
     base = {net: patterns.getrandbits(width) for net in inputs}
-    for size in range(1, 4):
-        for subset in itertools.combinations(controls, size):
+    for size in range(1, 3):
+        for subset in itertools.combinations(candidates, size):
             for bits in range(1 << size):
                 fixed = {net: (bits >> index) & 1 for index, net in enumerate(subset)}
                 values = dict(base)
                 for net, value in fixed.items():
-                    values[net] = (1 << width) - 1 if value else 0
-                values = evaluate(order, cells, functions, values, width)
+                    if net in base:
+                        values[net] = (1 << width) - 1 if value else 0
+                values = evaluate(order, cells, functions, values, width, fixed)
                 if all(values[end] == 0 for end in ends):
-                    return order, fixed
-    fail(f"no hold of up to three inputs clears the timer of session {session}")
+                    return order + sorted(timers), fixed
+    fail(f"no hold of up to two nets clears the timer of session {session}")
 
 
 def main():
@@ -304,7 +320,7 @@ def main():
                 if pin not in OUTPUTS and net in timer_fixed:
                     lines.append(f"{session} {name} {pin} {net} {timer_fixed[net]}")
         print(f"session {session}: {len(order)} gates, {len(inputs)} inputs, {len(found)} held; "
-              f"timer {len(timer_order)} gates, {len(timer_fixed)} held")
+              f"timer {len(timer_order) - 16} gates, {len(timer_fixed)} held")
     with open(sys.argv[3], "w") as out:
         out.write("\n".join(lines) + "\n")
 
