@@ -689,19 +689,25 @@ state or encoding, no port, no new register bit in another clock, no scan flop a
 behaviour is given in the interface specification, section Session kill.
 
 The write reaches the scoreboard on the clk_core request that already carries ``SEQ`` and ``IPID``
-writes, and is answered like them. In the scoreboard the kill enters only the next-state candidate
-without a verdict, as the clk_tx reset does in QUEUED and WAITING, so ``vd_*`` still selects among the
-same three candidates and the verdict path gains no gate.
+writes, and is answered like them. In the scoreboard a kill of a QUEUED or WAITING session, taken without
+the clk_tx reset, sets the candidate without a verdict to EXPIRED and leaves the verdict free to commit or
+kill, so ``vd_*`` still selects among three candidates and the verdict path gains no gate.
 
 The change is built as an ECO on the release database. The committed RTL, testbench, models and proofs
 stay as release 1.0 has them, and every change to them is a patch in ``eco/``. ``make eco-src`` copies the
 sources under ``build/`` and applies the patches in name order, and the ECO's sign-off reads that copy.
 
-The size of the change is taken from a synthesis of the patched copy with the synthesis script of release
-1.0, compared with release 1.0's count from the same script. It gave 86,229 cells against 85,990, so the
-change costs 239 cells and 11.0 um2 of cell area. This figure replaces the estimate of about 300 cells and
-sets the ECO's goals on cells added. The ECO script added [count from the ECO run, to be entered] cells
-to the routed layout.
+The size of the change is estimated from a synthesis of the patched copy with the synthesis script of
+release 1.0, compared with release 1.0's count from the same script (eco1-synth). It gave 86,174 cells
+against 85,990, so the change costs 184 cells and 14.3 um2 of cell area, within the estimate of about 300
+cells. The ECO script does not copy that netlist, because its gates would replace the verdict's, and adds
+592 cells (eco1-t1). Most of them serve timing and the held verdict gates. Each session's kill is decoded
+beside its data register at the register interface and driven to the session's state logic, up to 215 um
+away, through repeaters every 70 um. There it holds inputs of the session's own verdict gates at constants
+that make those gates give COMMITTED or KILLED on a verdict and EXPIRED without one, and an input of its
+timer's gates that clears the timer. About ten inputs a session are held, one gate each. The cells are SLVT,
+because with RVT cells the kill missed setup at SS by 77 ps. The run record ``runs/eco1.rst`` gives the
+trials.
 
 The ECO is a scripted stage on the routed release database. It adds the new cells and routes only the
 new and changed nets, and it holds every other wire, the clock and ``vd_*`` nets included, because the

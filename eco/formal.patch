@@ -1,22 +1,12 @@
 diff -ruN a/formal/ofe_fire.sby b/formal/ofe_fire.sby
 --- a/formal/ofe_fire.sby
 +++ b/formal/ofe_fire.sby
-@@ -1,6 +1,6 @@
- [tasks]
--prove_port1 prove env1
--prove_port4 prove env4
-+prove_port1 prove env1 single
-+prove_port4 prove env4 single
- cover env1
- miter_beat0 prove pair pair1 mutant
- miter_halt prove pair pair4 mutant
-@@ -10,7 +10,8 @@
+@@ -10,7 +10,7 @@
  
  [options]
  prove: mode prove
 -prove: depth 1
-+pair: depth 1
-+single: depth 4
++prove: depth 4
  cover: mode cover
  cover: depth 24
  bad: mode bmc

@@ -56,19 +56,18 @@ gds = "build/ofe_top_eco1/final.gds"
 [frozen]
 start = "build/ofe_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["rebuffer29732", "rebuffer29735", "rebuffer29742", "rebuffer3553"]
-reason = "repeaters of the clk_tx reset tree whose only loads were reset pins that the ECO moves to each session's kill, so nothing reads them and they are taken out"
 
-# ECO size, from the trial run eco1-t1: 32 sessions of kill select, state decode and reset-or-kill gate,
-# an inverter each where the reset reaches the session inverted (all 32), 6 cells of address decode for the
-# scoreboard and 4 for the target decode; the rerouted nets are the new and changed ones and the 4 removed
+# ECO size, from the trial run eco1-t1 (runs/eco1.rst): per session a kill select, repeaters every 70 um, the
+# QUEUED-or-WAITING decode, the kill taken and its complement and one gate for each held input of the
+# session's verdict and timer gates; the address decode with its buffers, and the target decode. The nets
+# rerouted are the new and changed ones and one held net that the router released beside a new cell.
 [[goal]]
 figure = "cells_added"
-max = 138
+max = 592
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -76,4 +75,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 310
+max = 1081
