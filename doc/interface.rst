@@ -430,8 +430,10 @@ Session kill
 
 From release 1.1 software can end the frames of sessions whose verdict is still pending. A write of
 ``SESSION_KILL`` is taken by the scoreboard at one clk_core edge, the kill's edge, which is the edge at
-which a write of ``SEQ`` would load, and it is answered after that edge. At the kill's edge every session
-whose bit is set and that is QUEUED or WAITING moves to EXPIRED, and its timer is cleared. Sessions in
+which a write of ``SEQ`` would load: the second clk_core edge after the edge at which the write's address
+and data are both accepted. It is answered after that edge. At the kill's edge every session whose bit is
+set and that is QUEUED or WAITING moves to EXPIRED, and its timer is cleared, unless a verdict, a release
+or the clk_tx reset acts on it at that edge (see the table below). Sessions in
 other states are left alone. A COMMITTED session keeps its commit even when its frame has not started,
 because the risk gate has counted that frame as sent.
 

@@ -607,6 +607,16 @@ take under 40 seconds together.
      - ``scan_mode`` high without shifting, with clk_core and clk_tx still running: one frame from trigger
        to egress on ``scan_clk`` alone, and no output change between ``scan_clk`` edges
 
+From release 1.1 the same twelve runs also carry the session kill, as the patch in ``eco/`` adds it:
+``races`` kills at one edge with a commit or a kill verdict, an acceptance, a frame's start (E2), the edge
+after it, its beat 0 write, an expiry, a guard-time end and a second kill, and kills of frames not yet
+started that leave poisoned or skipped; ``tx_reset`` kills around the clk_tx reset and its abandonment
+releases; ``core_reset`` kills that a clk_core reset meets; ``order`` the stop-everything sequence after a
+commit of four queued sessions of one port under traffic on three others, checking each frame's poison
+bit, outcome and ``SEQ`` and the 68-edge bound of the interface specification; ``reconfig`` random kills
+in its random traffic; and ``axil`` that ``SESSION_KILL`` reads 0. The bench places a kill's edge two
+clk_core edges after its AXI4-Lite handshake, as a ``SEQ`` write's.
+
 The testbench cannot see a FIFO write, so it uses the clk_tx edge count of the interface specification,
 section Egress, to place the write edge from the first ``eg_tvalid``. An assertion in the RTL bounds
 the same latency.
