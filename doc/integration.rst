@@ -579,14 +579,21 @@ leaves out, binds only paths inside the block and adds nothing at the ports.
 
 One difference stays above the bound, and the comparison fails on it. In shift mode at SS, four setup
 checks of ``axil_awaddr`` bits are 6.5 to 6.9 ps larger than flat timing, which is pessimistic. All four
-end at ``u_axil.req_q`` with the data falling at its D pin, and the ``axil_araddr`` and ``axil_awaddr`` arcs
-that end there with the data rising are 3.5 to 4.7 ps apart, whichever input the path starts from. The
-difference therefore lies at the endpoint, in its last stage or its setup time, and not in the input paths
-or the clock. Two other registers show the same, by up to 4.9 ps (``g_port[2].u_tx.data_q[27]``, from
-``eg_tready[2]``) and 3.7 ps (``u_axil.state_q[2]``). The writer gives the same values when it is run again from the netlist. Flat timing gives the same values from
-the routed database as from the netlist, and with the case analysis on ``scan_en`` or on the resets taken
-out. The cause is not known. In functional mode the same ports differ by 1.2 ps at most, and scan shift
-keeps 3,695.2 ps of setup slack.
+end at ``u_axil.req_q`` through ``u_axil._2399_`` (AO32x1), whose A2 and B2 inputs carry one signal, once
+through an inverter. The layout tool takes the gate's two inputs together (joint inputs), which adds about
+0.4 ps in flat timing, while its model writer adds 6.9 ps with the data falling and 3.5 to 3.7 ps rising,
+and only while shift mode holds ``scan_en`` at 1. With joint inputs off on both sides, or the gate's arcs
+fixed at one value on both, model and flat timing agree within 0.6 ps, and with the case analysis taken
+from the writer alone the model matches flat timing, so the error lies in how the writer times that gate
+under the case analysis. The four rows stand in the pending list as a tool row. Two other
+registers show smaller differences, by up to 4.9 ps (``g_port[2].u_tx.data_q[27]``, from ``eg_tready[2]``)
+and 3.7 ps (``u_axil.state_q[2]``), whose gates were not traced. In functional mode the same ports differ
+by 1.2 ps at most, and scan shift keeps 3,695.2 ps of setup slack.
+
+Release 1.1's models, written from the ECO database in the closing run of release 1.1 (signoff-e1's build),
+compare in the same way: every arc within the bound but five shift-mode setup arcs at SS, 6.7 to 7.1 ps
+pessimistic, the four above and ``axil_awaddr[8]``, whose worst path ECO 1's page decode joins to the same
+gate and register.
 
 Not compared: each table was read at one point only, the writer's own input transition and the port
 budgets' load, so other slews and loads are not covered. The model's pin capacitances and its transition and
