@@ -43,3 +43,16 @@ signoff-l7p,5d93680,sign-off of route-l7,,,,,,,,,"power and IR only, with the co
 signoff-l7,5d93680,sign-off of route-l7,4.7,,,0.0,5.7,0,0,,"whole run with --record in a clean checkout of c55aad6: SIGNOFF PASS, 28 passed; runs/signoff.csv written"
 signoff-l8,5d93680,GDS and sign-off of route-l7,4.7,,,0.0,5.7,0,0,62.8,"closing run: make signoff from a clean checkout of e525c01; every stage rebuilt byte for byte; SIGNOFF PASS, 29 passed, record equal; every own script passes"
 signoff-rel1,5d93680,release sign-off of route-l7,4.7,,,0.0,5.7,0,0,,"signoff run --release on the build of signoff-l8: SIGNOFF PASS, 29 passed; the release bars found nothing open"
+eco1-synth,5d93680+eco,synthesis of the patched copy,,,,,,,,,"86,174 cells against 85,990 for release 1.0 (184 more), 14.3 um2 more cell area"
+eco1-t0,5d93680+eco,ECO route and sign-off slack,-398,,,,,0,0,,"clk_tx reset pins moved to reset-or-kill, kill on one trunk: 515 endpoints miss, 19 pins over the slew limit; equivalence fails on 59 state bits"
+eco1-t2,5d93680+eco,ECO route and sign-off slack,-534,,,,5.7,0,0,,"held verdict-gate inputs, equivalence passes; the decode read the core reset at a far branch of its tree, 300 ps late"
+eco1-t3,5d93680+eco,ECO route and sign-off slack,-80,,,,5.7,0,0,,"the reset register's own output; data bit from its tree near the session arrives at 0.98 ns; 83 endpoints miss"
+eco1-t4,5d93680+eco,ECO route and sign-off slack,-136,,,,5.7,0,0,,"kill select beside each data register, one buffer to the session: 510 ps slew at the far sessions"
+eco1-t5,5d93680+eco,ECO route and sign-off slack,-58,,,,5.7,0,0,,"repeaters every 70 um; 77 timer endpoints miss through a hold six gates before the registers"
+eco1-t6,5d93680+eco,ECO route and sign-off slack,-89,,,,5.7,0,0,,"decode through OR2 drivers for each eight sessions, timer held at its last shared control"
+eco1-t7,5d93680+eco,ECO route and sign-off slack,-78,,,,5.7,0,0,,"buffered decode halves and a NOR3 select, RVT cells: 124 endpoints miss"
+eco1-t8,5d93680+eco,ECO edit and route,,,,,,,38,,"three-input holds taking the kill directly: the route did not close in six rounds at the scoreboard's north edge"
+eco1-t1,5d93680+eco,ECO to GDS and whole sign-off,5.2,,,0.0,5.7,0,0,,"SLVT kill cells: 592 cells added, none moved, 1,081 nets rerouted; every check passes but the goals and frozen exceptions, which came from the first script, and the record, which has no row yet; the goals are set from this run"
+signoff-r11a,5d93680,GDS and sign-off of route-l7,4.7,,,0.0,5.7,0,0,62.8,"release 1.0 part of make signoff from a clean checkout of 6853ca3: every stage rebuilt byte for byte; SIGNOFF PASS, 29 passed, record equal; own checks pass, the model comparison open as signoff/pending says"
+signoff-e1,5d93680+eco,ECO 1 to GDS and sign-off,5.2,,,0.0,5.7,0,0,,"ECO part of the same run with --record: SIGNOFF PASS, 29 passed; own checks pass but the ECO's model comparison (five shift arcs, not yet in the pending list), so make signoff ended with exit 1 after 129 minutes"
+signoff-rel11,5d93680+eco,release sign-off of ECO 1,5.2,,,0.0,5.7,0,0,,"signoff run --release on the ECO configuration and the build of signoff-e1: SIGNOFF PASS, 30 passed, record equal; the release bars found nothing open"

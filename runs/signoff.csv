@@ -15,3 +15,20 @@ ofe_top,setup_slack_ns,0.004671
 ofe_top,synth_cells,85980
 ofe_top,timed_endpoints,92609
 ofe_top,wire_length_um,1.03697e+06
+ofe_top_eco1,bench_cycles,45666
+ofe_top_eco1,bench_frame_tx_cycles,16
+ofe_top_eco1,bench_kill_tail_tx_cycles,61
+ofe_top_eco1,bench_trigger_latency_cycles,4
+ofe_top_eco1,cell_area_um2,15888.7
+ofe_top_eco1,core_area_um2,35149.6
+ofe_top_eco1,die_area_um2,36886.4
+ofe_top_eco1,excepted_endpoints,1290
+ofe_top_eco1,exceptions,15
+ofe_top_eco1,hold_slack_ns,0.005659
+ofe_top_eco1,max_delays_ns,1.09118
+ofe_top_eco1,period_ns,0.941176
+ofe_top_eco1,power_mw,84.98
+ofe_top_eco1,setup_slack_ns,0.005155
+ofe_top_eco1,synth_cells,86164
+ofe_top_eco1,timed_endpoints,92609
+ofe_top_eco1,wire_length_um,1.04494e+06

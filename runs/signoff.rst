@@ -309,3 +309,69 @@ nothing open::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ofe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+signoff-r11a and signoff-e1, the closing run of release 1.1
+-----------------------------------------------------------
+
+``make signoff ECO_SIGNOFF_ARGS=--record`` in a clean checkout of commit 6853ca3, with an empty build folder and
+eight threads, rebuilt release 1.0 and ran its sign-off and own checks, then built ECO 1 on its routed
+database and ran the ECO's sign-off and own checks. Release 1.0's stages took 6 minutes to the GDS, and its
+synthesis netlist, placed and final DEF, final netlist and parasitics were byte for byte those of route-l7.
+The release 1.0 part, signoff-r11a, ended SIGNOFF PASS with 29 checks passed and its record check equal to
+signoff-l7's figures, in 36 minutes::
+
+    PASS  slack        39 of 39 items passed, 806 s
+    PASS  gatesim      24 of 24 items passed, 1101 s
+    PASS  mutants      2 of 2 items passed, 1185 s
+    PASS  ir           2 of 2 items passed, 1293 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ofe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own checks passed as in signoff-l8, and the comparison of the timing models failed on the four shift
+arcs that ``signoff/pending`` lists, so the target counted it open.
+
+The ECO part, signoff-e1, read the ECO database in both modes at every corner with ``--record``, in 30
+minutes, and ended::
+
+    PASS  equiv        6 of 6 items passed, 356 s
+    PASS  frozen       6 of 6 items passed, 492 s
+    PASS  slack        39 of 39 items passed, 733 s
+    PASS  gatesim      24 of 24 items passed, 1132 s
+    PASS  mutants      2 of 2 items passed, 1234 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +5.2 ps and hold +21.7 ps at SS and +5.7 ps at FF; power is 84.98 mW at TT and static drop
+1.19% on VDD and 1.25% on VSS; coverage 98.1% of lines and 96.4% of branches; mutants 30 of 30 and 18 of
+20 in control logic; the frozen check counts 592 cells added, none removed, resized or moved and 1,081 nets
+rerouted. The figures in ``runs/signoff.csv`` for ``ofe_top_eco1`` are this run's. ``make eco-verdict``
+read both runs' timing tables: 128 verdict endpoints, the worst at +4.7 ps before and +5.2 ps after, each
+changed by -3.5 to +2.5 ps (``runs/eco1.rst``).
+
+The own checks on the ECO database, each run with release 1.0's scripts on release 1.1's build, passed: the
+clock-tree check in both modes at SS and FF (clk_core at a mean of 343.9 ps with 64.9 ps of skew at SS), hold
+buffers 1.65%, SLVT 6.65%, the utilization of the kept floorplan 54.3%, 11 of 11 reads of release 1.1's
+views, all 16 chains shifting at the release's lengths through the ECO's final netlist, the four-state
+simulation of the patched RTL (0 of 1,187 samples unknown), every proof and cover of ``make formal`` on the
+patched copy with ``make formal-bad`` failing on each broken copy, the FIFO test, and the verdict endpoints'
+check. The comparison of release 1.1's timing models failed on five shift arcs at SS, 6.7 to 7.1 ps
+pessimistic; the checkout's pending list had a row for release 1.0's comparison only, so the target ended
+with exit 1 after 129 minutes. The fifth arc was traced to the same gate as release 1.0's four, the row
+``eco_views_compare`` was added, and the check run again on the same build read it as open.
+
+signoff-rel11, the release run of release 1.1
+---------------------------------------------
+
+``signoff run signoff/ofe_top_eco1.toml --release`` on the build of the closing run, in the same checkout of
+commit 6853ca3, started once signoff-e1 had written its figures and ran beside the ECO's own checks, for 40
+minutes. It ended SIGNOFF PASS with 30 checks passed and four not applicable, its record check equal to
+signoff-e1's figures, and its release bars found nothing open::
+
+    PASS  frozen       6 of 6 items passed, 438 s
+    PASS  slack        39 of 39 items passed, 771 s
+    PASS  gatesim      24 of 24 items passed, 1823 s
+    PASS  mutants      2 of 2 items passed, 1985 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ofe_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
