@@ -21,6 +21,9 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) 
 # a simulation run: file list, top module, seed
 SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# a parameter of the simulated top
+SIM_PARAMETER = -G $(1)=$(2)
+
 # simulation on two threads; a gate-level run leaves out the cells' specify blocks and gives the netlist,
 # which sets none, a time unit
 SIM_THREADS = --threads 2 --build-threads 2
