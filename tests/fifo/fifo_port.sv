@@ -228,6 +228,13 @@ module fifo_port #(
     errors++;
   endtask
 
+  // entries of the epochs that the last flush dropped
+  function automatic void drop_flushed();
+    while (expected.size() > 0 && expected[0].epoch < flushed_epoch) begin
+      void'(expected.pop_front());
+    end
+  endfunction
+
   always @(posedge tx_reset_start) begin
     expected.delete();
     held_allowed = 1'b0;
@@ -272,9 +279,14 @@ module fifo_port #(
         end
       end
 
-      // the flush starts at the edge where the output stage sees the core reset, and the beat presented
-      // there may still be taken
+      // The flush starts at the edge where the output stage sees the core reset, and the beat presented
+      // there may still be taken. The allowance ends at the next transfer, zero or not, because the beat
+      // presented can be a zero beat of an earlier flush that is still closing its frame. What the earlier
+      // flush dropped is cleared first, so that a held beat meets its own entry.
       if (core_rst_tx && !core_rst_tx_q) begin
+        if (!held_allowed) begin
+          drop_flushed();
+        end
         held_allowed = eg_tvalid;
         flushed_epoch = core_epoch;
         fill_allowed = 1'b1;
@@ -297,12 +309,9 @@ module fifo_port #(
             fail("zero beat with wrong last or poison");
           end
         end else begin
-          if (!(held_allowed && expected.size() > 0 && expected[0].epoch < flushed_epoch)) begin
-            while (expected.size() > 0 && expected[0].epoch < flushed_epoch) begin
-              void'(expected.pop_front());
-            end
+          if (!held_allowed) begin
+            drop_flushed();
           end
-          held_allowed = 1'b0;
           if (expected.size() == 0) begin
             fail($sformatf("unexpected beat %h", eg_tdata));
           end else begin
@@ -319,6 +328,7 @@ module fifo_port #(
             end
           end
         end
+        held_allowed = 1'b0;
 
         if (beat_index == 0) begin
           frame_first_edge = edge_count;

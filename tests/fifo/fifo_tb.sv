@@ -2,7 +2,8 @@
 
 module fifo_tb;
 
-  localparam realtime CORE_PERIOD = 941.176;
+  // clk_core period of the speed grade, in ps
+  parameter realtime CORE_PERIOD = 941.176;
   localparam realtime TX_PERIOD = 2560.0;
   localparam int PHASES = 16;
   localparam int MIN_DEPTH = 4;
@@ -250,6 +251,7 @@ module fifo_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    $display("clk_core period %0.3f ps", CORE_PERIOD);
 
     for (int phase = 0; phase < PHASES; phase++) begin
       // power-up style start at this clk_tx phase
