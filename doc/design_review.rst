@@ -6,9 +6,10 @@ and nothing was run in the review itself. Cases R1 to R14 come from the first re
 a second one; F7 and F8 come from sign-off runs of the layout. E1 to E7 come from the review of ECO 1,
 the session kill of release 1.1, which was read against the interface specification and the release
 layout in the same way. Each fix now stands in the interface specification or the implementation plan,
-except that of E3, which stands in the ECO stage of the flow. High marks a wrong frame, a hung session
-or a missed target, medium a fault that costs function or margin in some cases, and low an
-inconvenience with a simple rule.
+except that of E3, which stands in the ECO stage of the flow. G1 to G3 come from the review of the plan
+for release 2.0's fast speed grade, read in the same way, and their fixes stand in that plan. High marks
+a wrong frame, a hung session or a missed target, medium a fault that costs function or margin in some
+cases, and low an inconvenience with a simple rule.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,36 @@ inconvenience with a simple rule.
      - Low
      - The clock section lists only the divider gate and the bank clock pins, as the skew schedule does.
      - Skew schedule script
+   * - G1
+     - Sign-off counts the ``vd_*`` and ``st_*`` budgets from the clock mean that it measures, so the
+       verdict path of release 1.0 (``vd_mask[22]`` into ``u_sb.state_q[67]``, +4.7 ps at SS) gains nothing
+       from its late 337.8 ps mean. At 1100 MHz the verdict window, 35% of the period less the 3% setup
+       uncertainty, is 10.3 ps smaller, and the same path misses by about 5.6 ps at any mean. The plan
+       listed a later clock mean as a lever, but in the chip, whose neighbours build 325 ps, a late mean
+       takes the same time from ``st_*`` and ``cfg_phase``, and no check would see it.
+     - High
+     - The clk_core mean is aimed at 325 ps at both grades and is not a lever. The verdict path gains at
+       least 5.6 ps from its own cells and wires, or from a scheduled late group of state registers whose
+       hold buffers are placed on the short branches near the capturing flops and never on the shared
+       ``vd_*`` nets. The integration notes give the slack of every port against the 325 ps reference at
+       both clocks.
+     - Sign-off run signoff-g1100 of the fast grade, port table of the integration notes at both clocks
+   * - G2
+     - The limits of the fast grade would have counted the SRAM banks at their power estimates for
+       1062.5 MHz (1.5 and 0.6 mW). Limits files add up and cannot override one another, so the IR check
+       at 1100 MHz would have been looser than the plan's own recomputation.
+     - Low
+     - The limits of the fast grade count the estimates scaled to 1100 MHz (1.553 and 0.621 mW). These are
+       an upper bound, because template reads are paced by the line rate.
+     - Power and IR checks of signoff-g1100
+   * - G3
+     - The outline was sized so that the depth-4 netlist at RTL freeze filled 54% (12,890 um2 of standard
+       cells and the macros). The new netlist adds the cells of ECO 1 and whatever synthesis adds for
+       909 ps, so the outline and a starting utilization of 54% cannot both hold.
+     - Low
+     - The outline of release 1.0 binds at both grades, as the locked die-area goal. The starting
+       utilization is measured at the floorplan and reported beside 54% with the cause of any growth, and
+       the floorplan check holds the fast-grade layout to the outline, pins, keep-outs and macro
+       orientation.
+     - Floorplan and scan check on the release 2.0 layout, utilization figure in the run record of
+       release 2.0

@@ -8,10 +8,14 @@ last beat, so the MAC poisons its FCS. This document gives everything that can b
 ports and registers, to the cycle where the ports allow it. The structure behind it is in the
 implementation plan.
 
-This document describes release 1.1. It differs from release 1.0 only by the write-only register
-``SESSION_KILL``, through which software kills sessions whose verdict is still pending, and by the
-transition from QUEUED or WAITING to EXPIRED that a kill causes. Both are marked "release 1.1" below, and
-everything else holds for both releases.
+This document describes releases 1.1 and 2.0. Release 1.1 differs from release 1.0 only by the
+write-only register ``SESSION_KILL``, through which software kills sessions whose verdict is still
+pending, and by the transition from QUEUED or WAITING to EXPIRED that a kill causes. Both are marked
+"release 1.1" below, and everything else holds for release 1.0 as well.
+
+Release 2.0 has the function of release 1.1 and adds a fast speed grade, at which clk_core runs at
+1100 MHz. Every count of clock cycles and edges below holds at both grades. Where a time follows from the
+clk_core period, its value at 1100 MHz is given beside the one at 1062.5 MHz and marked "release 2.0".
 
 Ports
 -----
@@ -28,17 +32,17 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1062.5 MHz (941.18 ps)
+     - Core clock, at the frequency of the speed grade
    * - ``clk_tx``
      - in
      - 1
      -
-     - Egress clock from the MAC subsystem, 390.625 MHz (2560 ps), asynchronous to ``clk_core``
+     - Egress clock from the MAC subsystem, asynchronous to ``clk_core``
    * - ``scan_clk``
      - in
      - 1
      -
-     - Scan shift clock, 100 MHz, used only when ``scan_mode`` is high
+     - Scan shift clock, used only when ``scan_mode`` is high
    * - ``core_rst_n``, ``cfg_rst_n``, ``tx_rst_n``
      - in
      - 1 each
@@ -91,9 +95,35 @@ Ports
      - Scan chain ends; ``scan_out[c]`` follows the last flip-flop of chain c and carries no function in
        operation
 
+The block runs at one of two speed grades, which differ only in the clk_core frequency. Releases 1.0 and
+1.1 run at the standard grade, and release 2.0 meets this document at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Standard grade
+     - Fast grade (release 2.0)
+   * - clk_core
+     - 1062.5 MHz (941.18 ps)
+     - 1100 MHz (909.09 ps)
+   * - clk_cfg
+     - 531.25 MHz (1882.35 ps)
+     - 550 MHz (1818.18 ps)
+   * - clk_tx
+     - 390.625 MHz (2560 ps)
+     - 390.625 MHz (2560 ps)
+   * - scan_clk
+     - 100 MHz (10 ns)
+     - 100 MHz (10 ns)
+
 clk_cfg is the block's own divide-by-2 of clk_core and is not a port. The AXI4-Lite master runs on its own
 divided clock, kept in step by ``cfg_phase``: the master's rising edges are the clk_core rising edges that
 end a cycle in which ``cfg_phase`` is high, and every ``axil_*`` signal changes and is sampled only there.
+This relation is the same at both grades, with ``cfg_phase`` high in every second clk_core cycle.
+``cfg_phase`` comes from a clk_core register, and its budget outside the block is 50% of the clk_core
+period, 470.6 ps at 1062.5 MHz and 454.5 ps at 1100 MHz (release 2.0), counted as in the integration
+notes, section Port budgets.
 
 Trigger
 -------
@@ -233,13 +263,13 @@ idle port (no session queued, no frame in progress, FIFO and output stage empty)
        verdict, clk_tx reset or kill (release 1.1) acts at this edge
 
 A frame has started from the edge at which its beat 0 is read (E2 above), although its session stays
-QUEUED until the beat 0 write. The trigger latency is E4 minus E0, exactly 4 clk_core cycles, against a
-limit of 5. Beats 1 to 15 follow one per cycle while the FIFO has room, except that beat 15 is held
-until the session has left QUEUED and WAITING, by a verdict, an expiry, a clk_tx reset or a kill
-(release 1.1). A held beat 15 is written at most three clk_core edges after the edge at which the
-session left those states, provided the FIFO has room. A session is released at the edge that writes its
-beat 15. The next queued frame of the port starts at the earliest in the cycle after the previous frame's
-beat 15 has been read from its bank.
+QUEUED until the beat 0 write. The trigger latency is E4 minus E0, exactly 4 clk_core cycles (3.76 ns,
+and 3.64 ns at 1100 MHz in release 2.0), against a limit of 5. Beats 1 to 15 follow one per cycle while
+the FIFO has room, except that beat 15 is held until the session has left QUEUED and WAITING, by a
+verdict, an expiry, a clk_tx reset or a kill (release 1.1). A held beat 15 is written at most three
+clk_core edges after the edge at which the session left those states, provided the FIFO has room. A
+session is released at the edge that writes its beat 15. The next queued frame of the port starts at the
+earliest in the cycle after the previous frame's beat 15 has been read from its bank.
 
 Egress
 ~~~~~~
@@ -257,7 +287,9 @@ taken at clk_tx edge R is seen free in clk_core after two synchronizer flops and
 phase (R plus up to 3 clk_core cycles), is refilled two cycles later through the template read and the
 patch stage (R plus up to 5 cycles, 4.71 ns), and the written pointer reaches the output stage through
 two clk_tx flops. The refilled beat is then taken at R plus 4 clk_tx cycles (10.24 ns) when the write
-lands at least one setup time before R plus 2 clk_tx cycles (5.12 ns), which leaves 0.41 ns.
+lands at least one setup time before R plus 2 clk_tx cycles (5.12 ns), which leaves 0.41 ns. At
+1100 MHz (release 2.0) the refill lands by R plus 4.55 ns and leaves 0.57 ns, so a depth of 4 still
+keeps line rate.
 
 Sessions
 --------
@@ -367,10 +399,15 @@ cycles in WAITING, EXPIRED and RELEASED. A session expires at the edge 34 cycles
 its beat 0, unless a verdict has been captured by then. The limit is set by the MAC: beat 0 is taken at the
 earliest one clk_tx cycle after its write, so beat 15 must be written within 14 clk_tx cycles (35.84 ns,
 38.08 clk_core cycles) of beat 0. Expiry at 34 cycles and the write three edges later leave 1.08 cycles.
+At 1100 MHz (release 2.0) the 14 clk_tx cycles are 39.42 clk_core cycles, so the same 37 cycles
+(33.64 ns) leave 2.42 cycles (2.20 ns). The timer runs out earlier in time at the faster clock, which
+is the safe side for the MAC.
 The guard time (``GUARD_TIME``, in clk_core cycles, where 0 acts as 1) counts from the entry to EXPIRED. It must be longer
 than the risk gate's longest latency from a rise of ``st_inflight`` to its verdict, because a clk_tx reset
 or a kill can expire a session in the cycle in which its status rises, and the same bound protects new
-frames after a clk_core reset.
+frames after a clk_core reset. Because ``GUARD_TIME`` counts clk_core cycles, its reset value of 1024
+lasts 963.8 ns at 1062.5 MHz and 930.9 ns at 1100 MHz (release 2.0), and a setting derived from a
+risk-gate latency given in time must use the period of the grade.
 
 A frame is released at the edge that writes its beat 15, or when it is skipped or abandoned. A port
 releases at most one session at an edge. The release of a committed frame that was sent advances its
@@ -520,12 +557,19 @@ a skipped frame waits at most 12 clk_core cycles for the port's previous record,
 frame it replaces. The bound also assumes that the port's egress path holds no beat of a frame released
 before the kill's edge. Such beats leave first and add one clk_tx cycle each.
 
+At 1100 MHz (release 2.0) beat 0 is written 1.82 ns after the kill's edge and a held beat 15 at most
+2.73 ns after it, so each still lands before the second and the third clk_tx edge after the kill's edge
+respectively, as the steps above assume. The bound stays at the 68th clk_tx edge (174.08 ns), and the
+wait of a skipped frame, 12 cycles or 10.91 ns, stays below a frame's 40.96 ns.
+
 Clocks and resets
 -----------------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own clock. Each must be
 held low for at least 24 clk_core cycles (22.6 ns), which covers more than 8 clk_tx cycles and 12 clk_cfg
-cycles; this lets every synchronizer into another clock see it. After power-up all three must be applied.
+cycles; this lets every synchronizer into another clock see it. At 1100 MHz (release 2.0) the 24 cycles
+last 21.8 ns, which still covers 8 clk_tx cycles (20.48 ns) and 12 clk_cfg cycles, so a reset held for
+22.6 ns serves both grades. After power-up all three must be applied.
 The resets may be applied alone or together, in any order and overlap.
 
 .. list-table::

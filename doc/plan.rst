@@ -724,3 +724,203 @@ new and changed nets, and it holds every other wire, the clock and ``vd_*`` nets
 verdict path (``vd_mask[22]`` into ``u_sb.state_q[67]``) had only +4.7 ps of setup at SS in release 1.0
 and must gain no gate and no wire change. The slack of every ``vd_*`` endpoint at SS is recorded before
 and after the ECO in its run record.
+
+Release 2.0: the 1100 MHz speed grade
+-------------------------------------
+
+Release 2.0 is one new layout of release 1.1's function, built from ECO 1's patched sources with no change
+to the RTL, the parameters or the testbench. ``EGRESS_FIFO_DEPTH`` stays 4. The block is synthesized and
+laid out against 1100 MHz and signed off on the same netlists, DEF and GDS at 1100 MHz (configuration
+``ofe_top_g1100``, the fast grade's limits) and at 1062.5 MHz (configuration ``ofe_top_g1062``, the
+specification's limits), because a chip carries one layout of a block into every speed bin.
+
+At the fast grade clk_core has a period of 909.09 ps and 27.3 ps of setup uncertainty (941.18 ps and
+28.24 ps at 1062.5 MHz), and clk_cfg 1818.18 ps and 54.6 ps (1882.35 ps and 56.5 ps). clk_tx (2560 ps,
+76.8 ps), scan_clk (10 ns, 300 ps) and the 8 ps hold uncertainty are the same at both grades. The
+constraints are one set. The clock constraints read the grade (``g1062`` or ``g1100``) from the
+environment variable ``SPEED_GRADE``, which sets the clk_core period and the setup uncertainties of
+clk_core and clk_cfg at 3% of each period, rounded up. The port budgets are percentages of their clock's
+period, and the crossings between clk_core and clk_tx and the reset wires are bounded by one clk_core
+period, so they follow the grade. The two Gray pointer bounds of 150 ps are fixed.
+
+Timing budgets at 909.09 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are derived as in section Timing budgets, which rounds the 1062.5 MHz figures to whole
+picoseconds. A path has the period, less the outside budget, the capturing clock's setup uncertainty and
+32.5 ps of on-chip variation. A path from a template bank also gives up the 218 ps access, 239.8 ps with
+the 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Taken outside or by the macro
+     - Left inside, 1062.5 MHz
+     - Left inside, 1100 MHz
+   * - ``trig_*`` to the capture register
+     - 45% of clk_core, 423.5 and 409.1 ps
+     - 456.9 ps
+     - 440.2 ps
+   * - ``vd_*`` to the state registers, and the status register to ``st_*``
+     - 65% of clk_core, 611.8 and 590.9 ps
+     - 268.7 ps
+     - 258.4 ps
+   * - Template bank clock to the crossbar register
+     - 240 ps access
+     - 703.6 ps with the bank clock at -60 ps, 640.6 ps at the mean
+     - 672.5 ps with the bank clock at -60 ps, 609.5 ps at the mean
+   * - A full clk_core cycle, and clk_cfg to clk_core
+     -
+     - 880.4 ps
+     - 849.3 ps
+   * - clk_core to clk_cfg
+     -
+     - 852.2 ps
+     - 822.0 ps
+   * - ``axil_*`` in and out
+     - 50% of clk_cfg, 941.2 and 909.1 ps
+     - 852.2 ps
+     - 822.0 ps
+   * - ``cfg_phase`` out
+     - 50% of clk_core, 470.6 and 454.5 ps
+     - 409.8 ps
+     - 394.7 ps
+
+The E1 registers keep 737.3 ps to the bank inputs (768.4 ps at 1062.5 MHz), paths within clk_cfg
+1,731.1 ps (1,793.4 ps), and the ``eg_*`` paths 1,426.7 ps at both grades, since clk_tx does not change.
+
+The verdict and status windows are 35% of the period less the uncertainty and the derate, 10.3 ps less
+than at 1062.5 MHz. The worst verdict path of release 1.0 (``vd_mask[22]`` into ``u_sb.state_q[67]``) kept
++4.7 ps at SS in signoff-l7 and +5.2 ps after ECO 1 in signoff-e1. On the same cells and wires it would
+miss at 1100 MHz by about 5.6 ps (5.1 ps after ECO 1), wherever the clock mean lies, and four of the 128
+verdict endpoints of signoff-e1 have less than 10.3 ps.
+
+A full clk_core cycle leaves 849.3 ps, 31.1 ps less than at 1062.5 MHz. It bounds the paths from the
+scoreboard state to the fire units and the status register, the trigger broadcast, and the scoreboard's
+single-cycle loops (the ``SEQ`` add of the payload length, the ``IPID`` increment and the update of each
+session's state and timer). Section Timing budgets gives 838 ps from the state registers, counted 40 ps
+late. They have been at the mean since the first sign-off run, so their paths have the full cycle. The
+broadcast runs from the trigger register at the middle of the north edge to the eight ports, whose
+crossbars stand in the channels of the bank band along the south side, the outer two about 99 um to each
+side of the centre. A register on it would change the pipeline of the interface specification, so it
+closes in one cycle through its buffers.
+
+Paths between clk_core and clk_cfg have half a clk_cfg cycle, one clk_core period, and see no added skew,
+because the clk_cfg sinks are aimed at the clk_core mean. The crossings between clk_core and clk_tx and the
+three reset wires are bounded by 909.1 ps instead of 941.2 ps. In views-l7 the block's part of a reset wire
+was at most 52.7 ps at SS, which would leave the chip 856.4 ps at the fast grade.
+
+Refill loop at 909.09 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop of section Egress FIFO loop is counted in clk_core and clk_tx cycles, so its clk_core part
+shortens at the fast grade and its clk_tx part stays. At depth 4 the write must land one setup time before
+R plus 2 clk_tx cycles (5.12 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the MAC takes a slot at clk_tx edge R
+     - 1062.5 MHz
+     - 1100 MHz
+   * - Refill written (3 clk_core cycles to see the slot free, 2 to read and patch)
+     - 4.71 ns
+     - 4.55 ns
+   * - Room for both pointer crossings, the clock arrival difference and two setup times
+     - 414.1 ps
+     - 574.5 ps
+   * - Left after two crossings of 150 ps and up to 80 ps between the clk_core and clk_tx arrivals
+     - 34.1 ps
+     - 194.5 ps
+
+The room grows by 160.4 ps, 32.1 ps for each of the five clk_core cycles, so the fixed 150 ps bound of
+each pointer crossing still fits at 909.09 ps, with 194.5 ps left for the two synchronizer setup times.
+Depth 3 would need the write by 2.56 ns and still fails, so the minimum depth stays 4.
+
+Hold, cell flavours and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold needs do not depend on the period. A hold check compares launch and capture at one edge, and the
+8 ps uncertainty, the FF corner and the planned FF arrivals are the same at both grades, so sign-off at
+either grade reads the same hold slacks on the one layout. Hold buffers stay under 8% of the standard-cell
+area (release 1.0 used 1.66%, release 1.1 1.65%). The fast grade adds hold need only where faster cells on
+a critical cone also shorten a short path at FF, and on the paths into a scheduled late group, by the
+group's FF offset. Both count against the same 8%.
+
+Synthesis reads the RVT, LVT and SLVT libraries and picks the flavour of each cell. Repair after the clock
+tree may use every flavour, and the clock trees use SLVT buffers. SLVT cells stay at or below 25% of the
+cells, about 21,580 at the 86,335 cells of synth-g1 (release 1.0 used 6.10%, release 1.1 6.65%).
+
+Power scales with the clock, by 1100 / 1062.5 = 1.0353. The fast grade's limits count the SRAM power
+estimates scaled to 1100 MHz, 1.553 mW for each template bank and 0.621 mW for each session bank, which are
+an upper bound because template reads are paced by the line rate. The fast column below is the plan's
+scaled estimate, not a measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 at 1062.5 MHz (signoff-e1)
+     - Release 2.0 at 1100 MHz, scaled
+   * - Power at TT on the workload run
+     - 84.98 mW
+     - 87.98 mW
+   * - Static drop, VDD and VSS (limit 3%, 21 mV)
+     - 1.19% and 1.25%
+     - 1.23% and 1.29%
+
+Static drop follows the current, so both rails stay near 41% and 43% of the limit on the unchanged grid.
+Leakage (1.40 mW of release 1.0's total in signoff-l7) does not scale with the clock, but it grows with
+every cell moved to LVT or SLVT, which the scaled figure does not count.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is release 1.0's at both grades, a core of 265.14 x 132.57 um in a die of 269.46 x 136.89 um,
+held by the locked die-area goal of 36,887 um2. The new netlist (synth-g1) has 86,335 cells, 22,009 of them
+registers, and 18,963.1 um2 as synthesis counts area, against 85,990 cells and 18,952.9 um2 for release
+1.0's synth-l7 and 86,174 cells for ECO 1's patched copy (eco1-synth). It fills the outline to 54.3% at the
+floorplan (place-g1), against the specification's 54% and release 1.0's 54.3%. The small growth comes from
+ECO 1's logic (184 cells) and from synthesis for 909 ps (161 cells more than the patched copy at
+1062.5 MHz).
+
+Levers
+~~~~~~
+
+Each lever answers a path that release 1.0's layout shows short of time at 909.09 ps. They are taken in
+this order, and none is swept.
+
+1. Synthesis against the fast clock with the fast constraints (``SPEED_GRADE=g1100``), so that the netlist
+   is built for 909 ps, and release 1.0's netlist is not reused. Synthesis sets the structure of the adders
+   and checksum chains for the clock that it is given (with the clocks misread in an earlier flow, the
+   ``SEQ`` advance came out as a ripple chain that missed by 191.6 ps in place-l4). Release 1.0's netlist
+   met its estimate by 9 ps (synth-l7), and the layout tool read a checksum sum register of route-l7
+   (``g_port[4].u_csum.price_sum_q[16]``) at +28.5 ps, less than the 31.1 ps that a full cycle loses.
+2. Threshold voltage and sizing on the critical cones, the verdict cone first and then the full-cycle cones
+   that the new netlist leaves short. LVT is not capped, and neither LVT nor SLVT costs area, since the
+   flavours share footprints. SLVT stays at or below 25% of the cells. ECO 1's kill shows the size of the
+   step, as it missed setup at SS by 77 ps with RVT cells and met with SLVT.
+3. Placement of the scoreboard's verdict cone and the status register against their pins, which stand at
+   x 114.8 to 154.7 um on the north edge (integration notes, section Pins). Both windows are 258.4 ps, and
+   wire between the pins and the mask, merge and next-state gates or the status register is taken from
+   them. The state registers' paths to the fire units have the full cycle and can take the longer wire.
+4. Scheduled offsets, each entered in the schedule with its reason and its FF arrival, and each with its
+   hold cost at FF counted against the 8% budget. The only one in view is a late group of scoreboard state
+   registers, added only if levers 1 to 3 leave the verdict path short. Its offset also comes off the
+   full-cycle paths that start at those registers.
+
+A later clk_core mean is no lever, and the mean is aimed at 325 ps at both grades. Sign-off counts the
+``vd_*`` and ``st_*`` budgets from the mean that it measures, so a late mean gives the verdict path nothing
+there, as release 1.0's routed mean of 337.8 ps gave it nothing. In the chip the neighbours build 325 ps,
+and a late mean takes the same time from ``st_*`` and ``cfg_phase``, which no check sees. The verdict path
+must therefore gain at least 5.6 ps from its own cells and wires, or from a scheduled late group of
+scoreboard state registers whose hold buffers sit on the short branches near the capturing flops, never on
+the shared ``vd_*`` nets. Release 1.0's first attempt at such a group lost about 140 ps to hold buffers on
+those nets (section Clock tree and skew schedule).
+
+Release 1.0's groups are kept, because no report shows that one of them limits the grade, and no new group
+is planned for the grade unless a report shows the need. The planned arrivals are those of section Clock
+tree and skew schedule at both grades. The clk_core mean is at 325 ps at SS and 195 ps at FF. The divider
+gate's clock pin comes 170 ps and 102 ps before it (155 ps and 93 ps), and the template and session bank
+clock pins 60 ps and 36 ps before it (265 ps and 159 ps).
