@@ -10,10 +10,11 @@ include tools/tools.mk
 RTL_FILES := rtl/ofe_pkg.sv $(filter-out rtl/ofe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 .DEFAULT_GOAL := help
 .PHONY: help synth synth-constraints synth-constraints-bad floorplan place ci function-checks picture ci-flow equivalence early floorplan-check floorplan-check-bad flow-check-bad \
-  image reports depth-counts validate FORCE
+  image reports depth-counts validate validate-all FORCE
 .DELETE_ON_ERROR:
 
 help:
@@ -32,9 +33,9 @@ help:
 	@echo "  image                pictures of the placed design ($(BUILD)/placed.png, placed_units.png)"
 	@echo "  reports              worst paths by clock and where each unit landed ($(BUILD)/reports)"
 	@echo "  depth-counts         cell counts at each egress FIFO depth from 4 to 8"
-	@echo "  validate             sign-off's reading of signoff/$(TOP).toml"
+	@echo "  validate             sign-off's reading of $(SIGNOFF_CONFIG)"
 	@echo "  cts .. fill, final, gds  the stages after placement (mk/backend.mk)"
-	@echo "  views                hand-off views in $(BUILD)/views; views-read reads each once, views-read-bad must fail"
+	@echo "  views-r10            release 1.0's hand-off views in $(BUILD)/views; views-read reads each once, views-read-bad must fail"
 	@echo "  checks, checks-bad   the own checks on the routed layout, and on their broken inputs"
 	@echo "  skew-table RUN=name  the measured skew schedule in doc/skew_schedule.rst, from make checks"
 	@echo "  formal, formal-bad   the SBY proofs and covers, and the proofs on broken copies, which must fail"
@@ -42,8 +43,13 @@ help:
 	@echo "  eco-src, eco         ECO 1: the patched copy of the sources, and the ECO on the routed database (mk/eco.mk)"
 	@echo "  eco-function-checks  sign-off's function checks on the patched copy"
 	@echo "  eco-signoff          sign-off and every own check on the ECO database"
-	@echo "  signoff              every stage to the GDS and views, then sign-off and every own check, for release"
-	@echo "                       1.0 and then for ECO 1"
+	@echo "  signoff-r11          every stage to the GDS and views, then sign-off and every own check, for release"
+	@echo "                       1.0 and then for ECO 1 (release 1.1)"
+	@echo "  r2-TARGET            any target above on the release 2.0 build, $(R2_BUILD) (mk/release2.mk)"
+	@echo "  release2, views      release 2.0 to the GDS, and its hand-off views for both grades"
+	@echo "  r2-function-checks   sign-off's function checks on release 2.0's sources at the fast grade"
+	@echo "  r2-own-checks        every own check on the release 2.0 database"
+	@echo "  signoff              release 2.0 from the RTL, sign-off of both grades and every own check"
 	@echo "  ci                   the README's test command: the steps that CI runs"
 	@echo "Variables: THREADS=$(THREADS) (threads of each tool run)"
 
@@ -153,10 +159,15 @@ equivalence: $(BUILD)/checks/flow_scan_stitch
 	@tail -3 $(BUILD)/logs/equivalence.log
 
 early: $(BUILD)/place_detail.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 validate:
-	signoff validate signoff/$(TOP).toml
+	signoff validate $(SIGNOFF_CONFIG)
+
+# every sign-off configuration of the project
+validate-all:
+	@for config in $(filter-out %.limits.toml,$(wildcard signoff/*.toml)); do \
+	  echo "$$config"; signoff validate $$config || exit 1; done
 
 image: $(BUILD)/place_detail.odb
 	$(PYTHON_EXE) flow/image.py $(BUILD)/placed.def $(BUILD)/placed.png
@@ -186,8 +197,8 @@ function-checks:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The README's test command. Every step runs even after a failure, and the closing line counts them.
-CI_STEPS := validate function-checks eco-function-checks fifo-test synth-constraints synth-constraints-bad ci-flow equivalence flow-check-bad place floorplan-check \
-  floorplan-check-bad early
+CI_STEPS := validate-all r2-function-checks r2-fifo-test r2-synth-constraints r2-synth-constraints-bad r2-ci-flow r2-equivalence \
+  r2-flow-check-bad r2-place r2-floorplan-check r2-floorplan-check-bad r2-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

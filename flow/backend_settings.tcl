@@ -37,6 +37,7 @@ set hold_margin 5.0
 # The flow's extraction read the verdict paths about 18 ps better than sign-off's did in route-l1, so the
 # ECO repairs setup to a 20 ps margin and keeps it while it repairs hold.
 set eco_setup_margin 20.0
+set eco_hold_margin 0.0
 
 # routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
@@ -44,3 +45,7 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# A layout variant's own settings come last and override these.
+if {[info exists ::env(LAYOUT_VARIANT)]} {
+  source flow/settings_$::env(LAYOUT_VARIANT).tcl
+}

@@ -35,7 +35,7 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
 }
 puts "eco: [dict size $released] hold buffers on paths that miss setup"
 if {[dict size $released]} { remove_buffers {*}[get_cells [dict keys $released]] }
-repair_timing -hold -hold_margin 0 -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 detailed_placement
 unroute_touched $snapshot
 global_route -end_incremental

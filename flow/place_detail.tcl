@@ -10,6 +10,29 @@ repair_design -case_ports
 detailed_placement
 
 repair_timing -setup -skip_last_gasp
+
+# Repair buffers the scan enable for slew and load alone, and setup repair moves loads onto its nets, so a
+# net of its tree can keep more loads than the scan target allows. Such a net hands its eastern half to a
+# buffer of its own.
+set tree [list [get_nets -of_objects [get_ports $scan_enable_port]]]
+set splits 0
+for {set index 0} {$index < [llength $tree]} {incr index} {
+  set loads {}
+  foreach pin [get_pins -of_objects [lindex $tree $index] -filter "direction == input"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lappend loads [list [lindex [$inst getLocation] 0] $pin]
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      lappend tree [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+    }
+  }
+  if {[llength $loads] <= $scan_enable_fanout} continue
+  set east [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  insert_buffer -buffer_cell $port_buffer -load_pins [lmap load $east { lindex $load 1 }] \
+    -buffer_name scan_enable_split -net_name scan_enable_split
+  incr splits
+}
+puts "scan enable: $splits nets split"
+
 detailed_placement
 optimize_mirroring
 check_placement

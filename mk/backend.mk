@@ -1,11 +1,11 @@
-BACKEND_COMMON := flow/backend_settings.tcl flow/corners.tcl
+BACKEND_COMMON := flow/backend_settings.tcl flow/corners.tcl $(wildcard flow/settings_*.tcl)
 CORNERS := slow fast
 MODES := func shift
 OWN_CHECK := scripts/own_check.sh
 EXPECT_FAILURE := scripts/expect_failure.sh
 CHECK_PYTHON ?= python3
 
-.PHONY: cts repair route eco fill final gds views views-read views-read-bad skew-table checks checks-bad signoff routed-reports
+.PHONY: cts repair route eco fill final gds views views-r10 views-read views-read-bad skew-table checks checks-bad signoff-r11 routed-reports
 
 # stages after placement, each a database of its own
 BACKEND_STAGES := cts repair route eco fill
@@ -66,7 +66,12 @@ $(LINKED_VIEWS):
 	@mkdir -p $(@D)
 	@ln -f $< $@ 2>/dev/null || cp $< $@
 
+# At the project's root the views of release 1.0 are views-r10, and views builds release 2.0's (mk/release2.mk).
+ifeq ($(BUILD),build/$(TOP))
+views-r10: $(VIEWS)
+else
 views: $(VIEWS)
+endif
 
 # Each view read once by the tool that chip integration uses, and a record of the reads. Every read runs even
 # after a failure; the record fails on a read that failed, found nothing or warned.
@@ -136,10 +141,10 @@ checks-bad: $(BUILD)/final.def $(BUILD)/floorplan.odb
 	$(EXPECT_FAILURE) $(BAD)/utilization.log tests/cases/utilization_bad/expected \
 	  env STAGE=floorplan CHECK_CASE=tests/cases/utilization_bad $(LAYOUT) scripts/utilization.tcl
 
-# Every stage from the RTL to the GDS, then sign-off and the own checks; then the same for ECO 1 on that
-# database (mk/eco.mk). Sign-off's open items and the own checks' rows in signoff/pending do not fail it,
-# anything else does.
-signoff: $(BUILD)/final.gds $(VIEWS)
+# Releases 1.0 and 1.1: every stage from the RTL to the GDS, then sign-off and the own checks; then the same
+# for ECO 1 on that database (mk/eco.mk). Sign-off's open items and the own checks' rows in signoff/pending
+# do not fail it, anything else does.
+signoff-r11: $(BUILD)/final.gds $(VIEWS)
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

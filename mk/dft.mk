@@ -4,7 +4,7 @@ SCAN_CHAINS := $(BUILD)/reports/scan_chains.rpt
 KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 EXPECT_FAILURE := scripts/expect_failure.sh
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
+.PHONY: scan-sim scan-sim-final scan-sim-bad xcheck xcheck-bad
 
 # scan_sim NAME NETLIST
 scan_sim = $(DFT_PYTHON) scripts/scan_sim.py --netlist $(2) --chains $(SCAN_CHAINS) --kit-models $(KIT_MODELS) \
@@ -16,6 +16,10 @@ scan-sim: $(BUILD)/scan_stitch.odb
 	@if [ $(BUILD)/placed.v -nt $(SCAN_CHAINS) ]; then \
 	  $(call scan_sim,placed,$(BUILD)/placed.v); \
 	else echo "scan-sim: the placed netlist is missing or older than the chain report, so only the stitched one ran"; fi
+
+# shift through the routed netlist of the hand-off
+scan-sim-final: $(BUILD)/final.def
+	$(call scan_sim,final,$(BUILD)/final.v)
 
 # two chains broken in a copy of the stitched netlist: one cut at its first flop, one a flop short
 scan-sim-bad: $(BUILD)/scan_stitch.odb

@@ -32,7 +32,7 @@ eco-function-checks: $(ECO_BUILD)/design.json
 # synthesis of the patched copy, for the cell count and for sign-off's equivalence
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-ifneq ($(BUILD),$(ECO_BUILD))
+ifeq ($(BUILD),build/$(TOP))
 
 define eco_logged
 	@mkdir -p $(ECO_BUILD)/logs
@@ -125,7 +125,7 @@ eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/floorplan.odb
 
 endif
 
-ifneq ($(BUILD),$(ECO_BUILD))
+ifeq ($(BUILD),build/$(TOP))
 
 # The release's hand-off and own checks on the ECO database, run by make on the ECO's build folder. Its
 # database and floorplan are made above, so the sub-make takes them as they are.
@@ -133,8 +133,6 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/fill.
 ECO_OWN_CHECKS := eco-checks eco-views-read eco-views-compare eco-scan-sim eco-xcheck eco-formal eco-formal-bad \
   eco-fifo-test
 .PHONY: eco-views $(ECO_OWN_CHECKS) eco-own-checks eco-verdict eco-signoff
-
-views: eco-views
 
 eco-views: eco
 	$(ECO_MAKE) views
