@@ -19,13 +19,16 @@ R2_MAKE = $(MAKE) --no-print-directory BUILD=$(R2_BUILD) SPEED_GRADE=$(R2_GRADE)
   RTL_FILES="$(ECO_RTL)" SIGNOFF_CONFIG=signoff/ofe_top_$(R2_GRADE).toml DFT_DIR=$(R2_BUILD)/dft
 
 .PHONY: release2 r2-views r2-views-read r2-views-compare r2-own-checks r2-function-checks r2-fifo-test \
-  r2-synth-constraints r2-synth-constraints-bad r2-early
+  r2-synth-constraints r2-synth-constraints-bad r2-early r2-early-g1062
 
 R2_DESIGNS := $(foreach grade,$(R2_GRADES),$(R2_BUILD)/design_$(grade).json)
 
-# sign-off's early checks at both grades, on the placed DEF
+# Sign-off's early checks on the placed DEF, at the fast grade in CI. The standard grade's are r2-early-g1062:
+# its constraints differ only in the period and the uncertainties, which synthesis checks at both grades.
 r2-early: $(R2_DESIGNS) eco-src
 	$(R2_MAKE) early
+
+r2-early-g1062: $(R2_DESIGNS) eco-src
 	$(R2_MAKE) early SIGNOFF_CONFIG=signoff/ofe_top_g1062.toml
 
 # any target of the release 2.0 build, as r2-TARGET
