@@ -44,6 +44,21 @@ SCENES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner))
 LINKED_VIEWS := $(VIEW_DIR)/ofe_top.gds $(VIEW_DIR)/ofe_top.v $(VIEW_DIR)/ofe_top_pg.v $(VIEW_DIR)/ofe_top.spef
 VIEWS := $(LINKED_VIEWS) $(VIEW_DIR)/ofe_top.lef \
   $(foreach scene,$(SCENES),$(VIEW_DIR)/ofe_top_$(scene).lib $(VIEW_DIR)/ofe_top_$(scene).sdc)
+
+# The measured skew schedule goes with the views of a layout that runs/ names (LAYOUT_NAME). It comes from the
+# clock-tree check of the functional mode at SS and FF, whose pass or fail is the own checks' business.
+ifneq ($(LAYOUT_NAME),)
+VIEWS += $(VIEW_DIR)/skew_schedule.rst
+$(VIEW_DIR)/skew_schedule.rst: $(BUILD)/fill.odb $(BUILD)/ofe_top.spef scripts/clock_tree.tcl scripts/skew_table.py
+	@mkdir -p $(@D) $(BUILD)/logs
+	@for corner in $(CORNERS); do \
+	  rm -f $(BUILD)/reports/clock_tree_func_$$corner.tsv; \
+	  env STAGE=fill CORNER=$$corner MODE=func $(LAYOUT) scripts/clock_tree.tcl > $(BUILD)/logs/skew_schedule_$$corner.log 2>&1; \
+	done
+	$(CHECK_PYTHON) scripts/skew_table.py $(LAYOUT_NAME) $(BUILD)/reports/clock_tree_func_slow.tsv \
+	  $(BUILD)/reports/clock_tree_func_fast.tsv $@
+endif
+
 OPENROAD ?= openroad -no_splash -threads $(THREADS)
 STA ?= sta -no_splash -threads $(THREADS)
 scene_of = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)))

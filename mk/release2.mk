@@ -10,6 +10,9 @@ period_g1062 := 0.941176
 period_ps_g1100 := 909.091
 period_ps_g1062 := 941.176
 
+# the layout of release 2.0, as runs/ names it, for the measured skew schedule of the views
+R2_LAYOUT := route-g3
+
 # Layout runs repeat exactly only at one thread count, so release 2.0 is always built with this one.
 R2_THREADS := 8
 
@@ -45,6 +48,7 @@ $(R2_BUILD)/design_%.json: $(ECO_BUILD)/design.json scripts/grade_design.py
 # A grade's views are written again whenever that database is newer than they are.
 R2_LINKED := fill.odb floorplan.odb final.def final.v final_pg.v ofe_top.spef final.gds
 grade_make = $(MAKE) --no-print-directory BUILD=$(R2_BUILD)/$(1) SPEED_GRADE=$(1) THREADS=$(R2_THREADS) LAYOUT_VARIANT=r2 \
+  LAYOUT_NAME=$(R2_LAYOUT) \
   $(foreach file,$(R2_LINKED),-o $(R2_BUILD)/$(1)/$(file))
 
 grade_folder = mkdir -p $(R2_BUILD)/$(1) && \
