@@ -74,8 +74,8 @@ Clocks and modes
      - Setup and hold uncertainty
      - Expected from the chip
    * - ``clk_core``
-     - 941.18 ps (1062.5 MHz)
-     - 28.2 ps, 8 ps
+     - 941.18 ps (1062.5 MHz), and 909.09 ps (1100 MHz) at the fast grade of release 2.0
+     - 28.2 ps, 8 ps (27.3 ps, 8 ps at the fast grade)
      - Chip PLL. Jitter and duty-cycle error must fit in the uncertainty.
    * - ``clk_tx``
      - 2560 ps (390.625 MHz)
@@ -86,7 +86,8 @@ Clocks and modes
      - 300 ps, 8 ps
      - Tester clock, used only with ``scan_mode`` high
 
-clk_cfg (1882.35 ps, 56.5 ps and 8 ps) is the block's own divide-by-2 of clk_core, defined on the output
+clk_cfg (1882.35 ps, 56.5 ps and 8 ps, or 1818.18 ps, 54.6 ps and 8 ps at the fast grade) is the block's
+own divide-by-2 of clk_core, defined on the output
 of its clock mux, and leaves the block only as ``cfg_phase``. clk_core and clk_tx must keep running
 while any reset is held and when it is released, because each reset is also synchronized into the other
 domains.
@@ -128,31 +129,55 @@ that it drives and setup slack on those that it samples, and one whose clock arr
    :header-rows: 1
 
    * - Clock
+     - Layout
      - Mean insertion, SS
      - Skew, SS
      - Mean insertion, FF
      - Skew, FF
    * - clk_core
+     - route-l7
      - 337.8 ps
      - 63.2 ps
      - 212.6 ps
      - 41.6 ps
    * - clk_cfg
+     - route-l7
      - 329.0 ps
      - 6.6 ps
      - 193.7 ps
      - 6.7 ps
    * - clk_tx
+     - route-l7
      - 319.1 ps
      - 10.1 ps
      - 197.7 ps
      - 11.6 ps
+   * - clk_core
+     - route-g3
+     - 326.6 ps
+     - 60.1 ps
+     - 205.4 ps
+     - 40.4 ps
+   * - clk_cfg
+     - route-g3
+     - 330.9 ps
+     - 3.3 ps
+     - 194.6 ps
+     - 2.7 ps
+   * - clk_tx
+     - route-g3
+     - 312.3 ps
+     - 16.7 ps
+     - 196.4 ps
+     - 14.1 ps
 
-These are the clock-tree check's figures on route-l7, with the scheduled pins left out. The divider gate
-and the twelve SRAM clock pins are clocked early on purpose. Their planned and measured arrivals at both
-corners, beside the means and skews of the three functional trees, are tabled in the document Umpqua-OFE
-skew schedule, measured, generated from the clock-tree check of route-l7. The arrivals at the SRAM clock
-pins are estimates, because the pins' loads come from the typical views.
+These are the clock-tree check's figures on release 1.0's layout route-l7 (release 1.1 keeps its tree) and
+on release 2.0's layout route-g3, with the scheduled pins left out. The tree does not depend on the grade,
+so route-g3's figures hold at both. The divider gate and the twelve SRAM clock pins are clocked early on
+purpose. Their planned and measured arrivals at both corners on release 2.0, beside the means and skews of
+the three functional trees, are tabled in the document Umpqua-OFE skew schedule, measured, generated from
+the clock-tree check of route-g3. The arrivals at the SRAM clock pins are estimates, because the pins'
+loads come from the typical views.
 
 Port budgets
 ------------
@@ -256,6 +281,71 @@ the inputs about that much lower. The worst setup slack at SS is 28.6 ps here an
 where it lies on ``vd_mask[22]`` into the session state. Hold at FF is 6.1 ps against 5.7 ps, and the
 ``st_inflight`` output hold at FF 44.0 ps against 58.2 ps (|views| against |run|).
 
+Port budgets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is one layout that is signed off at both grades, so its ports are read with the hand-off
+constraints of each grade. The budgets follow the clk_core period (the table above gives them at
+1062.5 MHz; at 1100 MHz ``trig_*`` has 409.1 ps, ``vd_*`` and ``st_*`` 590.9 ps, ``cfg_phase`` 454.5 ps and
+``axil_*`` 909.1 ps), and every budget counts from the 325 ps reference at SS, which the neighbours build,
+and from the block's measured mean at FF. The worst slack of each group of the functional mode, read from
+the netlist, parasitics and hand-off constraints of layout route-g3 (|views2|), is 0 ps or more at both
+grades, so a neighbour built to 325 ps meets every port of the block at either speed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, 1100 MHz
+     - Setup at SS, 1062.5 MHz
+     - Hold at FF, both grades
+   * - ``trig_*`` in
+     - 193.6 ps
+     - 210.3 ps
+     - 27.6 ps
+   * - ``vd_*`` in
+     - 49.6 ps
+     - 59.9 ps
+     - 27.6 ps
+   * - ``st_*`` out
+     - 76.5 ps
+     - 86.7 ps
+     - 40.4 ps
+   * - ``eg_*`` in
+     - 558.3 ps
+     - 558.3 ps
+     - 29.2 ps
+   * - ``eg_*`` out
+     - 806.0 ps
+     - 806.0 ps
+     - 50.4 ps
+   * - ``axil_*`` in
+     - 308.2 ps
+     - 338.4 ps
+     - 42.6 ps
+   * - ``axil_*`` out
+     - 469.2 ps
+     - 499.4 ps
+     - 78.2 ps
+   * - ``cfg_phase`` out
+     - 189.8 ps
+     - 204.9 ps
+     - 61.5 ps
+   * - ``scan_*`` in operation
+     - 148.6 ps
+     - 163.7 ps
+     - 41.7 ps
+   * - ``scan_*`` out in operation
+     - 84.7 ps
+     - 99.8 ps
+     - 58.9 ps
+
+The clk_core mean of release 2.0 is 326.6 ps at SS by the layout's own extraction (checks-g3), 1.6 ps after
+the reference, so sign-off's port slacks and those against the reference differ by little. The clk_cfg and
+clk_tx means are 330.9 ps and 312.3 ps at SS.
+
+.. |views2| replace:: views of route-g3, ``make views`` in the closing run of release 2.0
+
 Verdict and status
 ------------------
 
@@ -287,8 +377,8 @@ Resets
 
 ``core_rst_n``, ``cfg_rst_n`` and ``tx_rst_n`` are active low. Each is asserted asynchronously and
 released through a synchronizer inside the block, so the chip needs no synchronizer of its own. Each must
-be held low for at least 24 clk_core cycles (22.6 ns), so that every synchronizer into another clock sees
-it. After power-up all three must be applied. Later they may be applied alone or together, in any order
+be held low for at least 24 clk_core cycles (22.6 ns, or 21.8 ns at the fast grade, so 22.6 ns serves
+both), so that every synchronizer into another clock sees it. After power-up all three must be applied. Later they may be applied alone or together, in any order
 and overlap.
 
 .. list-table::
@@ -321,14 +411,18 @@ At the workload run (``test=workload``, TT, clk_core at 1062.5 MHz) the block dr
 The ten SRAMs take 48.87 mW of it: their typical views give about 3.0 mW for each template bank and
 5.8 mW for each session bank, and the specification's limits add an estimated 1.5 mW and 0.6 mW, so the
 total is an estimate. Of the rest, the clock network takes 11.35 mW, the sequential cells 20.39 mW and
-the combinational cells 4.33 mW. Leakage is 1.40 mW of the total.
+the combinational cells 4.33 mW. Leakage is 1.40 mW of the total. Release 2.0 draws 88.90 mW on the same run at 1100 MHz, 1.43 mW of it
+leakage, with the SRAM estimates scaled to 1.553 mW and 0.621 mW (signoff-g1100).
 
 The static drop is held to 3% per rail, 21 mV at the 0.7 V typical supply. The analysis feeds each net
 over its M9 pins, 18 straps for VDD and 19 for VSS, each one a feed point along its whole length, which
 stand for the chip grid's connections. It measured 8.36 mV (1.19%) on VDD at session bank 1 and 8.73 mV
 (1.25%) on VSS at a clk_core leaf buffer (x 114.6, y 21.1 um), 40% and 42% of the budget, with the SRAM
 power of the estimate above, so both are estimates (|run|). The rest belongs to the chip: its own drop to
-the block's M9 pins adds to the block's, and must stay within 12.6 mV on VDD and 12.2 mV on VSS.
+the block's M9 pins adds to the block's, and must stay within 12.6 mV on VDD and 12.2 mV on VSS. Release
+2.0 at 1100 MHz measured 9.28 mV (1.33%) on VDD at a clk_core tree buffer (x 87.8, y 21.3 um) and 8.58 mV
+(1.23%) on VSS at session bank 0 (signoff-g1100), which leaves the chip 11.7 mV on VDD and 12.4 mV on VSS
+for that release.
 
 Test
 ----

@@ -56,3 +56,15 @@ eco1-t1,5d93680+eco,ECO to GDS and whole sign-off,5.2,,,0.0,5.7,0,0,,"SLVT kill 
 signoff-r11a,5d93680,GDS and sign-off of route-l7,4.7,,,0.0,5.7,0,0,62.8,"release 1.0 part of make signoff from a clean checkout of 6853ca3: every stage rebuilt byte for byte; SIGNOFF PASS, 29 passed, record equal; own checks pass, the model comparison open as signoff/pending says"
 signoff-e1,5d93680+eco,ECO 1 to GDS and sign-off,5.2,,,0.0,5.7,0,0,,"ECO part of the same run with --record: SIGNOFF PASS, 29 passed; own checks pass but the ECO's model comparison (five shift arcs, not yet in the pending list), so make signoff ended with exit 1 after 129 minutes"
 signoff-rel11,5d93680+eco,release sign-off of ECO 1,5.2,,,0.0,5.7,0,0,,"signoff run --release on the ECO configuration and the build of signoff-e1: SIGNOFF PASS, 30 passed, record equal; the release bars found nothing open"
+synth-g1,5d93680+eco,synthesis,2,,,,,,,,"release 2.0 at 909.091 ps: 86,335 cells, 22,009 registers, 18,963.1 um2; every constraint line applied at both grades"
+place-g1,5d93680+eco,detailed placement,8.6,290.0,421.9,0.0,-5.0,,check_placement clean,54.3,"1100 MHz, ideal clocks, before any repair after the tree: worst vd_kill into u_sb.state_q[17]; Gray pointer bound +4.3 ps; floorplan check fails: a scan enable net with 65 loads"
+route-g1,5d93680+eco,GDS,21.3,,,0.0,3.5,0,0 (router),54.3,"closure ECO hold margin 0; clk_core mean 325.4 ps, skew 56.5 ps at SS"
+try-g1,5d93680+eco,sign-off slack and electrical of route-g1,22.7,,,0.0,-2.0,,,,"1100 MHz: setup met, worst vd_valid into u_sb.state_q[38]; hold at FF -2.0 ps (func) and -3.5 ps (shift) on trig_data[122]"
+route-g2,5d93680+eco,GDS,21.4,,,0.0,10.5,0,0 (router),54.3,"closure ECO repairs hold to 10 ps: 1,155 hold buffers; hold buffers 2.06%, SLVT 7.57%"
+try-g2,5d93680+eco,whole sign-off of route-g2 at 1100 MHz,22.9,,,0.0,8.8,0,0,,"every check passes but the record, which has no row yet; power 88.87 mW, static drop 1.67%"
+place-g2,5d93680+eco,detailed placement,8.6,290.0,421.9,0.0,-5.0,,check_placement clean,54.3,"scan enable nets over 64 loads split after setup repair (two); floorplan check passes"
+route-g3,5d93680+eco,GDS,18.6,,,0.0,10.1,0,0 (router),54.3,"route-g2's flow on place-g2: 1,302 hold buffers in the ECO, 2.11% in all, SLVT 7.81%; clk_core mean 326.6 ps, skew 60.1 ps at SS"
+views-g3,5d93680+eco,hand-off views of route-g3 at both grades,,,,,,,,,"11 of 11 reads pass at each grade; model comparison fails on ten shift arcs (up to 12.2 ps), the model writer's fault on u_axil._2680_"
+signoff-g1100,5d93680+eco,GDS and sign-off of route-g3 at 1100 MHz,23.6,,,0.0,9.4,0,0,54.3,"closing run: make signoff from a clean checkout of 5eb4d39 with --record; rebuilt byte for byte; SIGNOFF PASS, 28 passed; 88.90 mW, static drop 1.33%"
+signoff-g1062,5d93680+eco,sign-off of route-g3 at 1062.5 MHz,32.1,,,0.0,9.4,0,0,,"same run and build with the specification's limits: SIGNOFF PASS, 28 passed; worst a Gray pointer bound, verdict +33.8 ps; 85.99 mW, static drop 1.28%"
+signoff-rel20-g1100,5d93680+eco,release sign-off of route-g3 at 1100 MHz,23.6,,,0.0,9.4,0,0,,"signoff run --release on the build of signoff-g1100: SIGNOFF PASS, 29 passed, record equal; nothing open"

@@ -375,3 +375,73 @@ signoff-e1's figures, and its release bars found nothing open::
     PASS  goals        7 of 7 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS ofe_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+signoff-g1100 and signoff-g1062, the closing run of release 2.0
+----------------------------------------------------------------
+
+``make signoff R2_SIGNOFF_ARGS=--record`` in a clean checkout of commit 5eb4d39, with an empty build folder,
+built release 2.0 from the RTL to the GDS in 9 minutes (synthesis at 18:38, GDS at 18:47), wrote the views
+of both grades, ran the sign-off command on ``ofe_top_g1100`` and then on ``ofe_top_g1062``, and then every
+own check on the build. The synthesized netlist, final DEF and parasitics were byte for byte those of
+route-g3 in the working tree. CI (``.ci/run`` with an empty HOME on a clean clone of the same commit, beside
+the closing run) passed its 12 steps in 24.7 minutes.
+
+signoff-g1100 read route-g3 at 1100 MHz in both modes at every corner and ended, in 46 minutes beside CI::
+
+    PASS  bench        17 of 17 items passed, 214 s
+    PASS  slack        39 of 39 items passed, 1126 s
+    PASS  gatesim      24 of 24 items passed, 1341 s
+    PASS  mutants      2 of 2 items passed, 1411 s
+    PASS  ir           2 of 2 items passed, 1625 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top_g1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +23.6 ps (``vd_mask[12]`` into ``u_sb.state_q[36]``) in the functional mode and +3.78 ns in
+shift; hold is +26.5 ps at SS and +9.4 ps at FF (``g_port[7].u_fifo.storage_q[103]``, a shift path, in both
+modes). Power is 88.90 mW at TT on the workload run, whose clk_core runs at 910 ps because the testbench
+rounds the half period to whole picoseconds, and the static drop is 1.33% on VDD and 1.23% on VSS against
+3%. Coverage is 98.1% of lines and 96.4% of branches, and the mutants 30 of 30 and 18 of 20 in control logic,
+the survivors being mutants 95 and 106, which ``make eco-formal`` proves equivalent. The trigger latency is
+4 clk_core cycles and the frame time 16 clk_tx cycles.
+
+signoff-g1062 then read the same build at 1062.5 MHz with the specification's limits, in 42 minutes, and
+ended::
+
+    PASS  bench        17 of 17 items passed, 214 s
+    PASS  slack        39 of 39 items passed, 1078 s
+    PASS  gatesim      24 of 24 items passed, 1172 s
+    PASS  mutants      2 of 2 items passed, 1292 s
+    PASS  ir           2 of 2 items passed, 1615 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top_g1062: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +32.1 ps, on a Gray pointer bound whose 150 ps does not follow the period, and +33.8 ps on the
+verdict endpoint that binds at 1100 MHz; shift is +3.78 ns. Hold is the same as at 1100 MHz, +26.5 ps at SS
+and +9.4 ps at FF. Power is 85.99 mW at TT, with the bench's clk_core at 942 ps, and the static drop 1.28%
+on VDD and 1.18% on VSS. Coverage and mutants are as in signoff-g1100. The figures in ``runs/signoff.csv``
+for both configurations are these runs'.
+
+The own checks on the build (checks-g3) then passed: the clock-tree check in both modes at SS and FF
+(clk_core at a mean of 326.6 ps with 60.1 ps of skew at SS, the divider gate at -176.8 ps and the bank clocks
+at -71.1 to -40.9 ps against -170 and -60 ps planned), hold buffers 2.11%, SLVT 7.81%, utilization 54.3%, each
+check's broken case, the floorplan and scan check with its two broken layouts, all 16 chains shifting
+through the routed netlist, 11 of 11 reads of each grade's views, the four-state simulation (0 of 1,187
+samples unknown), every proof and cover with each broken copy failing, and the FIFO test at 909.091 and
+941.176 ps. The comparison of each grade's timing models failed on the ten shift arcs that
+``signoff/pending`` lists, which the target counted open. ``make signoff`` ended with exit 0 after 148
+minutes.
+
+signoff-rel20-g1100 and signoff-rel20-g1062, the release runs of release 2.0
+-----------------------------------------------------------------------------
+
+``signoff run`` with ``--release`` on each configuration, in the checkout and on the build of the closing
+run, once both had written their figures, one after the other and each in a folder of its own.
+signoff-rel20-g1100 ran beside the closing run's own checks, for 36 minutes, and ended with its record
+check equal to signoff-g1100's figures and nothing open::
+
+    PASS  slack        39 of 39 items passed, 498 s
+    PASS  gatesim      24 of 24 items passed, 1112 s
+    PASS  mutants      2 of 2 items passed, 1172 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ofe_top_g1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
