@@ -1,6 +1,63 @@
 Umpqua-OFE releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 of ``ofe_top`` is one layout of release 1.1's function for two speed grades: it is built against
+a clk_core of 1100 MHz and signed off at 1100 MHz (``ofe_top_g1100``, with the fast grade's limits) and at
+1062.5 MHz (``ofe_top_g1062``, with the specification's limits) on the same netlists, DEF and GDS. Its sources
+are ECO 1's patched copy, with no RTL, parameter or testbench change, and its layout is route-g3, built from
+those sources by the release 1.0 flow on release 1.0's floorplan. The implementation plan's section Release
+2.0 derives its budgets, and ``runs/release2.rst`` records the runs.
+
+The closing run, ``make signoff`` with ``--record`` from a clean checkout of commit 5eb4d39 with an empty
+build folder, rebuilt route-g3 byte for byte in 9 minutes and ended SIGNOFF PASS for ``ofe_top_g1100``
+(signoff-g1100, 28 checks passed) and for ``ofe_top_g1062`` (signoff-g1062, 28 checks passed), each writing
+its figures to ``runs/signoff.csv``. Every project check on the build passed but the comparisons of the timing
+models, which ``signoff/pending`` lists as tool rows. The release runs, ``signoff run`` with ``--release`` on
+each configuration and the same build, ended SIGNOFF PASS with 29 checks passed, their record checks equal to
+the closing run's figures and nothing open (signoff-rel20-g1100 and signoff-rel20-g1062). The runs are
+recorded in ``runs/signoff.rst`` and ``runs/release2.rst``.
+
+Closed in release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Both grades' clocks, and every figure of the interface specification that depends on the clk_core
+  period, restated at 1100 MHz; the plan's budgets at 909.09 ps; review findings G1 to G3.
+- One set of constraints chooses the grade, and synthesis applies every line at both grades.
+- The verdict path keeps +23.6 ps at 1100 MHz without a scheduled offset, about 29 ps gained from its own
+  cells and wires against release 1.0's path (G1), and the clk_core mean is 326.6 ps at SS against the
+  325 ps aim. Every port group has 0 ps or more against the 325 ps reference at both grades (integration
+  notes, section Port budgets of release 2.0).
+- The fast grade's limits count the SRAM power estimates scaled to 1100 MHz (G2), and the outline of
+  release 1.0 holds the new netlist at 54.3% (G3).
+- The hand-off views, with Liberty for each mode, corner and grade and constraints for each, are built by
+  ``make views``, and the measured skew schedule is that of route-g3.
+- The FIFO test runs at both clocks, and its checker no longer keeps entries that a flush dropped when the
+  flush begins on a zero beat.
+
+Open in release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+- ``signoff/pending`` holds two tool rows for release 2.0, one for each grade's timing models: the layout
+  tool's model writer times one gate of the AXI4-Lite unit, whose inputs B3 and C2 carry one signal, about
+  12 ps later than its own flat timing while shift mode holds ``scan_en`` at 1, so ten shift-mode arcs are
+  5.1 to 12.2 ps pessimistic against the 5 ps bound. The hold arc of ``eg_tready[6]`` among them was not
+  traced to its gate. Release 1.0's and 1.1's rows of the same fault stay.
+- Hold repair placed 28 buffers on nets of the ``vd_*`` inputs' trees, where the closure ECO found 20 ps of
+  setup margin. Two stand on the worst verdict path, which keeps +23.6 ps at 1100 MHz, and a later layout
+  can take them off the shared nets to widen that margin.
+- CI runs sign-off's function checks at the fast grade only. The standard grade's bench, coverage and
+  mutants run in ``make signoff``.
+- The testbench rounds clk_core's half period to whole picoseconds, so at the fast grade its runs, and the
+  activity for power, have clk_core at 910 ps rather than 909.09 ps (942 ps for 941.18 ps at the standard
+  grade). Sign-off's power check reports both periods and passes.
+- The FIFO test's repaired checker was seen to fail on two broken copies of the output stage, run from
+  scratch folders. No broken case of the FIFO test is kept in ``tests/cases``.
+- The open items of release 1.1 below still hold, but for the comparison of its timing models, which
+  ``make signoff`` no longer runs (``make signoff-r11`` does).
+
 Release 1.1
 -----------
 
@@ -98,3 +155,156 @@ At release 1.0 nothing stood in ``signoff/pending``. These remained, none of the
   (sign-off's LVS compares it with the database), the timing models are not compared with flat timing of
   the netlist, the model writer leaves out the ``-through`` and ``-to`` exceptions, which bind only internal
   paths, and scan capture has no constraint set of its own.
+
+Targets of releases 1.0 and 1.1
+-------------------------------
+
+Release 1.0's figures come from the whole sign-off run signoff-l7 on layout route-l7, which the closing runs
+signoff-l8 (commit e525c01) and signoff-r11a (commit 6853ca3) repeated from clean checkouts, and from the
+project's own checks on route-l7. Release 1.1's come from signoff-e1, the whole sign-off run with ``--record``
+of ECO 1 on that layout in the closing run of commit 6853ca3, and from the project's own checks on the ECO
+database in the same run (eco1). runs/ holds every run and its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Release 1.1
+     - Met
+   * - Setup at SS, every mode
+     - 0 ps or more
+     - +4.7 ps (func, ``vd_mask[22]`` into the scoreboard state), +3.77 ns (shift) (signoff-l7)
+     - +5.2 ps (func, ``vd_mask[22]`` into the scoreboard state), +3.77 ns (shift) (signoff-e1)
+     - Yes
+   * - Hold at SS and FF, both modes
+     - 0 ps or more
+     - +21.1 ps at SS, +5.7 ps at FF (signoff-l7)
+     - +21.7 ps at SS, +5.7 ps at FF (signoff-e1)
+     - Yes
+   * - DRC and LVS
+     - no marker beyond a stock block's
+     - 0 DRC markers outside the stock rules, LVS clean (signoff-l7)
+     - 0 DRC markers outside the stock rules, LVS clean (signoff-e1)
+     - Yes
+   * - Outline
+     - 2:1, long edges north and south
+     - Core 265.14 x 132.57 um, die 269.46 x 136.89 um (36,886 um2 against the goal of 36,887) (signoff-l7)
+     - unchanged (signoff-e1 frozen check)
+     - Yes
+   * - Starting utilization
+     - 54%
+     - 54.3% (route-l7)
+     - the release floorplan; 592 cells added on fill (eco1)
+     - Yes
+   * - Signal routing
+     - M1 to M7
+     - M2 to M7, no router violation (signoff-l7)
+     - M2 to M7, no router violation (signoff-e1)
+     - Yes
+   * - Static IR drop per rail
+     - 3% at most
+     - 1.19% on VDD and 1.25% on VSS, fed over the M9 pins, at 84.94 mW (TT, workload run) (signoff-l7)
+     - 1.19% on VDD and 1.25% on VSS at 84.98 mW (signoff-e1)
+     - Yes
+   * - SLVT share of cells
+     - 25% at most
+     - 6.10% (route-l7)
+     - 6.65%, ECO 1 adding 592 SLVT cells (eco1)
+     - Yes
+   * - Insertion delay outside scheduled offsets, SS
+     - 300 to 350 ps
+     - clk_core mean 337.8 ps, clk_tx 319.1 ps (route-l7)
+     - clk_core mean 343.9 ps, clk_tx 322.9 ps (eco1)
+     - Yes
+   * - Insertion delay of clk_cfg
+     - 420 ps at most
+     - 329.0 ps at SS (route-l7)
+     - 332.2 ps at SS (eco1)
+     - Yes
+   * - Skew per domain outside scheduled offsets
+     - 80 ps at most
+     - clk_core 63.2 ps, clk_cfg 6.6 ps, clk_tx 10.1 ps at SS (route-l7)
+     - clk_core 64.9 ps, clk_cfg 7.0 ps, clk_tx 11.3 ps at SS (eco1)
+     - Yes
+   * - Skew schedule at every corner
+     - within 25 ps of plan
+     - divider gate -181.8 ps (plan -170) at SS and -120.7 ps (plan -102) at FF; bank clocks -64.6 to
+       -46.2 ps (plan -60) at SS and -45.3 to -31.7 ps (plan -36) at FF (``doc/skew_schedule.rst``) (route-l7)
+     - the release tree, unchanged (signoff-e1 frozen check); divider gate -186.5 ps at SS and -125.9 ps at FF, bank clocks -66.3 to -46.6 ps at SS (eco1)
+     - Yes
+   * - Hold buffers
+     - under 8% of standard-cell area
+     - 1.66% (3,120 buffers, 262.4 um2) (route-l7)
+     - 1.65% (the same 3,120 buffers) (eco1)
+     - Yes
+   * - Trigger capture to first FIFO write
+     - 5 clk_core cycles at most
+     - 4 (``trigger_latency_cycles``) (signoff-l7, bench run latency)
+     - 4 (signoff-e1)
+     - Yes
+   * - Frame time at line rate
+     - 16 clk_tx cycles
+     - 16 in the workload run; 16 at every depth from 4 to 8 with the clk_tx phase swept (signoff-l7, FIFO test)
+     - 16 (signoff-e1), FIFO test
+     - Yes
+   * - A verdict acts in its capture cycle
+     - same edge
+     - proved for the scoreboard (``make formal``)
+     - proved for the patched scoreboard (``make eco-formal``)
+     - Yes
+   * - Testbench
+     - every run passes, on the RTL and on both netlists
+     - 12 of 12 runs on the RTL, and on the synthesized and the final netlist from three random starts
+       and from all ones (signoff-l7)
+     - 12 of 12 runs with the kill cases, on the RTL and on both netlists (signoff-e1)
+     - Yes
+   * - Coverage, lines and branches
+     - 90%
+     - 97.5% of lines, 95.7% of branches (signoff-l7)
+     - 98.1% of lines, 96.4% of branches (signoff-e1)
+     - Yes
+   * - Mutants caught, all and control logic
+     - 26 of 30, 14 of 20
+     - 30 of 30, 18 of 20, both survivors proved equivalent (below) (signoff-l7)
+     - 30 of 30, 18 of 20, the same two survivors proved equivalent (signoff-e1)
+     - Yes
+   * - Cells
+     - planned about 85,000 at ``EGRESS_FIFO_DEPTH`` 4, as the plan corrected it after the first synthesis
+       (sign-off bar 100,000)
+     - 85,980 after synthesis (signoff-l7)
+     - 86,164 after synthesis of the patched copy (signoff-e1)
+     - Yes
+   * - Scan chains
+     - 16, one clock each, the 14 clk_core chains within 10% of each other
+     - 403 (clk_cfg), 680 (clk_tx) and 1,489 to 1,490 (clk_core) flops, a clk_core spread of 0.1%; the
+       longest is 8.7% above an even share of all 21,941 scan flops (route-l7)
+     - the release chains, no register added (eco1)
+     - Yes
+   * - Kill: no unpoisoned frame of a stopped port after
+     - 68 clk_tx edges with ``eg_tready`` high
+     - not applicable
+     - last unpoisoned beat at edge 61 (signoff-e1, bench run order)
+     - Yes
+   * - ECO: no placed cell moved, verdict path without a gate
+     - 0 moved; every ``vd_*`` endpoint at 0 ps or more
+     - not applicable
+     - 0 cells moved or removed, 592 added; verdict endpoints +5.2 ps at worst, from -3.5 to +2.5 ps against release 1.0 (signoff-e1)
+     - Yes
+
+ECO 1 keeps the clock tree, as sign-off's frozen check shows. The project's clock-tree check reads the layout
+tool's own extraction, which puts every clock of the ECO database 3 to 7 ps later than on route-l7 (its DEF is
+read back after the ECO's route), while sign-off's extraction moves the clk_core mean by 0.3 ps and clk_tx not
+at all.
+
+Two mutants of sign-off's control draw survive (18 of 20 caught, within the bar): ``beat0_valid`` stuck at 1
+in the fire unit of port 1 (mutant 106), and ``!halt`` stuck at 1 in the head request of the fire unit of
+port 4 (mutant 95). Both are proved equivalent in ``make formal``. The jobs ``prove_port1`` and
+``prove_port4`` of ``formal/ofe_fire.sby`` run the fire unit with the scoreboard from a core reset, with
+every other input free, and prove by induction that a beat write after beat 0 never finds its session
+QUEUED, and that a halted port outside a clk_tx reset cycle holds no queued session and accepts no trigger.
+The jobs ``miter_beat0`` and ``miter_halt`` compare the same pair with a copy of the fire unit carrying each
+mutant, and prove every output and every register of the two equal in every cycle. ``make formal-bad`` shows
+each property failing on a broken copy of the fire unit. Sign-off's own prover does not decide them within
+its time, so the mutant check still counts both as survivors.

@@ -68,3 +68,4 @@ views-g3,5d93680+eco,hand-off views of route-g3 at both grades,,,,,,,,,"11 of 11
 signoff-g1100,5d93680+eco,GDS and sign-off of route-g3 at 1100 MHz,23.6,,,0.0,9.4,0,0,54.3,"closing run: make signoff from a clean checkout of 5eb4d39 with --record; rebuilt byte for byte; SIGNOFF PASS, 28 passed; 88.90 mW, static drop 1.33%"
 signoff-g1062,5d93680+eco,sign-off of route-g3 at 1062.5 MHz,32.1,,,0.0,9.4,0,0,,"same run and build with the specification's limits: SIGNOFF PASS, 28 passed; worst a Gray pointer bound, verdict +33.8 ps; 85.99 mW, static drop 1.28%"
 signoff-rel20-g1100,5d93680+eco,release sign-off of route-g3 at 1100 MHz,23.6,,,0.0,9.4,0,0,,"signoff run --release on the build of signoff-g1100: SIGNOFF PASS, 29 passed, record equal; nothing open"
+signoff-rel20-g1062,5d93680+eco,release sign-off of route-g3 at 1062.5 MHz,32.1,,,0.0,9.4,0,0,,"signoff run --release on the same build: SIGNOFF PASS, 29 passed, record equal; nothing open"

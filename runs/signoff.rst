@@ -445,3 +445,13 @@ check equal to signoff-g1100's figures and nothing open::
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS ofe_top_g1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+signoff-rel20-g1062 followed, once signoff-rel20-g1100 had ended, for 45 minutes beside CI's check of commit
+121abf8, and ended with its record check equal to signoff-g1062's figures and nothing open::
+
+    PASS  slack        39 of 39 items passed, 1130 s
+    PASS  gatesim      24 of 24 items passed, 1160 s
+    PASS  mutants      2 of 2 items passed, 1292 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ofe_top_g1062: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
