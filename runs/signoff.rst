@@ -455,3 +455,7 @@ signoff-rel20-g1062 followed, once signoff-rel20-g1100 had ended, for 45 minutes
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS ofe_top_g1062: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off views of the closing run were written before the views carried the measured skew schedule.
+``make views`` at commit cfcf218 in the same checkout then wrote only the schedule into each grade's views,
+in 31 seconds, every other view and stage being up to date, and the table equals ``doc/skew_schedule.rst``.
