@@ -689,6 +689,19 @@ compare in the same way: every arc within the bound but five shift-mode setup ar
 pessimistic, the four above and ``axil_awaddr[8]``, whose worst path ECO 1's page decode joins to the same
 gate and register.
 
+Release 2.0's models, written from the database of layout route-g3 for each grade, compare in the same way
+at both grades: every functional arc is within the bound, and ten shift-mode arcs are not. The setup of
+``axil_awvalid``, ``axil_arvalid`` and ``axil_wvalid`` is 12.2 ps (data rising) and 5.1 ps (falling)
+pessimistic at SS and 6.5 ps at FF, through ``u_axil._2680_`` (AO332x1), whose input B3 carries the
+signal of C2 by another branch. The hold of ``eg_tready[6]`` at SS is 5.2 ps pessimistic, through
+``g_port[6].u_tx._0341_`` (AO32x1), whose inputs B1 and B2 share one net that carries the signal of A1 by
+another branch. For each gate, model and flat timing agree once the other branch's inputs are floated in a
+scratch copy or the ``scan_en`` case analysis is lifted, which places the error in the writer, as for
+release 1.0. The models were written one corner a session from constraints without ``set_driving_cell``
+from the start; written so again (views-retry), every model gave the same arcs to 0.01 ps, on release 1.0's
+and 1.1's builds too. All these arcs are pessimistic: a chip that times scan shift with the models sees up
+to 12.2 ps less margin than flat timing gives, and misses no check.
+
 Not compared: each table was read at one point only, the writer's own input transition and the port
 budgets' load, so other slews and loads are not covered. The model's pin capacitances and its transition and
 capacitance limits were not compared. Flat timing in OpenSTA, the tool that integration uses, was not

@@ -43,8 +43,9 @@ Open in release 2.0
 - ``signoff/pending`` holds two tool rows for release 2.0, one for each grade's timing models: the layout
   tool's model writer times one gate of the AXI4-Lite unit, whose inputs B3 and C2 carry one signal, about
   12 ps later than its own flat timing while shift mode holds ``scan_en`` at 1, so ten shift-mode arcs are
-  5.1 to 12.2 ps pessimistic against the 5 ps bound. The hold arc of ``eg_tready[6]`` among them was not
-  traced to its gate. Release 1.0's and 1.1's rows of the same fault stay.
+  5.1 to 12.2 ps pessimistic against the 5 ps bound. The hold arc of ``eg_tready[6]`` among them comes from
+  the same fault on a gate of port 6's output stage. The models written again one corner a session gave
+  the same arcs (views-retry). Release 1.0's and 1.1's rows of the same fault stay.
 - Hold repair placed 28 buffers on nets of the ``vd_*`` inputs' trees, where the closure ECO found 20 ps of
   setup margin. Two stand on the worst verdict path, which keeps +23.6 ps at 1100 MHz, and a later layout
   can take them off the shared nets to widen that margin.

@@ -162,6 +162,67 @@ models without the writer's joint-input handling is no workaround, as that model
 optimistic. The hold arc of ``eg_tready[6]`` also needs the case analysis to differ, but its gate was not
 found. Both grades' comparisons stand in ``signoff/pending`` as tool rows.
 
+Timing models tried again (views-retry)
+---------------------------------------
+
+The sign-off command's notes on closing (``signoff help closing`` in version 1.6d) say that a partition's
+timing view must be written one corner a session, since with several corners loaded the fast view takes the
+slow clock-to-output, and that the model writer counts the clock port's driving cell into every arc.
+``flow/views.tcl`` did both from the start: one mode and corner a session, from constraints without
+``set_driving_cell``. The shift-mode models were written again in fresh sessions that way, from the same
+databases, and compared with the flat timing that the comparison had measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Shift SS
+     - Shift FF
+   * - Release 2.0, route-g3, 1100 MHz
+     - the same 7 arcs, +5.08 to +12.19 ps
+     - the same 3 arcs, +6.48 ps
+   * - Release 2.0, route-g3, 1062.5 MHz
+     - the same 7 arcs, +5.08 to +12.19 ps
+     - the same 3 arcs, +6.48 ps
+   * - Release 1.0 (route-l7)
+     - the same 4 arcs, +6.52 to +6.91 ps
+     - none
+   * - Release 1.1 (signoff-e1's build)
+     - the same 5 arcs, +6.69 to +7.07 ps
+     - none
+
+Release 2.0's rewritten models were equal to the release's line for line, but for the header. The
+hold arc of ``eg_tready[6]`` was then traced. Its earliest flat path runs from the port's input buffer
+through ``g_port[6].u_tx._0325_`` (AND2) into A1 of ``g_port[6].u_tx._0341_`` (AO32x1) and on to
+``g_port[6].u_tx.beat_q[0]``, and the same AND2 drives B1 and B2 of that gate, which share one net, through
+``g_port[6].u_tx._0335_`` (NOR2). In scratch sessions that wrote the shift SS model and measured the arc flat
+in the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Model (ps)
+     - Flat (ps)
+   * - As the views are written
+     - 196.09
+     - 190.88
+   * - B1 and B2 of ``_0341_`` floated
+     - 189.77
+     - 189.77
+   * - A1 of ``_0341_`` floated
+     - 187.20
+     - 184.64
+   * - ``scan_en`` case analysis lifted
+     - 190.88
+     - 190.88
+
+So the arc carries the same writer fault as ``u_axil._2680_``, on a gate whose inputs take one signal by two
+branches, and only under shift mode's case analysis. The four tool rows stand, with these findings in their
+text. OpenSTA's own model writer was tried on the same database as a stand-in for shift SS and was no better:
+it wrote no minimum clock-to-output arcs, and its setup and hold arcs were up to 73 ps optimistic against
+the layout tool's flat timing (OpenSTA's own flat timing was not measured for this).
+
 FIFO test at 909.091 ps
 -----------------------
 

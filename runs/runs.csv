@@ -69,3 +69,4 @@ signoff-g1100,5d93680+eco,GDS and sign-off of route-g3 at 1100 MHz,23.6,,,0.0,9.
 signoff-g1062,5d93680+eco,sign-off of route-g3 at 1062.5 MHz,32.1,,,0.0,9.4,0,0,,"same run and build with the specification's limits: SIGNOFF PASS, 28 passed; worst a Gray pointer bound, verdict +33.8 ps; 85.99 mW, static drop 1.28%"
 signoff-rel20-g1100,5d93680+eco,release sign-off of route-g3 at 1100 MHz,23.6,,,0.0,9.4,0,0,,"signoff run --release on the build of signoff-g1100: SIGNOFF PASS, 29 passed, record equal; nothing open"
 signoff-rel20-g1062,5d93680+eco,release sign-off of route-g3 at 1062.5 MHz,32.1,,,0.0,9.4,0,0,,"signoff run --release on the same build: SIGNOFF PASS, 29 passed, record equal; nothing open"
+views-retry,5d93680+eco,shift-mode timing models written again one corner a session,,,,,,,,,"release 2.0 at both grades, release 1.0 and 1.1: the same arcs above the bound to 0.01 ps (10, 10, 4, 5); eg_tready[6] hold traced to g_port[6].u_tx._0341_ (AO32x1, B1 and B2 on one net): model and flat agree with B1 and B2 floated (189.77 ps) or scan_en case lifted (190.88 ps)"
