@@ -191,7 +191,7 @@ databases, and compared with the flat timing that the comparison had measured:
      - the same 5 arcs, +6.69 to +7.07 ps
      - none
 
-Release 2.0's rewritten models were equal to the release's line for line, but for the header. The
+Every rewritten model was equal byte for byte to the one in its build's views. The
 hold arc of ``eg_tready[6]`` was then traced. Its earliest flat path runs from the port's input buffer
 through ``g_port[6].u_tx._0325_`` (AND2) into A1 of ``g_port[6].u_tx._0341_`` (AO32x1) and on to
 ``g_port[6].u_tx.beat_q[0]``, and the same AND2 drives B1 and B2 of that gate, which share one net, through
