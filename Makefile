@@ -13,7 +13,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 .DEFAULT_GOAL := help
-.PHONY: help synth synth-constraints synth-constraints-bad floorplan place ci function-checks picture ci-flow equivalence early floorplan-check floorplan-check-bad flow-check-bad \
+.PHONY: help synth spares synth-constraints synth-constraints-bad floorplan place ci function-checks picture ci-flow equivalence early floorplan-check floorplan-check-bad flow-check-bad \
   image reports depth-counts validate validate-all FORCE
 .DELETE_ON_ERROR:
 
@@ -46,10 +46,15 @@ help:
 	@echo "  signoff-r11          every stage to the GDS and views, then sign-off and every own check, for release"
 	@echo "                       1.0 and then for ECO 1 (release 1.1)"
 	@echo "  r2-TARGET            any target above on the release 2.0 build, $(R2_BUILD) (mk/release2.mk)"
-	@echo "  release2, views      release 2.0 to the GDS, and its hand-off views for both grades"
-	@echo "  r2-function-checks   sign-off's function checks on release 2.0's sources at the fast grade"
+	@echo "  release2, views-r20  release 2.0 to the GDS, and its hand-off views for both grades"
 	@echo "  r2-own-checks        every own check on the release 2.0 database"
-	@echo "  signoff              release 2.0 from the RTL, sign-off of both grades and every own check"
+	@echo "  signoff-r20          release 2.0 from the RTL, sign-off of both grades and every own check"
+	@echo "  r21-TARGET           any target above on the release 2.1 build, $(R21_BUILD) (mk/release21.mk)"
+	@echo "  spares, spare-check  the spare-cell fabric before global placement, and its check (mk/spares.mk)"
+	@echo "  release21, views     release 2.1 to the GDS, and its hand-off views and spare-cell map for both grades"
+	@echo "  r21-function-checks  sign-off's function checks on release 2.1's sources at the fast grade"
+	@echo "  r21-own-checks       every own check on the release 2.1 database"
+	@echo "  signoff              release 2.1 from the RTL, sign-off of both grades and every own check"
 	@echo "  ci                   the README's test command: the steps that CI runs"
 	@echo "Variables: THREADS=$(THREADS) (threads of each tool run)"
 
@@ -94,11 +99,14 @@ synth-constraints-bad: $(SYNTH_INPUTS)
 	  $(SYNTH_LOG_CHECK) $(SYNTH_BAD)/synth.log
 
 # layout stages, each a script of its own that saves a database
-STAGES := floorplan pdn scan_insert place_global scan_stitch place_detail
+# Release 2.1 (SPARES=1) lays out its spare-cell fabric between scan insertion and global placement.
+STAGES := floorplan pdn scan_insert $(if $(filter 1,$(SPARES)),spares) place_global scan_stitch place_detail
 floorplan_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl flow/geometry.tcl flow/regions.tcl flow/pins.tcl
 pdn_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl flow/geometry.tcl
 scan_insert_INPUTS := $(BUILD)/pdn.odb flow/scan_insert.tcl flow/scan_procs.tcl
-place_global_INPUTS := $(BUILD)/scan_insert.odb flow/place_global.tcl
+spares_INPUTS := $(BUILD)/scan_insert.odb flow/spares.tcl flow/spare_settings.tcl flow/spare_procs.tcl flow/scan_procs.tcl \
+  flow/geometry.tcl
+place_global_INPUTS := $(BUILD)/$(if $(filter 1,$(SPARES)),spares,scan_insert).odb flow/place_global.tcl
 scan_stitch_INPUTS := $(BUILD)/place_global.odb flow/scan_stitch.tcl flow/scan_procs.tcl
 place_detail_INPUTS := $(BUILD)/scan_stitch.odb flow/place_detail.tcl
 
@@ -114,6 +122,9 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 floorplan: $(BUILD)/pdn.odb
 
 place: $(BUILD)/place_detail.odb
+
+# release 2.1's spare-cell fabric, before global placement
+spares: $(BUILD)/spares.odb
 
 # checks of the flow: constraints that match nothing, unconstrained endpoints, macros and supplies
 $(BUILD)/checks/flow_%: $(BUILD)/%.odb flow/check_flow.tcl $(CONSTRAINTS)
@@ -197,8 +208,9 @@ function-checks:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The README's test command. Every step runs even after a failure, and the closing line counts them.
-CI_STEPS := validate-all r2-function-checks r2-fifo-test r2-synth-constraints r2-synth-constraints-bad r2-ci-flow r2-equivalence \
-  r2-flow-check-bad r2-place r2-floorplan-check r2-floorplan-check-bad r2-early
+CI_STEPS := validate-all r21-function-checks r21-fifo-test r21-synth-constraints r21-synth-constraints-bad r21-ci-flow \
+  r21-equivalence r21-flow-check-bad r21-place r21-floorplan-check r21-floorplan-check-bad r21-spare-check r21-spare-check-bad \
+  r21-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

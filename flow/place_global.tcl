@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
-read_stage scan_insert
+# release 2.1 places round its spare-cell fabric
+read_stage [expr {[info exists ::env(SPARES)] && $::env(SPARES) eq "1" ? "spares" : "scan_insert"}]
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 

@@ -63,7 +63,7 @@ r2-views: r2-gds
 
 release2: r2-gds r2-views $(R2_DESIGNS)
 
-views: r2-views
+views-r20: r2-views
 
 r2-views-read: r2-views
 	@status=0; \
@@ -117,10 +117,10 @@ r2-own-checks:
 	exit $$status
 
 # Release 2.0 from the RTL to the GDS and the views of both grades, then sign-off of both configurations on
-# the one build and every own check. Open items of sign-off and the own checks' rows in signoff/pending do
+# the one build and every own check (release 2.1's layout, mk/release21.mk, is the product's). Open items of sign-off and the own checks' rows in signoff/pending do
 # not fail it, anything else does.
 R2_SIGNOFF_ARGS ?=
-signoff: release2
+signoff-r20: release2
 	@status=0; \
 	for grade in $(R2_GRADES); do \
 	  signoff run signoff/ofe_top_$$grade.toml $(R2_SIGNOFF_ARGS) || status=1; \

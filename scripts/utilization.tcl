@@ -32,6 +32,18 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %s: %d cells %.1f um2, macros %.1f um2, core %.1f um2, %.1f%% against %.0f%% +- %.0f" \
   $stage $count $cell_area $macro_area $core_area [expr {100 * $utilization}] [expr {100 * $target_utilization}] \
   [expr {100 * $tolerance}]]
+# the spare-cell fabric, where the layout has one, from its stage's report
+set spare_report $report_dir/spares.rpt
+if {$stage eq "floorplan" && [file exists $build_dir/spares.odb]} {
+  if {![file exists $spare_report]} { fail "utilization: no $spare_report" }
+  set spare_area ""
+  foreach line [split [exec cat $spare_report] \n] {
+    if {[regexp {^area_um2 ([0-9.]+)$} $line -> spare_area]} break
+  }
+  if {$spare_area eq ""} { fail "utilization: no spare area in $spare_report" }
+  puts [format "utilization with the spare cells: %.1f um2 more, %.1f%%" $spare_area \
+    [expr {100 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
+}
 if {abs($utilization - $target_utilization) > $tolerance} {
   fail [format "utilization: %.1f%% at the %s, planned %.0f%%" [expr {100 * $utilization}] $stage [expr {100 * $target_utilization}]]
 }
