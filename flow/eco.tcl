@@ -3,6 +3,7 @@ source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
+source flow/verdict_procs.tcl
 read_db $build_dir/route.odb
 read_corners
 set_dont_use $layout_dont_use
@@ -35,7 +36,11 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
 }
 puts "eco: [dict size $released] hold buffers on paths that miss setup"
 if {[dict size $released]} { remove_buffers {*}[get_cells [dict keys $released]] }
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+if {[info exists verdict_hold_window]} {
+  repair_hold_off_verdict $verdict_hold_window $eco_hold_margin $eco_setup_margin $report_dir/eco_verdict_hold.rpt
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+}
 detailed_placement
 unroute_touched $snapshot
 global_route -end_incremental

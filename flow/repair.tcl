@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/corners.tcl
+source flow/verdict_procs.tcl
 read_db $build_dir/cts.odb
 read_corners
 set_dont_use $layout_dont_use
@@ -18,7 +19,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {[info exists verdict_hold_window]} {
+  repair_hold_off_verdict $verdict_hold_window $hold_margin $setup_margin $report_dir/repair_verdict_hold.rpt
+} else {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+}
 detailed_placement
 check_placement
 

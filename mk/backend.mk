@@ -10,9 +10,9 @@ CHECK_PYTHON ?= python3
 # stages after placement, each a database of its own
 BACKEND_STAGES := cts repair route eco fill
 cts_INPUTS := $(BUILD)/place_detail.odb flow/cts.tcl flow/clock_procs.tcl signoff/skew_schedule.tcl $(BACKEND_COMMON)
-repair_INPUTS := $(BUILD)/cts.odb flow/repair.tcl $(BACKEND_COMMON)
+repair_INPUTS := $(BUILD)/cts.odb flow/repair.tcl flow/verdict_procs.tcl $(BACKEND_COMMON)
 route_INPUTS := $(BUILD)/repair.odb flow/route.tcl $(BACKEND_COMMON)
-eco_INPUTS := $(BUILD)/route.odb flow/eco.tcl flow/eco_procs.tcl $(BACKEND_COMMON)
+eco_INPUTS := $(BUILD)/route.odb flow/eco.tcl flow/eco_procs.tcl flow/verdict_procs.tcl $(BACKEND_COMMON)
 fill_INPUTS := $(BUILD)/eco.odb flow/fill.tcl $(BACKEND_COMMON)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call layout_stage,$(stage))))
 

@@ -13,7 +13,7 @@ limit = float(sys.argv[2]) if len(sys.argv) == 3 else 0.08
 all_cells = standard_cells(check, sys.argv[1])
 cells = [cell for cell in all_cells if not cell[0].startswith("spare_")]
 spares = [cell for cell in all_cells if cell[0].startswith("spare_")]
-hold = [cell for cell in cells if re.fullmatch(r"hold\d+", cell[0])]
+hold = [cell for cell in cells if re.fullmatch(r"hold(_arc)?\d+", cell[0])]
 total = sum(area for _, _, area in cells)
 hold_area = sum(area for _, _, area in hold)
 share = hold_area / total
