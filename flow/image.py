@@ -58,9 +58,9 @@ def kind(master):
 
 
 colours = {"macro": 0xc03020, "flop": 0x2050d0, "gate": 0x20a040, "buffer": 0xe0b000, "logic": 0x909090,
-           "region": 0x000000, "pin": 0xd000d0}
+           "region": 0x000000, "pin": 0xd000d0, "spare": 0x000000}
 if by_unit:
-    colours = {"macro": 0x604040, "logic": 0xd8d8d8, "region": 0x000000, "pin": 0xd000d0}
+    colours = {"macro": 0x604040, "logic": 0xd8d8d8, "region": 0x000000, "pin": 0xd000d0, "spare": 0x000000}
     colours.update({f"unit{index}": colour for index, (part, colour) in enumerate(units)})
 layout = db.Layout()
 layout.dbu = 0.001
@@ -77,6 +77,8 @@ for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) 
     name, master = match.group(1).replace("\\", ""), match.group(2)
     x, y, orient = float(match.group(3)) / dbu_per_micron, float(match.group(4)) / dbu_per_micron, match.group(5)
     group = unit(name, master) if by_unit else kind(master)
+    if name.startswith("spare_") and group is not None:
+        group = "spare"
     if group is None or master not in sizes:
         continue
     width, height = sizes[master]
