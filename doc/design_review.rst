@@ -7,7 +7,9 @@ a second one; F7 and F8 come from sign-off runs of the layout. E1 to E7 come fro
 the session kill of release 1.1, which was read against the interface specification and the release
 layout in the same way. Each fix now stands in the interface specification or the implementation plan,
 except that of E3, which stands in the ECO stage of the flow. G1 to G3 come from the review of the plan
-for release 2.0's fast speed grade, read in the same way, and their fixes stand in that plan. High marks
+for release 2.0's fast speed grade, read in the same way, and their fixes stand in that plan. S1 to S4
+come from the review of the plan for release 2.1's spare-cell fabric, read in the same way, and their
+fixes stand in that plan, the spare-cell check and the integration notes. High marks
 a wrong frame, a hung session or a missed target, medium a fault that costs function or margin in some
 cases, and low an inconvenience with a simple rule.
 
@@ -285,3 +287,50 @@ cases, and low an inconvenience with a simple rule.
        orientation.
      - Floorplan and scan check on the release 2.0 layout, utilization figure in the run record of
        release 2.0
+   * - S1
+     - The FIFOs' storage and write sides run on clk_core (about 275 flip-flops a port at depth 4, against
+       about 100 on clk_tx), yet the egress strip's spare flip-flops were on clk_tx. A cell under the backs
+       of banks 1 and 2, at x 66.3, y 0 um, is 35.6 um from the nearest channel and 60.9 um from the upper
+       region, so a fix to a FIFO's write enable or full decode found no clk_core spare within 20 um. The
+       west edge mixes clk_cfg and clk_core in the same way. The check measured the distance to any group
+       and would have passed the fabric.
+     - High
+     - A group holds two spare flip-flops for each clock whose registers lie within its reach. The rule
+       and the check are per clock, and a register of clock C must lie within its rule of a spare
+       flip-flop on C. A fix that adds a clock-domain crossing is outside the fabric's scope, because a
+       spare flip-flop on a scan chain cannot be the first stage of a synchronizer.
+     - Spare-cell check on route-s1 (distance from each register to a spare flip-flop on its clock), and
+       its bad case
+   * - S2
+     - The ``vd_*`` ports have a minimum input delay of zero, and hold repair put 28 buffers on their trees
+       in release 2.0. A fix in the 12 um zone, such as a new term in one session's next state, makes an
+       arc from a ``vd_*`` trunk through one or two spare gates into a state flip-flop, as short as the
+       arcs that hold repair had to pad. The group offered only SLVT gates and one buffer, so the arc could
+       not meet hold at FF. A new arc into a bank input in the channels has the same need.
+     - High
+     - Each group holds two ``BUFx2_ASAP7_75t_R``, the cell that hold repair uses, at its threshold, tied
+       and counted like the other spares. The integration notes say that a new ``vd_*`` arc is padded with
+       them on its own input.
+     - Spare-cell check, count of each cell type in a group
+   * - S3
+     - A Manhattan radius r covers at most twice the square of r. At 20 um a 32.8 x 42 um channel needs
+       four groups, the strip at least 13 and the upper region about 33 on a staggered grid, which makes at
+       least 53 groups before the 12 um zones and about 75 to 80 with them (about 1,100 cells and 150 to
+       200 flip-flops). The plan had about a hundred spare register bits and at least one group in each
+       channel.
+     - Low
+     - The count is derived from the rules and the region outlines, and the spares are carried into the
+       scan, clock-sink, area and SLVT figures.
+     - The implementation plan's derivation in section Release 2.1, and the spare-cell check's coverage
+       figures by region and clock
+   * - S4
+     - The check as planned wanted each spare input on a tie cell and each spare output open, which a
+       correct fabric does not meet. A spare flip-flop's clock, scan input and scan enable are on their own
+       nets, the last spare of a chain drives ``scan_out``, and hold repair in shift mode may buffer a spare
+       flip-flop's output.
+     - Low
+     - The check works by pin class. Gate inputs and flip-flop data inputs must be on their group's tie
+       cells, the clock pin on its clock's net ahead of the clock gates, the scan pins on the chain and
+       ``scan_en``, and tie outputs on spare inputs only. A flip-flop output may drive only the next scan
+       input or ``scan_out``, through buffers that the flow inserted.
+     - Spare-cell check passing on route-s1 and failing on its bad cases

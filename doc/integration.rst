@@ -74,7 +74,7 @@ Clocks and modes
      - Setup and hold uncertainty
      - Expected from the chip
    * - ``clk_core``
-     - 941.18 ps (1062.5 MHz), and 909.09 ps (1100 MHz) at the fast grade of release 2.0
+     - 941.18 ps (1062.5 MHz), and 909.09 ps (1100 MHz) at the fast grade of releases 2.0 and 2.1
      - 28.2 ps, 8 ps (27.3 ps, 8 ps at the fast grade)
      - Chip PLL. Jitter and duty-cycle error must fit in the uncertainty.
    * - ``clk_tx``
@@ -452,6 +452,172 @@ The chains hold 21,941 scan flip-flops (route-l7). The longest chain, 8.7% above
 1,371.3, sets the shift time: 1,490 ``scan_clk`` cycles a load, 14.9 us at 100 MHz. The chains are
 stitched by placement, so their order follows from the scan inputs in the netlist.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 2.1 is release 2.0's netlist, outline, pins, macros, power grid, scan architecture and skew
+schedule in a new layout, route-s1, that carries spare cells, so that a logic fix found after the base
+masks are made can be built by a change to metal alone. The spares stand in 132 groups: 13 in the egress
+strip, four in each of the four channels between bank pairs and 103 in the upper region. They come to
+2,194 cells and 276.2 um2, and 346 of them are flip-flops, 264 on clk_core, 50 on clk_tx and 32 on clk_cfg
+(place-s1). Each spare is named ``spare_`` with its group's number and its kind, for example
+``spare_042_nand21`` or ``spare_042_ff_clk_core_0``.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs held
+     - Use
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     -
+     - Holds the group's high inputs
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     -
+     - Holds the group's low inputs
+   * - ``NAND2x1_ASAP7_75t_SL``
+     - 2
+     - High
+     - Logic
+   * - ``NOR2x1_ASAP7_75t_SL``
+     - 2
+     - Low
+     - Logic
+   * - ``INVx1_ASAP7_75t_SL``
+     - 2
+     - Low
+     - Logic
+   * - ``AO21x1_ASAP7_75t_SL``
+     - 1
+     - Low
+     - Logic
+   * - ``OA21x2_ASAP7_75t_SL``
+     - 1
+     - High
+     - Logic
+   * - ``XOR2x1_ASAP7_75t_SL``
+     - 1
+     - Low
+     - Logic
+   * - ``BUFx4_ASAP7_75t_SL``
+     - 1
+     - Low
+     - Drive for a long wire or a heavy load
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - Low
+     - Hold delay, the buffer that hold repair uses
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2 for each clock whose registers lie within the group's reach
+     - D low
+     - Register, the scan flip-flop of the design's registers
+
+The logic gates are SLVT, because a metal-only change cannot give a cell another threshold later. The
+hold buffers and flip-flops are the RVT cells that they stand in for. The outputs are left open, and a
+spare flip-flop's QN drives only the next scan input.
+
+The groups were placed and fixed before global placement, so that the logic was placed around them. They
+stand on a staggered grid laid out for each region 1 um inside its rule, 0.108 um clear of the M5 straps'
+via columns, and in the channels 2.16 um beyond the banks' halos on their pin sides. Coverage was sampled
+on a 1 um grid, and no group had to be added for a point that the grid missed.
+
+Distances are Manhattan, from a cell's centre to the nearest edge of a complete group's box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Rule
+   * - Standard cells in the egress strip, the channels and the upper region
+     - 20 um
+   * - Cells of the scoreboard (``u_sb``) and the trigger register (``u_trig``), anywhere in the upper
+       region
+     - 12 um
+
+The scoreboard and the trigger register have the tighter rule because their fixes land on the verdict and
+trigger paths, and it holds over the whole upper region because release 2.0's placement spread both units
+over all of it. The rules also hold for each clock, and a register of clock C lies within its rule of a
+spare flip-flop on C.
+
+A spare flip-flop is clocked from its clock's root net ahead of the clock gates, and the clock-tree stage
+balances it with the domain's registers. Its SE is on ``scan_en``, and it is stitched by location into a
+chain of its clock. With the spares, each of the 14 clk_core chains holds 1,508 or 1,509 flip-flops, the
+clk_cfg chain 435 and the clk_tx chain 730 (place-s1). The equivalence proof of the stitched netlist
+against the RTL, with ``scan_en`` held at 0, passes with the spares in the netlist and no exception written
+for them.
+
+The spare-cell check, ``scripts/spare_check.tcl``, holds the layout to the rules and the group's contents.
+It also fails on a spare that is not fixed, a spare input off its group's tie, a spare clock off its root
+or behind a clock gate, scan pins off the chain or ``scan_en``, and a spare output that drives anything but
+the next scan input or ``scan_out``. ``make r21-spare-check`` runs it on the placed design in CI,
+``make r21-spare-check-final`` on the routed database within ``make signoff``, and
+``make r21-spare-check-bad`` on the broken layouts in ``tests/cases/spare_check_bad``, where it must fail.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+A metal-only change may alter the wiring of M1 to M7 and the vias between those layers, and nothing else.
+No cell is added, removed, moved, flipped, resized or given another threshold, and fill, taps, macros,
+pins and the M8 and M9 straps stay, so the abstract does not change. A change is built in these steps:
+
+1. The spares are taken from the spare-cell map of the grade's views. Gates come from the group nearest
+   the logic that the fix changes, and flip-flops from the nearest group with spares on that logic's clock
+   (column ``clock``). By the rules that group is within 20 um, or 12 um at the scoreboard and the trigger
+   register.
+2. Each input that the fix uses is cut from its tie and routed from the logic, and the output is routed to
+   its loads. Inputs that the fix leaves unused stay tied.
+3. A spare flip-flop stays on its chain. Its D is cut from the low tie and routed from the fix, and its
+   QN, which keeps driving the next scan input, is also routed to the fix's loads. CLK, SI and SE stay as
+   they are, so the flip-flop keeps its balanced clock, and scan still shifts through it and tests it.
+   QN is its only output, so the fix takes the register's value inverted.
+4. Hold is padded where a new arc needs it (below).
+5. The changed layout is signed off again at both grades, 1100 MHz and 1062.5 MHz, as route-s1 was in
+   signoff-s1100 and signoff-s1062.
+
+The ``vd_*`` ports have a minimum input delay of zero, so a short new arc from them needs hold delay at
+FF. It is padded with the group's two hold buffers on the arc's own input, and not on the pin's net, the
+input buffer's trunk or a D pin that the long verdict arcs share, because those nets carry the setup
+margin of the verdict paths. Release 2.1's repair and ECO stages aim to keep every hold buffer off the
+``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack, and pad the short arcs on their own inputs
+instead. On route-s1, 16 hold buffers still sit on such paths, on arcs whose own branch had less setup slack
+to give than a buffer takes, none of them on the worst verdict path (``runs/release21.rst``). Release 2.0's
+worst verdict path carried two hold buffers, 64 ps in all, one on the pin's net ahead of its input buffer
+and one at the shared D pin.
+
+A fix that adds a crossing between clock domains is outside the fabric's scope, because a spare flip-flop
+on a scan chain cannot serve as the first stage of a synchronizer.
+
+The spare-cell check expects an unused fabric, so it fails on the spares that a change uses, whose
+inputs have left their ties and whose outputs are connected.
+
+Spare-cell map
+~~~~~~~~~~~~~~
+
+``make views`` writes the map with the views of each grade, as ``views/ofe_top_spares.csv``, generated by
+``scripts/spare_check.tcl`` from the routed database. After a comment line that names the generator, it
+has one line for each spare cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``
+     - Instance name
+   * - ``cell``
+     - Master cell
+   * - ``x_um``, ``y_um``
+     - Lower-left corner of the cell (um)
+   * - ``region``
+     - ``strip``, ``channel_0`` to ``channel_3`` or ``upper``
+   * - ``clock``
+     - For a flip-flop, the clock whose root reaches its clock pin, and empty for the other cells
+   * - ``chain``
+     - For a flip-flop, the scan chain that holds it
+
 Hand-off views
 --------------
 
@@ -737,6 +903,9 @@ What the figures rest on
    * - Scan chains
      - route-l7
      - The stitched netlist
+   * - Spare cells and release 2.1's scan chains
+     - place-s1
+     - The placed layout with the spare-cell fabric, and its stitched netlist
    * - Timing models against flat timing
      - |views|
      - The routed netlist and SPEF, timed flat in the layout tool under the model writer's conditions, each

@@ -924,3 +924,210 @@ is planned for the grade unless a report shows the need. The planned arrivals ar
 tree and skew schedule at both grades. The clk_core mean is at 325 ps at SS and 195 ps at FF. The divider
 gate's clock pin comes 170 ps and 102 ps before it (155 ps and 93 ps), and the template and session bank
 clock pins 60 ps and 36 ps before it (265 ps and 159 ps).
+
+Release 2.1: spare cells for metal-only changes
+-----------------------------------------------
+
+Release 2.1 is release 2.0 in a new layout that carries a spare-cell fabric, so that a logic fix found after
+the base masks are made can be built in M1 to M7 and their vias alone. The sources, parameters,
+constraints and synthesized netlist are release 2.0's (synth-g1, the same netlist byte for byte), and so
+are the outline, pins, macro placement, power grid, scan architecture and skew schedule. The layout is
+signed off at both grades, as configurations ``ofe_top_r21_g1100`` and ``ofe_top_r21_g1062``, and becomes
+the product layout. A metal-only change may not add, remove, move, flip, resize or re-threshold a cell, so
+everything that a fix needs must stand on the base, including the threshold voltage of its gates and the
+clock of its registers.
+
+The fix that the fabric is sized for
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric serves one fix of up to two register bits and about ten gates, built within 20 um of the logic
+that it changes and on that logic's clock. A fix that adds a clock-domain crossing is out of scope, because
+a spare flip-flop on a scan chain cannot serve as a synchronizer's first stage.
+
+The group
+~~~~~~~~~
+
+The fabric is made of groups. Every spare is named ``spare_NNN_KIND`` (group number and kind), and every
+spare is placed fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs held by
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1 (RVT)
+     - 1 each
+     -
+   * - ``nand2``
+     - NAND2x1 (SLVT)
+     - 2
+     - tie-high
+   * - ``nor2``
+     - NOR2x1 (SLVT)
+     - 2
+     - tie-low
+   * - ``inv``
+     - INVx1 (SLVT)
+     - 2
+     - tie-low
+   * - ``ao21``
+     - AO21x1 (SLVT)
+     - 1
+     - tie-low
+   * - ``oa21``
+     - OA21x2 (SLVT)
+     - 1
+     - tie-high
+   * - ``xor2``
+     - XOR2x1 (SLVT)
+     - 1
+     - tie-low
+   * - ``buf``
+     - BUFx4 (SLVT)
+     - 1
+     - tie-low
+   * - ``hold``
+     - BUFx2 (RVT)
+     - 2
+     - tie-low
+   * - ``ff_CLOCK``
+     - SDFHx1 (RVT)
+     - 2 for each clock in reach
+     - data input tie-low
+
+The logic gates are SLVT, because a fix can no longer change a threshold and most fixes land on
+timing-critical logic. The two hold buffers are the cell that hold repair uses, at its threshold (review
+finding S2). A new arc from a ``vd_*`` trunk or into a bank pin is as short as the arcs that hold repair
+padded in release 2.0, and the SLVT gates cannot stand in for them. The flip-flops are the scan flip-flop
+and threshold of the design's registers. A group carries two of them for each clock whose registers lie
+within its reach (finding S1). Spare outputs are open, and a flip-flop's output drives only the next scan
+input.
+
+A group without flip-flops takes 4.21 um of row (1.14 um2), and each flip-flop 1.35 um (0.36 um2). Its
+cells are packed into the free stretches of the rows nearest its grid point, widest first, and none of them
+covers an M5 strap with 0.108 um on each side, where the via stacks from the rails to the grid stand.
+
+Spacing
+~~~~~~~
+
+Distances are Manhattan, from a cell's centre to the nearest edge of a complete group's box, and for a
+register from its centre to the nearest spare flip-flop on its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Outline (from the database)
+     - Rule
+     - Clocks of its groups
+   * - Egress strip
+     - core bottom to 2.16 um below the band, 265.14 x 17.28 um
+     - every cell within 20 um
+     - clk_core and clk_tx
+   * - Channels
+     - between the halos of a bank pair, 28.52 x 46.32 um each
+     - every cell within 20 um
+     - clk_core, and clk_tx within 20 um of the strip
+   * - Upper region
+     - 2.16 um above the band to the core top, 265.14 x 68.97 um, less the session banks and their halos
+     - every cell within 20 um, and every cell of the scoreboard and the trigger register within 12 um
+     - clk_core, and clk_cfg and clk_tx within 20 um of the AXI4-Lite slave and the clock entry
+
+The rule is per clock: every register of a clock lies within its region's distance of a spare flip-flop
+on that clock. The strip's FIFOs have their storage and write sides on clk_core and their read sides and
+output stages on clk_tx, so each strip group carries both. The clocks of a group are found by query: those
+of the registers of each placement guide within 20 um of its grid point, and in the upper region those of
+the registers that no guide holds (all on clk_core). The 12 um zone is the whole upper region, because in
+release 2.0's placement (place-g2) cells of the scoreboard and the trigger register lie from x 12 to 246 um
+and from y 66 to 134 um, and the placer is free to put them anywhere there.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+A Manhattan disc of radius r covers at most 2r squared, and the staggered lattice (rows r apart, points 2r
+apart in a row, each row shifted by r) covers the plane with exactly that. In a strip narrower than r a
+single row of rectangles does better: with half height h, points 2(r - h) apart. The fabric stage lays out
+each region with whichever of the two needs fewer groups, at r 1 um inside the rule, pulls each point into
+the region (which keeps every point of the region as close as before) and out of a macro's halo, and keeps
+channel groups 2.16 um beyond the banks' halos on their pin sides. It then samples every region on a 1 um
+grid and adds a group wherever a point lies beyond the rule, until none does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Radius (um)
+     - Lower bound (area / 2r squared)
+     - Groups
+   * - Egress strip
+     - 4,582
+     - 19
+     - 6.3, but a strip of 17.28 um needs points 2 x (19 - 8.64) = 20.7 um apart
+     - 13
+   * - Channels
+     - 4 x 1,321
+     - 19
+     - 1.8 each
+     - 4 x 4
+   * - Upper region
+     - 18,287 less 2 x 410 of session banks and halos
+     - 11
+     - 72.2
+     - 103
+   * - All
+     -
+     -
+     -
+     - 132
+
+The sampled coverage needed no added group (place-s1). The fabric holds 132 groups, 2,194 cells and 346
+flip-flops (264 on clk_core, 50 on clk_tx, 32 on clk_cfg) in 276.2 um2. That is about 1.5 times the fabric
+that a 20 um rule alone would need (about 53 groups before the 12 um zone, finding S3), because the 12 um
+rule covers the whole upper region.
+
+Cost
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without the spares
+     - With the spares
+   * - Cells and macros over the core at the floorplan (specification 54%)
+     - 54.3%
+     - 55.1%
+   * - clk_core chains (14)
+     - 1,489 to 1,490 flip-flops
+     - 1,508 to 1,509
+   * - clk_tx chain, clk_cfg chain
+     - 680, 403
+     - 730, 435
+   * - Clock sinks (clk_core, clk_tx, clk_cfg)
+     - release 2.0's
+     - 264, 50 and 32 more
+   * - SLVT share of cells (route-s1, specification 25% at most)
+     - 7.19%
+     - 8.31%
+   * - Hold buffers, share of standard-cell area (route-s1, 8% at most)
+     - 1.87%
+     - 1.84%
+
+The fourteen clk_core chains stay within one flip-flop of each other. Every figure of release 2.1 counts the
+spares apart where it is judged: hold-buffer area, SLVT share, utilization, power and leakage.
+
+Hold on the verdict paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's hold repair put 28 buffers on nets of the ``vd_*`` input trees, and its worst verdict path
+carried two of them (64 ps), one on the pin's net ahead of its input buffer and one at a D pin that the
+long arcs share. The ``vd_*`` ports have no minimum input delay, so the short arcs of the verdict cone need
+hold delay, but on their own gate inputs. Release 2.1's repair and ECO stages take every hold buffer off
+the ``vd_*`` paths whose setup slack lies within 30 ps of the worst ``vd_*`` setup slack, and then repair
+hold while keeping every path's setup slack at the top of that window. No buffer can then go onto such a
+path or bring another path into the window, while a buffer can still drive a short arc's own gate input
+from the trunk.

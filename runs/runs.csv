@@ -70,3 +70,8 @@ signoff-g1062,5d93680+eco,sign-off of route-g3 at 1062.5 MHz,32.1,,,0.0,9.4,0,0,
 signoff-rel20-g1100,5d93680+eco,release sign-off of route-g3 at 1100 MHz,23.6,,,0.0,9.4,0,0,,"signoff run --release on the build of signoff-g1100: SIGNOFF PASS, 29 passed, record equal; nothing open"
 signoff-rel20-g1062,5d93680+eco,release sign-off of route-g3 at 1062.5 MHz,32.1,,,0.0,9.4,0,0,,"signoff run --release on the same build: SIGNOFF PASS, 29 passed, record equal; nothing open"
 views-retry,5d93680+eco,shift-mode timing models written again one corner a session,,,,,,,,,"release 2.0 at both grades, release 1.0 and 1.1: the same arcs above the bound to 0.01 ps (10, 10, 4, 5); eg_tready[6] hold traced to g_port[6].u_tx._0341_ (AO32x1, B1 and B2 on one net): model and flat agree with B1 and B2 floated (189.77 ps) or scan_en case lifted (190.88 ps)"
+place-s1,5d93680+eco,detailed placement,-27.6,350.4,678.4,-402.4,29.8,,check_placement clean,54.3,"release 2.1: 132 spare groups (2,194 cells, 346 flip-flops, 276.2 um2) fixed before global placement; 55.1% with the spares; worst a checksum sum register; Gray pointer bound -36.5 ps; spare-cell and floorplan checks pass"
+route-t1,5d93680+eco,routed and ECO (flow only),15.0,,,0.0,-0.9,,0 (router),54.3,"fabric before its ties were kept from repair (2,326 extra tie cells); verdict nets dont-touch during hold repair: buffers came back each round, flow hold -1.1 ps at SS and -0.9 ps at FF"
+try-s1,5d93680+eco,sign-off slack and electrical of a routed trial,21.0,,,0.0,-1.0,0,0 (router),54.3,"hold buffers off vd_* paths within 30 ps, hold repair at the window's top: vd_mask[28] into u_sb.verdict_q[28] -1.0 ps at FF"
+try-s2,5d93680+eco,sign-off slack and electrical of a routed trial,25.2,,,0.0,-0.2,0,0 (router),54.3,"short arcs padded on their own inputs: vd_mask[16] into u_sb.state_q[50] -0.2 ps at FF in shift mode"
+route-s1,5d93680+eco,GDS,25.7,,,0.0,3.0,0,0 (router),54.3,"try-s2's closure and 8 hold buffers where no other place was found; sign-off slack +26.2/+3.4 ps (try-s3); 16 hold buffers on vd_* paths within 30 ps of the worst; hold buffers 1.87%, SLVT 7.19% (8.31% with spares)"
