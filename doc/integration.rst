@@ -346,6 +346,65 @@ clk_tx means are 330.9 ps and 312.3 ps at SS.
 
 .. |views2| replace:: views of route-g3, ``make views`` in the closing run of release 2.0
 
+Port budgets of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's ports are read in the same way from the netlist, parasitics and hand-off constraints of layout
+route-s1 (|views21|). Every group's worst slack against the 325 ps reference is 0 ps or more at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, 1100 MHz
+     - Setup at SS, 1062.5 MHz
+     - Hold at FF, both grades
+   * - ``trig_*`` in
+     - 202.1 ps
+     - 218.8 ps
+     - 31.9 ps
+   * - ``vd_*`` in
+     - 58.4 ps
+     - 68.7 ps
+     - 18.8 ps
+   * - ``st_*`` out
+     - 88.2 ps
+     - 98.5 ps
+     - 34.8 ps
+   * - ``eg_*`` in
+     - 501.5 ps
+     - 501.5 ps
+     - 35.6 ps
+   * - ``eg_*`` out
+     - 609.4 ps
+     - 609.4 ps
+     - 53.4 ps
+   * - ``axil_*`` in
+     - 382.7 ps
+     - 412.9 ps
+     - 45.1 ps
+   * - ``axil_*`` out
+     - 485.1 ps
+     - 515.3 ps
+     - 77.9 ps
+   * - ``cfg_phase`` out
+     - 179.5 ps
+     - 194.6 ps
+     - 53.7 ps
+   * - ``scan_*`` in operation
+     - 157.2 ps
+     - 172.3 ps
+     - 41.8 ps
+   * - ``scan_*`` out in operation
+     - 87.3 ps
+     - 102.4 ps
+     - 61.8 ps
+
+The clk_core mean of release 2.1 is 329.6 ps at SS by the layout's own extraction (checks-s1), 4.6 ps after
+the reference, and sign-off measured 329.5 ps. The clk_cfg and clk_tx means are 330.4 ps and 313.5 ps at SS.
+
+.. |views21| replace:: views of route-s1, ``make views`` in the closing run of release 2.1
+
 Verdict and status
 ------------------
 

@@ -123,3 +123,23 @@ found, and 8 pads that later buffers and the routing brought into the window). T
 51.1 ps of setup slack at the flow's timing, against 25.7 ps for the worst, and none is on the worst verdict
 path. This misses the plan's rule, which allows none. Release 2.0's route-g3 had 28 hold buffers on the
 verdict inputs' trees, two of them (64 ps) on its worst verdict path.
+
+Verdict endpoints against release 2.0
+-------------------------------------
+
+Each row groups the endpoints whose worst setup path at SS, or whose worst hold path at FF, starts at a
+verdict input, by that input's bus and the capturing register's bus, with the group's worst slack and its
+count of endpoints. The tables come from sign-off's timing tables of the functional mode in the closing runs
+of release 2.0 (signoff-g1100 and signoff-g1062, route-g3) and of release 2.1 (signoff-s1100 and
+signoff-s1062, route-s1).
+
+At 1100 MHz:
+
+.. include:: verdict_groups_g1100.rst
+
+At 1062.5 MHz:
+
+.. include:: verdict_groups_g1062.rst
+
+The verdict paths gained 2.6 ps of setup at 1100 MHz (+26.2 against +23.6 ps), and the hold buffers that
+came off them took hold at FF from +12.0 ps at the least to +3.8 ps, which sign-off passes.

@@ -459,3 +459,33 @@ signoff-rel20-g1062 followed, once signoff-rel20-g1100 had ended, for 45 minutes
 The hand-off views of the closing run were written before the views carried the measured skew schedule.
 ``make views`` at commit cfcf218 in the same checkout then wrote only the schedule into each grade's views,
 in 31 seconds, every other view and stage being up to date, and the table equals ``doc/skew_schedule.rst``.
+
+signoff-s1100 and signoff-s1062, the closing run of release 2.1
+---------------------------------------------------------------
+
+``make signoff R21_SIGNOFF_ARGS=--record`` in a clean checkout of commit 42edf48, with an empty build folder,
+built release 2.1 from the RTL to the GDS, wrote the views and spare-cell maps of both grades, ran the
+sign-off command on ``ofe_top_r21_g1100`` and then on ``ofe_top_r21_g1062``, and then every own check on the
+build. The synthesized netlist was release 2.0's, and the final DEF was byte for byte that of route-s1 in the
+working tree. CI (``.ci/run`` with an empty HOME on a clean clone of commit fa1c81d, beside the closing run)
+passed its 14 steps in 24.7 minutes.
+
+signoff-s1100 read route-s1 at 1100 MHz in both modes at every corner and ended, in 48 minutes beside CI::
+
+    PASS  bench        17 of 17 items passed, 224 s
+    PASS  equiv        6 of 6 items passed, 338 s
+    PASS  slack        39 of 39 items passed, 1204 s
+    PASS  gatesim      24 of 24 items passed, 1477 s
+    PASS  mutants      2 of 2 items passed, 1598 s
+    PASS  ir           2 of 2 items passed, 1667 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top_r21_g1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check had nothing to compare, because the copy of the locked files was put beside the checkout only
+after this run had started; signoff-s1062 and the release runs compared it. Setup at SS is +26.2 ps
+(``vd_valid`` into ``u_sb.state_q[86]``) in the functional mode and +3.73 ns in shift; hold is +18.6 ps at
+SS and +3.8 ps at FF in the functional mode and +3.4 ps at FF in shift (``vd_mask[16]`` into
+``u_sb.state_q[48]``). Power is 88.39 mW at TT on the workload run, and the static drop is 1.44% on VDD and
+1.22% on VSS against 3%. Coverage is 98.1% of lines and 96.4% of branches, and the mutants 30 of 30 and 18 of
+20 in control logic. Equivalence passed with the spare cells in the netlist and no exception written for them.
+The trigger latency is 4 clk_core cycles and the frame time 16 clk_tx cycles.
