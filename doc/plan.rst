@@ -1117,8 +1117,9 @@ Cost
      - 1.87%
      - 1.84%
 
-The fourteen clk_core chains stay within one flip-flop of each other. Every figure of release 2.1 counts the
-spares apart where it is judged: hold-buffer area, SLVT share, utilization, power and leakage.
+The fourteen clk_core chains stay within one flip-flop of each other. The own checks count the spares apart
+in hold-buffer area, SLVT share and utilization, and give each figure with them as well. Sign-off's power and
+leakage include the spares, whose flip-flops load the clock trees, and are not split.
 
 Hold on the verdict paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,52 @@
 Umpqua-OFE releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 of ``ofe_top`` is release 2.0's netlist in a new layout that carries a spare-cell fabric for
+metal-only changes: 132 fixed groups of spare gates, hold buffers, ties and scan flip-flops on every clock in
+reach (2,194 cells, 276.2 um2). It is signed off at 1100 MHz (``ofe_top_r21_g1100``, with the fast grade's
+limits) and at 1062.5 MHz (``ofe_top_r21_g1062``, with the specification's limits) on the same netlists, DEF
+and GDS, and it replaces release 2.0 as the product layout. Its sources, parameters, constraints and
+synthesized netlist are release 2.0's (the netlist byte for byte), and so are the outline, pins, macros,
+power grid, scan architecture and skew schedule. Its layout is route-s1. The implementation plan's section
+Release 2.1 derives the fabric, and ``runs/release21.rst`` records the runs.
+
+The closing run, ``make signoff`` with ``--record`` from a clean checkout of commit 42edf48 with an empty
+build folder, rebuilt route-s1 byte for byte in 10 minutes and ended SIGNOFF PASS for ``ofe_top_r21_g1100``
+(signoff-s1100, 27 checks passed, the lock not yet beside the checkout) and for ``ofe_top_r21_g1062``
+(signoff-s1062, 28 checks passed), each writing its figures to ``runs/signoff.csv``. Every project check on
+the build passed but the comparisons of the timing models, which ``signoff/pending`` lists as tool rows.
+The release runs, ``signoff run`` with ``--release`` on each configuration and the same build,
+ended SIGNOFF PASS with 29 checks passed, their record checks equal to the closing run's figures and nothing
+open (signoff-rel21-g1100 and signoff-rel21-g1062). The runs are recorded in ``runs/signoff.rst`` and ``runs/release21.rst``.
+
+Closed in release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The fabric's plan: the fix it is sized for, the group, the spacing by region and by clock, the count
+  derived from the region outlines, its cost in utilization (54.3% without the spares, 55.1% with them),
+  SLVT share, chain lengths and clock sinks; review findings S1 to S4.
+- A floorplan-stage script lays out the groups by query on a staggered grid, clear of the M5 via columns and
+  the banks' pin sides, with sampled coverage; the spares are fixed, tied, clocked ahead of every clock gate
+  and on their clock's chains, and the 14 clk_core chains hold 1,508 or 1,509 flip-flops.
+- The spare-cell check by pin class, per-clock distance and cell-type count passes on the placed and the
+  routed database and fails on its two broken inputs.
+- Equivalence passes with the spares in the netlist and no exception written for them.
+- The hand-off views carry a spare-cell map for each grade, and the integration notes say how a metal-only
+  change uses the fabric.
+
+Open in release 2.1
+~~~~~~~~~~~~~~~~~~~
+
+- 16 hold buffers on ``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack, against none in the
+  plan (runs/release21.rst).
+- One shift-mode arc of the timing models, 10.81 ps pessimistic at both grades, from the layout tool's model
+  writer.
+- Power and leakage include the spares and are not split.
+- Mutants 95 and 106, typical-only SRAM views and the testbench's known limits, as in release 2.0.
+
 Release 2.0
 -----------
 
@@ -58,6 +104,106 @@ Open in release 2.0
   scratch folders. No broken case of the FIFO test is kept in ``tests/cases``.
 - The open items of release 1.1 below still hold, but for the comparison of its timing models, which
   ``make signoff`` no longer runs (``make signoff-r11`` does).
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures come from the closing run of release 2.0, whose sign-off runs signoff-g1100 and
+signoff-g1062 read the one build of layout route-g3; the other figures come from the project's own checks
+in the same run (checks-g3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1100 MHz
+     - 1062.5 MHz
+   * - Setup at SS, every mode
+     - 0 ps or more
+     - +23.6 ps (func, ``vd_mask[12]`` into the scoreboard state), +3.78 ns (shift) (signoff-g1100)
+     - +32.1 ps (func, a Gray pointer bound; +33.8 ps on the same verdict endpoint), +3.78 ns (shift) (signoff-g1062)
+   * - Hold at SS and FF, both modes
+     - 0 ps or more
+     - +26.5 ps at SS, +9.4 ps at FF (signoff-g1100)
+     - +26.5 ps at SS, +9.4 ps at FF (signoff-g1062)
+   * - Verdict path (review finding G1)
+     - gains 5.6 ps or more from its own cells and wires
+     - +23.6 ps where release 1.0's cells and wires would leave about -5.6 ps, a gain of about 29 ps, with no scheduled offset (signoff-g1100)
+     - the same layout
+   * - Port slack against the 325 ps reference, every port group
+     - 0 ps or more
+     - +49.6 ps at worst (``vd_*`` setup at SS), hold +27.6 ps at FF (views of route-g3)
+     - +59.9 ps at worst (``vd_*`` setup at SS), hold +27.6 ps at FF (views of route-g3)
+   * - DRC and LVS
+     - no marker beyond a stock block's
+     - 0 DRC markers outside the stock rules, LVS clean
+     - the same GDS
+   * - Outline
+     - 2:1, long edges north and south
+     - Core 265.14 x 132.57 um, die 269.46 x 136.89 um (36,886 um2 against the goal of 36,887)
+     - the same
+   * - Starting utilization
+     - 54%
+     - 54.3% at the floorplan (ECO 1's cells and synthesis for 909 ps, review finding G3)
+     - the same
+   * - Signal routing
+     - M1 to M7
+     - M2 to M7, no router violation
+     - the same
+   * - Static IR drop per rail
+     - 3% at most
+     - 1.33% on VDD and 1.23% on VSS at 88.90 mW (TT, workload run) (signoff-g1100)
+     - 1.28% on VDD and 1.18% on VSS at 85.99 mW (TT, workload run) (signoff-g1062)
+   * - SLVT share of cells
+     - 25% at most
+     - 7.81%
+     - the same
+   * - Insertion delay outside scheduled offsets, SS
+     - 300 to 350 ps, clk_core aimed at 325 ps
+     - clk_core mean 326.6 ps, clk_tx 312.3 ps
+     - the same
+   * - Insertion delay of clk_cfg
+     - 420 ps at most
+     - 330.9 ps at SS
+     - the same
+   * - Skew per domain outside scheduled offsets
+     - 80 ps at most
+     - clk_core 60.1 ps, clk_cfg 3.3 ps, clk_tx 16.7 ps at SS
+     - the same
+   * - Skew schedule at every corner
+     - within 25 ps of plan
+     - divider gate -176.8 ps (plan -170) at SS and -118.1 ps (plan -102) at FF; bank clocks -71.1 to
+       -40.9 ps (plan -60) at SS and -44.1 to -27.8 ps (plan -36) at FF (``doc/skew_schedule.rst``)
+     - the same
+   * - Hold buffers
+     - under 8% of standard-cell area
+     - 2.11% (4,167 buffers, 336.0 um2)
+     - the same
+   * - Trigger capture to first FIFO write
+     - 5 clk_core cycles at most
+     - 4 (3.64 ns)
+     - 4 (3.76 ns)
+   * - Frame time at line rate
+     - 16 clk_tx cycles
+     - 16 in the workload run and at every FIFO depth from 4 to 8 in the FIFO test
+     - 16, the same
+   * - A verdict acts in its capture cycle
+     - same edge
+     - proved for the scoreboard (``make eco-formal``)
+     - the same RTL
+   * - Testbench, coverage and mutants
+     - every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants
+     - every run passes on the RTL and on both netlists (17 of 17 and 24 of 24 items); 98.1% of lines, 96.4% of branches; 30 of 30 and 18 of 20 (signoff-g1100)
+     - every run passes on the RTL and on both netlists (17 of 17 and 24 of 24 items); 98.1% of lines, 96.4% of branches; 30 of 30 and 18 of 20 (signoff-g1062)
+   * - Cells
+     - 100,000 at most after synthesis
+     - 86,325 (sign-off's count of synth-g1)
+     - the same netlist
+   * - Scan chains
+     - 16, one clock each, the 14 clk_core chains within 10% of each other
+     - 403, 680 and 1,489 to 1,490 flops, each shifting through the routed netlist
+     - the same
 
 Release 1.1
 -----------

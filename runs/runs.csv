@@ -75,3 +75,8 @@ route-t1,5d93680+eco,routed and ECO (flow only),15.0,,,0.0,-0.9,,0 (router),54.3
 try-s1,5d93680+eco,sign-off slack and electrical of a routed trial,21.0,,,0.0,-1.0,0,0 (router),54.3,"hold buffers off vd_* paths within 30 ps, hold repair at the window's top: vd_mask[28] into u_sb.verdict_q[28] -1.0 ps at FF"
 try-s2,5d93680+eco,sign-off slack and electrical of a routed trial,25.2,,,0.0,-0.2,0,0 (router),54.3,"short arcs padded on their own inputs: vd_mask[16] into u_sb.state_q[50] -0.2 ps at FF in shift mode"
 route-s1,5d93680+eco,GDS,25.7,,,0.0,3.0,0,0 (router),54.3,"try-s2's closure and 8 hold buffers where no other place was found; sign-off slack +26.2/+3.4 ps (try-s3); 16 hold buffers on vd_* paths within 30 ps of the worst; hold buffers 1.87%, SLVT 7.19% (8.31% with spares)"
+checks-s1,5d93680+eco,own checks on route-s1,,,,,,,,54.3,"closing run: clk_core mean 329.6 ps, skew 70.3 ps at SS; hold buffers 1.87%, SLVT 7.19% (8.31% with spares), 55.1% with spares; spare-cell check passes on the routed database; views 11 of 11 at each grade; model comparison one shift arc (eg_tready[1], 10.81 ps)"
+signoff-s1100,5d93680+eco,GDS and sign-off of route-s1 at 1100 MHz,26.2,,,0.0,3.4,0,0,54.3,"closing run: make signoff from a clean checkout of 42edf48 with --record; route-s1 rebuilt byte for byte; SIGNOFF PASS, 27 passed (lock not yet beside the checkout); 88.39 mW, static drop 1.44%"
+signoff-s1062,5d93680+eco,sign-off of route-s1 at 1062.5 MHz,36.5,,,0.0,3.4,0,0,,"same run and build with the specification's limits: SIGNOFF PASS, 28 passed; 85.51 mW, static drop 1.39%"
+signoff-rel21-g1100,5d93680+eco,release sign-off of route-s1 at 1100 MHz,26.2,,,0.0,3.4,0,0,,"signoff run --release on the build of signoff-s1100: SIGNOFF PASS, 29 passed, record equal; nothing open"
+signoff-rel21-g1062,5d93680+eco,release sign-off of route-s1 at 1062.5 MHz,36.5,,,0.0,3.4,0,0,,"signoff run --release on the same build: SIGNOFF PASS, 29 passed, record equal; nothing open"

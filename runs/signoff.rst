@@ -464,7 +464,7 @@ signoff-s1100 and signoff-s1062, the closing run of release 2.1
 ---------------------------------------------------------------
 
 ``make signoff R21_SIGNOFF_ARGS=--record`` in a clean checkout of commit 42edf48, with an empty build folder,
-built release 2.1 from the RTL to the GDS, wrote the views and spare-cell maps of both grades, ran the
+built release 2.1 from the RTL to the GDS in 10 minutes (synthesis at 00:17, GDS at 00:27), wrote the views and spare-cell maps of both grades, ran the
 sign-off command on ``ofe_top_r21_g1100`` and then on ``ofe_top_r21_g1062``, and then every own check on the
 build. The synthesized netlist was release 2.0's, and the final DEF was byte for byte that of route-s1 in the
 working tree. CI (``.ci/run`` with an empty HOME on a clean clone of commit fa1c81d, beside the closing run)
@@ -489,3 +489,56 @@ SS and +3.8 ps at FF in the functional mode and +3.4 ps at FF in shift (``vd_mas
 1.22% on VSS against 3%. Coverage is 98.1% of lines and 96.4% of branches, and the mutants 30 of 30 and 18 of
 20 in control logic. Equivalence passed with the spare cells in the netlist and no exception written for them.
 The trigger latency is 4 clk_core cycles and the frame time 16 clk_tx cycles.
+
+signoff-s1062 then read the same build at 1062.5 MHz with the specification's limits, in 42 minutes, and
+ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 895 s
+    PASS  rtl          7 of 7 items passed, 1273 s
+    PASS  mutants      2 of 2 items passed, 1298 s
+    PASS  ir           2 of 2 items passed, 1445 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top_r21_g1062: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +36.5 ps on the same verdict path, and +3.73 ns in shift. Hold is the same as at 1100 MHz.
+Power is 85.51 mW at TT, and the static drop 1.39% on VDD and 1.18% on VSS. Coverage and mutants are as in
+signoff-s1100. The figures in ``runs/signoff.csv`` for both configurations are these runs'.
+
+The own checks on the build (checks-s1) then passed: the clock-tree check in both modes at SS and FF
+(clk_core at a mean of 329.6 ps with 70.3 ps of skew at SS, the divider gate at -182.1 ps and the bank clocks
+at -69.6 to -54.7 ps against -170 and -60 ps planned), hold buffers 1.87%, SLVT 7.19% (the spares apart),
+utilization 54.3% (55.1% with the spares), each check's broken case, the floorplan and scan check with its
+two broken layouts, the spare-cell check on the routed database with its two broken inputs, all 16 chains
+shifting through the routed netlist, 11 of 11 reads of each grade's views, the four-state simulation (0 of
+1,187 samples unknown), every proof and cover with each broken copy failing, and the FIFO test at 909.091 and
+941.176 ps. The comparison of each grade's timing models failed on the one shift arc that ``signoff/pending``
+lists, which the target counted open. ``make signoff`` ended without error after 163 minutes.
+
+signoff-rel21-g1100 and signoff-rel21-g1062, the release runs of release 2.1
+----------------------------------------------------------------------------
+
+``signoff run`` with ``--release`` on each configuration, in the checkout and on the build of the closing
+run, once both had written their figures, one after the other and each in a folder of its own.
+signoff-rel21-g1100 ran beside the closing run's own checks, for 44 minutes, and ended with its record check
+equal to signoff-s1100's figures and nothing open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 872 s
+    PASS  gatesim      24 of 24 items passed, 1053 s
+    PASS  mutants      2 of 2 items passed, 1304 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ofe_top_r21_g1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+signoff-rel21-g1062 followed, once signoff-rel21-g1100 had ended, for 53 minutes beside CI's check of a
+clean clone of commit c31a44f (14 of 14 steps in 24.8 minutes), and ended with its record check equal to signoff-s1062's figures and
+nothing open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 1198 s
+    PASS  gatesim      24 of 24 items passed, 1465 s
+    PASS  mutants      2 of 2 items passed, 1524 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ofe_top_r21_g1062: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
