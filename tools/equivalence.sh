@@ -2,7 +2,8 @@
 # usage: tools/equivalence.sh BUILD_DIR TOP RTL_FILES..
 # Proves the stitched netlist equal to the RTL with the scan enable held low and the scan outputs left out. The
 # checker refuses paths through links and inputs in its working folder, so it runs in the real folder with its
-# inputs one level below.
+# inputs one level below. NETLIST, REFERENCE and HINTS replace the stitched netlist, the reference made from
+# the RTL (by a synthesized netlist of it) and the stage hints.
 set -euo pipefail
 build=$1
 top=$2
@@ -21,10 +22,15 @@ TCL
 lib_words=()
 for library in $libraries; do lib_words+=(--lib "$library"); done
 
-gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out \
-  --findings "$work/in/ref.found" -o "$work/in/ref.v" "${rtl[@]}"
-python3 tools/strip_outputs.py "$build/stitched.v" scan_out > "$work/in/net.v"
-cp -r "$build/stages" "$work/in/stages"
+if [ -n "${REFERENCE:-}" ]; then
+  python3 tools/strip_outputs.py "$REFERENCE" scan_out > "$work/in/ref.v"
+  echo "/* no boxes: the reference is a synthesized netlist */" > "$work/in/ref.v.boxes"
+else
+  gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out \
+    --findings "$work/in/ref.found" -o "$work/in/ref.v" "${rtl[@]}"
+fi
+python3 tools/strip_outputs.py "${NETLIST:-$build/stitched.v}" scan_out > "$work/in/net.v"
+cp -r "${HINTS:-$build/stages}" "$work/in/stages"
 
 quoted=$(for library in $libraries; do printf "'%s', " "$library"; done)
 cat > "$work/job.yaml" <<YAML

@@ -6,7 +6,7 @@ netlist, ports = sys.argv[1], sys.argv[2:]
 text = open(netlist).read()
 head, body = text.split(");", 1)
 for port in ports:
-    head, count = re.subn(r",\s*\b%s\b(?=[,\s])" % re.escape(port), "", head)
+    head, count = re.subn(r",\s*\b%s\b(?=[,\s]|$)" % re.escape(port), "", head)
     if not count:
         head, count = re.subn(r"\b%s\b\s*,\s*" % re.escape(port), "", head)
     body, declared = re.subn(r"^(\s*)output(\s+(\[[^]]*\]\s*)?%s\s*;)" % re.escape(port), r"\1wire\2", body,
