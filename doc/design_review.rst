@@ -9,9 +9,10 @@ layout in the same way. Each fix now stands in the interface specification or th
 except that of E3, which stands in the ECO stage of the flow. G1 to G3 come from the review of the plan
 for release 2.0's fast speed grade, read in the same way, and their fixes stand in that plan. S1 to S4
 come from the review of the plan for release 2.1's spare-cell fabric, read in the same way, and their
-fixes stand in that plan, the spare-cell check and the integration notes. High marks
-a wrong frame, a hung session or a missed target, medium a fault that costs function or margin in some
-cases, and low an inconvenience with a simple rule.
+fixes stand in that plan, the spare-cell check and the integration notes. N1 to N6 come from the review of
+the plan for ECO 2, release 2.2, read in the same way, and are given in section Release 2.2 (ECO 2). High
+marks a wrong frame, a hung session or a missed target, medium a fault that costs function or margin in
+some cases, and low an inconvenience with a simple rule.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +335,83 @@ cases, and low an inconvenience with a simple rule.
        ``scan_en``, and tie outputs on spare inputs only. A flip-flop output may drive only the next scan
        input or ``scan_out``, through buffers that the flow inserted.
      - Spare-cell check passing on route-s1 and failing on its bad cases
+
+Release 2.2 (ECO 2)
+-------------------
+
+ECO 2 changes release 2.1's layout in metal alone so that an AXI4-Lite write with all four byte strobes low
+is answered OKAY and has no other effect. The fixes of N1 to N6 stand in the interface specification, the
+implementation plan, the ECO's netlist mapping and the ECO stage of the flow. The review found no fault in
+the pairs of the address map that null writes reach, in a fix that needs no register, in setup from the
+strobe pins with their input delay of 50% of the clk_cfg period, in hold padding on the strobe's own
+branch, in acceptance around the resets, or in the supply of spare cells near the slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The access sequencer decides in one branch both to raise the clk_core request and to wait for its
+       answer. With the strobe term on the request flag alone, a null write of ``SEQ[3]``, which the
+       converter sends ahead of a host write of ``IPID[3]``, waits for a clk_core answer that never comes,
+       and ``axil_bvalid`` never rises. With the term on the held access alone, the sequencer replays the
+       access held before it, a ``SESSION_KILL`` or a read answered on ``axil_r*``.
+     - High
+     - The strobe term goes into the sequencer's choice of the clk_core wait, and a null write goes to
+       its response as a write of ``SESSION_ENABLE`` does. The next-state bits of the state register are
+       part of the netlist patch.
+     - Patched testbench: a null write to every clk_core target, each answered within the write task's
+       limit
+   * - N2
+     - The plan's mapping named nets, for use on the placed and the routed database alike. The routed
+       database carries 3,593 hold buffers and the repair buffers that the placed one lacks, and hold
+       repair padded the ``axil_*`` cones, whose minimum input delay is zero. A net that a spare must drive
+       in one database is then missing in the other or has other pins, so CI would fail a correct mapping
+       or test another patch than the one that is routed.
+     - High
+     - The mapping names instance pins of synthesized cells (a driver's output, a load pin taken over),
+       and the script resolves them on each database. CI tests the mapping on the placed database, and
+       sign-off's equivalence of the routed netlist is the proof of record.
+     - Mapping applied in CI with its equivalence check, sign-off's equivalence at both grades
+   * - N3
+     - The frozen start was release 2.1's layout rebuilt by the flow, not the released one. A flow that
+       repeats today does not show that the rebuild equals the layout whose base masks were made, and a
+       later change to a shared script or tool would move a cell under the new metal and pass both the
+       rebuild and the frozen check.
+     - High
+     - Checksums of release 2.1's DEF and of each GDS layer are recorded from a build of its release
+       commit. The ECO stops unless the rebuilt start matches them, and the list of changed masks is
+       compared against the released GDS.
+     - Start check of the ECO stage, seen to fail once on a changed start
+   * - N4
+     - A null write that a clk_core reset meets had two answers. Release 2.1 answers SLVERR to an access
+       with a part in clk_core that is accepted at the first clk_cfg edge after ``core_rst_n`` falls,
+       while the plan answered every null write OKAY.
+     - Low
+     - A null write has no part in clk_core and is always answered OKAY, as the interface specification
+       now gives it.
+     - Patched testbench: a null write at that edge in the clk_core reset run
+   * - N5
+     - The plan set the ceiling on rerouted nets from a trial. An incremental route moves neighbouring
+       wires, among them ``vd_*`` nets in ECO 1's trials, so a ceiling taken from a trial would pass
+       whatever that trial moved.
+     - Low
+     - The ceiling is the count that the mapping gives: nets that gain or lose a pin, tie nets that lose
+       pins, and the nets of hold pads. The run record lists them by name.
+     - ``nets_rerouted`` goal of the frozen check at both grades
+   * - N6
+     - Every gate of the fix but the strobe OR stands between an existing driver and its loads, in the
+       decodes that enable ``session_enable_q``, ``guard_time_q``, the descriptors and ``staging_q`` and
+       in the sequencer's choice of the clk_core wait. Joining a spare's output to the old net gives that
+       net two drivers, and a new net for the output has no load on it, so a mapping of spare pins alone
+       cannot put the gate in.
+     - High
+     - The mapping also names every existing pin that moves to a new net, either a load that the gate
+       takes over or the old driver's output, which moves onto the gate's input. The script moves them,
+       and the derived ceiling on rerouted nets counts them.
+     - Equivalence of the mapping in CI, sign-off's equivalence and LVS at both grades

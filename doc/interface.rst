@@ -8,7 +8,7 @@ last beat, so the MAC poisons its FCS. This document gives everything that can b
 ports and registers, to the cycle where the ports allow it. The structure behind it is in the
 implementation plan.
 
-This document describes releases 1.1 and 2.0. Release 1.1 differs from release 1.0 only by the
+This document describes releases 1.1 to 2.2. Release 1.1 differs from release 1.0 only by the
 write-only register ``SESSION_KILL``, through which software kills sessions whose verdict is still
 pending, and by the transition from QUEUED or WAITING to EXPIRED that a kill causes. Both are marked
 "release 1.1" below, and everything else holds for release 1.0 as well.
@@ -16,6 +16,10 @@ pending, and by the transition from QUEUED or WAITING to EXPIRED that a kill cau
 Release 2.0 has the function of release 1.1 and adds a fast speed grade, at which clk_core runs at
 1100 MHz. Every count of clock cycles and edges below holds at both grades. Where a time follows from the
 clk_core period, its value at 1100 MHz is given beside the one at 1062.5 MHz and marked "release 2.0".
+
+Release 2.1 is release 2.0 in a new layout, with the same behaviour at every port and register. Release 2.2
+differs from release 2.1 only in that an AXI4-Lite write with every byte strobe low has no effect. That rule
+is marked "release 2.2" in section AXI4-Lite, and everything else holds for releases 2.0 and 2.1 as well.
 
 Ports
 -----
@@ -599,7 +603,8 @@ The resets may be applied alone or together, in any order and overlap.
 
 During ``cfg_rst_n`` the AXI4-Lite slave accepts no address. It sees ``core_rst_n`` at clk_cfg edges, so
 it accepts no address from the second clk_cfg edge after ``core_rst_n`` falls until the reset ends, and an
-access accepted at the first is answered SLVERR. ``vd_*`` is ignored
+access accepted at the first that has a part in clk_core is answered SLVERR. From release 2.2 a null write
+has no such part (section AXI4-Lite). ``vd_*`` is ignored
 during ``core_rst_n``. ``eg_tready`` is ignored during ``tx_rst_n``.
 
 A session advances when its beat 15 is written into the FIFO, not when the MAC takes it. A clk_tx reset
@@ -617,12 +622,32 @@ AXI4-Lite
 
 The slave serves one access at a time. It accepts a write when both its address and its data are present,
 in either order, and answers it on ``axil_b*``. It accepts a read on ``axil_ar*`` and answers it on
-``axil_r*``. When a write and a read are both pending, the write is served first. ``axil_wstrb`` is
-ignored, so every write writes all 32 bits. Every response is OKAY (0), except that an access accepted
-before a clk_core reset and cut by it is answered SLVERR (2), with read data zero; whether such a write
-took effect is not specified. A write to a read-only or unused address is ignored, and a read of an
-unused address returns zero. A write takes effect in clk_core before its response, and a read samples
-after its address is accepted.
+``axil_r*``. When a write and a read are both pending, the write is served first. A write with any bit of
+``axil_wstrb`` set writes all 32 bits. A write with all four bits low, a null write, also writes all 32
+bits up to release 2.1, and has no effect from release 2.2 (below). Every response is OKAY (0), except
+that an access accepted before a clk_core reset and cut by it is answered SLVERR (2), with read data zero;
+whether such a write took effect is not specified. A write to a read-only or unused address is ignored,
+and a read of an unused address returns zero. A write takes effect in clk_core before its response, and a
+read samples after its address is accepted.
+
+From release 2.2 a null write is accepted and answered OKAY like any other write, and does nothing else. It
+writes no register or memory word, not even the template staging register, and sends no request to
+clk_core. A null write of ``SESSION_KILL`` therefore kills no session. Having no part in clk_core, it goes
+from its acceptance straight to its response, as a write of ``SESSION_ENABLE`` does, and a clk_core reset
+cannot cut it. It is answered OKAY even when it is accepted at the first clk_cfg edge after ``core_rst_n``
+falls (section Clocks and resets).
+
+The rule serves the 64-to-32-bit width converter through which the chip reaches this port. When the host
+writes one 32-bit half of an aligned 8-byte pair, the converter passes the other half on as a null write to
+the other word of the pair. Up to release 2.1 that write takes effect with whatever data the converter
+drives. A write of ``SEQ[s]`` then also writes ``IPID[s]``, a write of ``DESC_OFFSETS[t]`` writes
+``DESC_LENGTH[t]``, and a write of one half of session word 0 writes the other half. A write of a template
+word's high half comes after a null write of its low half, which loads the staging register with the
+converter's data, and the word reaches the bank with a wrong low half. ``SESSION_ENABLE``, ``GUARD_TIME``
+and ``SESSION_KILL`` pair with read-only or unused words, but the rule holds at every address. Strobes of
+single bytes are not honoured, because the converter sends only whole 32-bit halves. ``BLOCK_ID`` is the
+same in every release, and software tells release 2.2 from release 2.1 by the chip's revision register
+outside the block.
 
 .. list-table::
    :header-rows: 1
