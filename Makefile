@@ -51,10 +51,16 @@ help:
 	@echo "  signoff-r20          release 2.0 from the RTL, sign-off of both grades and every own check"
 	@echo "  r21-TARGET           any target above on the release 2.1 build, $(R21_BUILD) (mk/release21.mk)"
 	@echo "  spares, spare-check  the spare-cell fabric before global placement, and its check (mk/spares.mk)"
-	@echo "  release21, views     release 2.1 to the GDS, and its hand-off views and spare-cell map for both grades"
+	@echo "  release21, views-r21 release 2.1 to the GDS, and its hand-off views and spare-cell map for both grades"
 	@echo "  r21-function-checks  sign-off's function checks on release 2.1's sources at the fast grade"
 	@echo "  r21-own-checks       every own check on the release 2.1 database"
-	@echo "  signoff              release 2.1 from the RTL, sign-off of both grades and every own check"
+	@echo "  signoff-r21          release 2.1 from the RTL, sign-off of both grades and every own check"
+	@echo "  eco2-src, eco2-synth ECO 2: the patched copy of the sources and its synthesis at the fast grade (mk/eco2.mk)"
+	@echo "  r22-map-placed       ECO 2's mapping on release 2.1's placed database; r22-equivalence proves it"
+	@echo "  r22-eco              release 2.1's layout, the start check, and ECO 2 on its routed database"
+	@echo "  release22, views     release 2.2 to the GDS, and its views, spare-cell map and mask list for both grades"
+	@echo "  r22-own-checks       every own check on the release 2.2 database and sources"
+	@echo "  signoff              release 2.2 from the RTL, sign-off of both grades, the spares' power and every own check"
 	@echo "  ci                   the README's test command: the steps that CI runs"
 	@echo "Variables: THREADS=$(THREADS) (threads of each tool run)"
 
@@ -136,17 +142,20 @@ $(BUILD)/checks/flow_%: $(BUILD)/%.odb flow/check_flow.tcl $(CONSTRAINTS)
 ci-flow: $(BUILD)/checks/flow_scan_stitch
 	@echo "ci-flow: synthesis through stitched global placement passes its checks"
 
-floorplan-check: $(BUILD)/place_detail.odb
-	$(call run_logged,check_floorplan,STAGE=place_detail $(LAYOUT) flow/check_floorplan.tcl)
+# the stage that the floorplan check reads; a metal-only ECO has no placement of its own, so it names fill
+FLOORPLAN_STAGE ?= place_detail
+
+floorplan-check: $(BUILD)/$(FLOORPLAN_STAGE).odb
+	$(call run_logged,check_floorplan,STAGE=$(FLOORPLAN_STAGE) $(LAYOUT) flow/check_floorplan.tcl)
 	@tail -1 $(BUILD)/logs/check_floorplan.log
 
 # Each bad case breaks a copy of the layout in the check's own session; the check has to fail, and say why.
 FLOORPLAN_BAD_CASES := floorplan_bad_layout floorplan_bad_scan
-floorplan-check-bad: $(BUILD)/place_detail.odb
+floorplan-check-bad: $(BUILD)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(BUILD)/logs
 	@for name in $(FLOORPLAN_BAD_CASES); do \
 	  log=$(BUILD)/logs/check_$$name.log; \
-	  if STAGE=place_detail CHECK_CASE=tests/cases/$$name $(LAYOUT) flow/check_floorplan.tcl > $$log 2>&1; then \
+	  if STAGE=$(FLOORPLAN_STAGE) CHECK_CASE=tests/cases/$$name $(LAYOUT) flow/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "floorplan-check-bad: the check passed $$name"; exit 1; fi; \
 	  while read -r expected; do \
 	    grep -q "FAIL: .*$$expected" $$log || { echo "floorplan-check-bad: $$name has no failure on '$$expected'"; exit 1; }; \
@@ -208,9 +217,11 @@ function-checks:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The README's test command. Every step runs even after a failure, and the closing line counts them.
-CI_STEPS := validate-all r21-function-checks r21-fifo-test r21-synth-constraints r21-synth-constraints-bad r21-ci-flow \
-  r21-equivalence r21-flow-check-bad r21-place r21-floorplan-check r21-floorplan-check-bad r21-spare-check r21-spare-check-bad \
-  r21-early
+# Release 2.2's sources are checked on ECO 2's patched copy, and its mapping on release 2.1's placed database;
+# the route, the ECO and sign-off of the layout are left to make signoff.
+CI_STEPS := validate-all r22-function-checks eco2-bench-r21 eco2-fifo-test r21-synth-constraints r21-synth-constraints-bad \
+  r21-ci-flow r21-flow-check-bad r21-place r21-floorplan-check r21-floorplan-check-bad r21-spare-check r21-spare-check-bad \
+  r22-map-placed r22-equivalence r22-map-bad r22-spare-check-placed r22-masks-bad r22-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -60,7 +60,7 @@ r21-views: r21-gds
 
 release21: r21-gds r21-views $(R21_DESIGNS)
 
-views: r21-views
+views-r21: r21-views
 
 r21-views-read: r21-views
 	@status=0; \
@@ -127,7 +127,7 @@ r21-own-checks:
 # the one build and every own check. Open items of sign-off and the own checks' rows in signoff/pending do
 # not fail it, anything else does.
 R21_SIGNOFF_ARGS ?=
-signoff: release21
+signoff-r21: release21
 	@status=0; \
 	for grade in $(R21_GRADES); do \
 	  signoff run signoff/$(R21)_$$grade.toml $(R21_SIGNOFF_ARGS) || status=1; \

@@ -204,6 +204,10 @@ def hold(tech_lef, patched, nets_file, released_file, out):
           f"{len(released)} of them released")
 
 
+def pin_count(entry):
+    return len(re.findall(r"\(\s*\S+\s+\S+\s*\)", entry.split("+", 1)[0]))
+
+
 def splice(patched, routed_def, nets_file, released_file, out):
     names = read_nets(nets_file)
     if released_file != "-":
@@ -214,7 +218,9 @@ def splice(patched, routed_def, nets_file, released_file, out):
     for entry in entries(routed_lines, *routed_found["NETS"]):
         if entry_name(entry) in names:
             wiring[entry_name(entry)] = "".join(entry)
-    unrouted = [name for name in names if name not in wiring or "+ ROUTED" not in wiring[name]]
+    # a net left with its driver alone (a tie cell whose loads all moved) has nothing to route
+    unrouted = [name for name in names if name not in wiring or
+                ("+ ROUTED" not in wiring[name] and pin_count(wiring[name]) > 1)]
     if unrouted:
         sys.exit(f"FAIL: {len(unrouted)} nets came back without wiring, such as {sorted(unrouted)[0]}")
     lines = open(patched).readlines()
