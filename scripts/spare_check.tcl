@@ -10,6 +10,35 @@ read_db $db_path
 source flow/geometry.tcl
 if {[info exists ::env(CHECK_CASE)]} { source $::env(CHECK_CASE)/layout.tcl }
 
+# A change's mapping, when given, names the spares in use by its join lines. Its format is that of the
+# change's own script, and a line that reads otherwise stops the check.
+set mapping_file [expr {[info exists ::env(SPARE_MAPPING)] ? $::env(SPARE_MAPPING) : ""}]
+set mapped [dict create]
+if {$mapping_file ne ""} {
+  if {[catch {open $mapping_file} channel]} { fail "spare_check: cannot read the mapping $mapping_file" }
+  set line_number 0
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+    if {![llength $words]} continue
+    set verb [lindex $words 0]
+    set readable [expr {$verb eq "move" ? [llength $words] == 3 :
+      $verb eq "join" && ([llength $words] == 3 || ([llength $words] == 4 && [lindex $words 2] eq "port"))}]
+    if {!$readable || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> name pin]} {
+      fail "spare_check: $mapping_file:$line_number: cannot read '$line'"
+    }
+    if {$verb eq "join"} { dict lappend mapped $name $pin }
+  }
+  close $channel
+  if {![dict size $mapped]} { fail "spare_check: $mapping_file joins no spare pin" }
+}
+proc is_mapped {name} { dict exists $::mapped $name }
+
+# the first sign of use of each spare, by name
+proc in_use {name reason} {
+  if {![info exists ::use_of($name)]} { set ::use_of($name) $reason }
+}
+
 set block [ord::get_db_block]
 set regions [spare_regions]
 set clocks [lsort -unique [lmap {name clock} $clock_roots { set clock }]]
@@ -18,6 +47,7 @@ set clocks [lsort -unique [lmap {name clock} $clock_roots { set clock }]]
 set failure_kinds {
   "wrong cell" "short of" "beyond its list" "not fixed" "in no region" "farther than" "no spare flip-flop on"
   "not on a tie cell" "wrong tie" "tie drives" "off its clock" "gated" "scan" "output connected" "drives"
+  "mapping" "used off the mapping" "joined but unused"
 }
 set failures [dict create]
 set shown 5
@@ -91,6 +121,7 @@ foreach group [lsort [dict keys $groups]] {
     }
     lappend listed $inst
     set record_of($name) [list $group $kind]
+    set instance_of($name) $inst
     if {$kind eq "ff"} {
       set clock [spare_flop_clock $inst]
       dict incr flops_of $clock
@@ -110,6 +141,7 @@ foreach group [lsort [dict keys $groups]] {
       set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
     }
   }
+  set group_box($group) $box
 
   set short 0
   foreach {kind master count tie} $spare_cells {
@@ -134,6 +166,17 @@ foreach group [lsort [dict keys $groups]] {
     flag "beyond its list" "group $group holds [llength $extra] cells beyond its list: [join [lrange $extra 0 2] {, }]$more"
   }
   if {!$short} { lappend complete_boxes [list $group $box] }
+}
+
+# every pin that the mapping joins on a cell of the list
+dict for {name pins} $mapped {
+  if {![info exists record_of($name)]} {
+    flag "mapping" "the mapping joins $name/[lindex $pins 0], which is no spare cell of the list"
+    continue
+  }
+  foreach pin $pins {
+    if {[$instance_of($name) findITerm $pin] eq "NULL"} { flag "mapping" "the mapping joins $name/$pin, which has no such pin" }
+  }
 }
 
 # fixed
@@ -240,6 +283,8 @@ set clock_registers [dict create]
 set clock_worst [dict create]
 set clock_margin [dict create]
 set untraced 0
+set coverage_cells {}
+set coverage_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -254,7 +299,8 @@ foreach inst [$block getInsts] {
   set kind [lindex $region 1]
   set rule [spare_rule $kind $name]
   dict incr region_cells $kind
-  set distance [lindex [bin_nearest group_bins $x $y] 0]
+  lassign [bin_nearest group_bins $x $y] distance nearest_group
+  if {$mapping_file ne ""} { lappend coverage_cells [list $name $x $y $rule $distance $nearest_group] }
   if {![dict exists $region_worst $kind] || $distance > [dict get $region_worst $kind]} {
     dict set region_worst $kind $distance
   }
@@ -271,6 +317,7 @@ foreach inst [$block getInsts] {
   if {$clock eq ""} { incr untraced; continue }
   dict incr clock_registers $clock
   lassign [bin_nearest flop_bins_$clock $x $y] distance nearest
+  if {$mapping_file ne ""} { lappend coverage_registers [list $name $x $y $rule $clock $distance $nearest] }
   if {![dict exists $clock_worst $clock] || $distance > [dict get $clock_worst $clock]} {
     dict set clock_worst $clock $distance
   }
@@ -283,7 +330,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ties
+# Ties. A mapped spare may leave its ties, but an input on no net still fails, because a used gate must
+# not float.
 set tied {}
 foreach inst $spare_gates {
   set name [plain_name $inst]
@@ -307,6 +355,9 @@ foreach entry $tied {
   set own [expr {[info exists tie_of($group,tie$tie)] ? $tie_of($group,tie$tie) : ""}]
   set other [expr {[info exists tie_of($group,tie$opposite)] ? $tie_of($group,tie$opposite) : ""}]
   if {$source ne "" && $source eq $own} continue
+  set name [plain_name [$iterm getInst]]
+  in_use $name "[pin_name $iterm] on [net_name $net]"
+  if {[is_mapped $name] && $net ne "NULL"} continue
   if {$source ne "" && $source eq $other} {
     flag "wrong tie" "[pin_name $iterm] is tied $opposite, not $tie"
   } else {
@@ -320,6 +371,8 @@ foreach inst [concat $listed $extras] {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
     foreach bterm [$net getBTerms] {
+      in_use [plain_name $inst] "[$net getName] drives port [$bterm getName]"
+      if {[is_mapped [plain_name $inst]]} continue
       flag "tie drives" "[$net getName] of [plain_name $inst] drives port [$bterm getName]"
     }
     foreach load [$net getITerms] {
@@ -329,6 +382,8 @@ foreach inst [concat $listed $extras] {
       set record [expr {[info exists record_of($load_name)] ? $record_of($load_name) : {}}]
       set kind [lindex $record 1]
       if {$kind eq "ff" ? $pin eq "D" : ($kind ni {"" tiehi tielo} && [$load isInputSignal])} continue
+      in_use [plain_name $inst] "[$net getName] drives [pin_name $load]"
+      if {[is_mapped [plain_name $inst]]} continue
       flag "tie drives" "[$net getName] of [plain_name $inst] drives [pin_name $load], which is not a spare input"
     }
   }
@@ -460,6 +515,8 @@ foreach inst $spare_gates {
     set pins [expr {[llength [$net getITerms]] - 1}]
     set ports [llength [$net getBTerms]]
     if {$pins || $ports} {
+      in_use [plain_name $inst] "[pin_name $iterm] on [$net getName]"
+      if {[is_mapped [plain_name $inst]]} continue
       flag "output connected" "[pin_name $iterm] output connected to [$net getName] ($pins pins, $ports ports)"
     }
   }
@@ -470,7 +527,23 @@ foreach inst $spare_flops {
     lassign $load type item
     if {$type eq "flop"} continue
     if {$type eq "port" && [string match "${scan_out_port}\\\[*" $item]} continue
+    in_use $name "$name/QN drives [expr {$type eq "port" ? "port $item" : [pin_name $item]}]"
+    if {[is_mapped $name]} continue
     flag "drives" "$name/QN drives [expr {$type eq "port" ? "port $item" : [pin_name $item]}]"
+  }
+}
+
+# use against the mapping
+set used_spares {}
+foreach inst $listed {
+  set name [plain_name $inst]
+  set used [info exists use_of($name)]
+  if {$used} { lappend used_spares $name }
+  if {$mapping_file eq ""} continue
+  if {$used && ![is_mapped $name]} {
+    flag "used off the mapping" "$name is used, but the mapping joins none of its pins ($use_of($name))"
+  } elseif {!$used && [is_mapped $name]} {
+    flag "joined but unused" "$name is joined by the mapping, but its inputs are on their ties and its output is open"
   }
 }
 
@@ -504,12 +577,80 @@ foreach clock $clocks {
 if {$untraced} { puts "spare_check $stage: $untraced registers reach no clock root and were passed over" }
 puts "spare_check $stage: $chains scan chains walked"
 
+# Coverage left for the next change: the cells and registers with no unused spare of each kind within their
+# rule, measured as the rules are, to a group's box and to a flip-flop's own box. It is a figure and not a
+# rule, because a metal-only change spends spares that no later change can replace.
+if {$mapping_file ne ""} {
+  set line "spare_check $stage: mapping $mapping_file, spares joined [dict size $mapped], in use [llength $used_spares]"
+  if {[llength $used_spares]} { append line " ([join [lsort $used_spares]])" }
+  puts $line
+  foreach inst $listed {
+    set name [plain_name $inst]
+    if {[info exists use_of($name)]} continue
+    lassign $record_of($name) group kind
+    incr unused($kind,$group)
+  }
+
+  proc report_coverage {label missing total unit} {
+    set missing [lsort -index 0 $missing]
+    set first [lmap entry [lrange $missing 0 [expr {$::shown - 1}]] {
+      lassign $entry name distance
+      expr {$distance >= 1e9 ? "$name (none)" : "$name ([format %.2f $distance] um)"}
+    }]
+    set line "spare_check $::stage: $label, [llength $missing] of $total $unit without an unused one within reach"
+    if {[llength $first]} { append line ": [join $first {, }]" }
+    puts $line
+  }
+
+  foreach {kind master count tie} $spare_cells {
+    array unset kind_bins
+    array set kind_bins {}
+    set holders 0
+    foreach group [dict keys $groups] {
+      if {![info exists unused($kind,$group)]} continue
+      bin_add kind_bins $group_box($group) $group
+      incr holders
+    }
+    set missing {}
+    foreach cell $coverage_cells {
+      lassign $cell name x y rule distance nearest
+      if {$distance <= $rule && [info exists unused($kind,$nearest)]} continue
+      set found [expr {$holders ? [lindex [bin_nearest kind_bins $x $y] 0] : 1e9}]
+      if {$found > $rule} { lappend missing [list $name $found] }
+    }
+    report_coverage $kind $missing [llength $coverage_cells] cells
+  }
+
+  foreach clock $clocks {
+    array unset free_bins
+    array set free_bins {}
+    set holders 0
+    foreach inst $usable {
+      if {[spare_flop_clock $inst] ne $clock || [info exists use_of([plain_name $inst])]} continue
+      bin_add free_bins [box_of $inst] [plain_name $inst]
+      incr holders
+    }
+    set missing {}
+    set total 0
+    foreach register $coverage_registers {
+      lassign $register name x y rule register_clock distance nearest
+      if {$register_clock ne $clock} continue
+      incr total
+      if {$distance <= $rule && $nearest ne "" && ![info exists use_of($nearest)]} continue
+      set found [expr {$holders ? [lindex [bin_nearest free_bins $x $y] 0] : 1e9}]
+      if {$found > $rule} { lappend missing [list $name $found] }
+    }
+    report_coverage "ff on $clock" $missing $total registers
+  }
+}
+
 # map of every spare
 if {[info exists ::env(SPARE_MAP)]} {
   file mkdir [file dirname $::env(SPARE_MAP)]
   set map [open $::env(SPARE_MAP) w]
-  puts $map "# generated by scripts/spare_check.tcl from $db_path; do not edit"
-  puts $map "instance,cell,x_um,y_um,region,clock,chain"
+  set source [expr {$mapping_file eq "" ? $db_path : "$db_path with $mapping_file"}]
+  puts $map "# generated by scripts/spare_check.tcl from $source; do not edit"
+  puts $map "instance,cell,x_um,y_um,region,clock,chain[expr {$mapping_file eq "" ? "" : ",use"}]"
   set rows [lsort -index 0 [lmap inst [concat $listed $extras] { list [plain_name $inst] $inst }]]
   foreach row $rows {
     lassign $row name inst
@@ -517,7 +658,12 @@ if {[info exists ::env(SPARE_MAP)]} {
     set region [lindex [region_at $regions {*}[box_centre [list $x0 $y0 $x1 $y1]]] 0]
     set clock [expr {[info exists traced_clock($name)] ? $traced_clock($name) : ""}]
     set chain [expr {[info exists chains_of($name)] ? [join $chains_of($name) " "] : ""}]
-    puts $map [format "%s,%s,%.3f,%.3f,%s,%s,%s" $name [[$inst getMaster] getName] $x0 $y0 $region $clock $chain]
+    set line [format "%s,%s,%.3f,%.3f,%s,%s,%s" $name [[$inst getMaster] getName] $x0 $y0 $region $clock $chain]
+    # cells beyond the list fail the check, and their use is left blank
+    if {$mapping_file ne ""} {
+      append line "," [expr {![info exists record_of($name)] ? "" : ([info exists use_of($name)] ? "used" : "unused")}]
+    }
+    puts $map $line
   }
   close $map
   puts "spare_check $stage: map of [llength $rows] spares in $::env(SPARE_MAP)"
