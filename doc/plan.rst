@@ -1132,3 +1132,172 @@ the ``vd_*`` paths whose setup slack lies within 30 ps of the worst ``vd_*`` set
 hold while keeping every path's setup slack at the top of that window. No buffer can then go onto such a
 path or bring another path into the window, while a buffer can still drive a short arc's own gate input
 from the trunk.
+
+Release 2.2: null writes ignored, a metal-only change (ECO 2)
+-------------------------------------------------------------
+
+The chip reaches the AXI4-Lite port through a 64-to-32-bit width converter. When the host writes one 32-bit
+half of an aligned 8-byte pair, the converter passes the other half on as a write with every strobe low (a
+null write) to the other word of the pair. Release 2.1 ignores ``axil_wstrb`` and writes all 32 bits, so each
+null write takes effect with whatever data the converter drives. The pairs that this harms are ``SEQ[s]`` and
+``IPID[s]``, ``DESC_OFFSETS[t]`` and ``DESC_LENGTH[t]``, the two halves of session word 0, and a template
+word, whose high half is preceded by a null write of its low half that loads the staging register with the
+converter's data. ``SESSION_ENABLE``, ``GUARD_TIME`` and ``SESSION_KILL`` pair with read-only or unused words.
+Release 2.2 answers a null write OKAY and does nothing else (interface specification, section AXI4-Lite).
+The base masks of release 2.1 are made, so the fix is built in M1 to M7 and their vias alone, on the spare
+cells of release 2.1's layout, and release 2.2 (release 2.1 with ECO 2) becomes the product layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - What is signed off
+   * - ``ofe_top_r22_g1100``
+     - release 2.2 against the fast grade's limits and constraints, 1100 MHz
+   * - ``ofe_top_r22_g1062``
+     - the same GDS, DEF and netlists against the specification's limits and constraints, 1062.5 MHz
+
+RTL change
+~~~~~~~~~~
+
+The change is a patch set of its own (``eco2/``), which make applies to ECO 1's patched copy. The RTL patch
+ORs the four strobes into one term and ANDs it into the write enables of ``session_enable_q``,
+``guard_time_q``, the descriptors and ``staging_q``, and into the access sequencer's choice of the clk_core
+wait. A null write to a clk_core target then takes the local write's path from WRITE_ACCEPT to WRITE_RESP
+and raises no request. The term cannot go on the request flag alone: the sequencer would wait in CORE_WAIT
+for an answer that never comes (finding N1). Nor can it go on the capture of the held access alone, which
+would replay the previous access. The handshake, which also returns the sequencer to idle, is not gated, and
+the held access is captured as before, since nothing reads it without a request. The fix adds no register.
+A write with any strobe set writes all 32 bits as before, because the converter sends only whole halves.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+No tool computes the patch. The patched copy is synthesized at the fast grade (``make eco2-synth``), which
+gives the netlist that equivalence compares against, and the change is mapped by hand onto release 2.1's
+netlist, whose cones of the affected enables were read from its synthesis. In that netlist each enable is a
+decode gate whose output feeds only that register group's select logic, so one AND on each decode serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - Decode gate (output net)
+     - Its loads
+     - How the AND goes in
+   * - ``session_enable_q``, ``guard_time_q``
+     - ``u_axil._2183_`` (``_0810_``)
+     - ``_2189_/A3``, ``_2535_/A2``
+     - the driver's output moves onto the gate's input
+   * - descriptors, all eight
+     - ``u_axil._1576_`` (``_0203_``, the page decode)
+     - ``_2165_/A`` and ``_2167_/A`` of its five loads
+     - those two loads move onto the gate's output
+   * - ``staging_q``
+     - ``u_axil._2340_`` (``_0967_``)
+     - the staging select logic only
+     - the driver's output moves onto the gate's input
+   * - the sequencer's clk_core wait (``state_q``, ``req_q``)
+     - ``u_axil._2096_`` (``_0723_``, any write target)
+     - ``_2514_/C``, ``_2516_/A``
+     - the driver's output moves onto the gate's input
+
+The page decode also feeds the write target decode, whose bits the held access captures, so only its two
+descriptor loads move. A gate between a driver and its loads cannot simply join the old net, which would
+then have two drivers (finding N6), so the mapping names every existing pin that moves.
+
+The mapping (``eco2/mapping.txt``) names each spare used and, for each of its pins, the instance pin of a
+synthesized cell whose net it joins, or a port, another spare's output or a new net. It never names a net:
+the routed database carries hold and repair buffers that the placed one lacks, and its nets have other names
+and pins (finding N2). ``scripts/eco2_map.tcl`` resolves every target on the database that it is given
+before it changes anything, first checks that the four ``axil_wstrb`` pins stand on the west edge with no
+instance pin on their nets (without them the change could not be made in metal), then takes each used
+input off its tie, connects the outputs, moves the listed pins, and fails unless every touched net has one
+driver and a load. In CI it runs on release 2.1's placed database, and equivalence of the netlist written
+from it with the patched synthesis tests the mapping before a routed database is touched; sign-off's
+equivalence of the routed netlist is the proof of record. A mapping that joins a gate's output to the
+decode's net without moving the driver is kept in tests/cases and must fail.
+
+Spares
+~~~~~~
+
+The gates come from groups 068 and 081, the two groups nearest the slave's write logic, and the strobe pin
+that stands apart (``axil_wstrb[3]``, 31 um south of the other three) takes the buffer of group 029. No
+spare flip-flop is used, so that half of the fabric stays untried by a change. Sign-off requires a buffer
+between each input port and logic, so each strobe enters through a spare buffer (group 068's BUFx4 and two
+hold buffers, group 029's BUFx4). The AND gates are an OA21 with both OR inputs on the strobe term and
+NAND2 and INV pairs. The group's AO21, with its B input left on the tie, was tried first and dropped: the
+router could not part the new net on its A input from the tie's wire on B (runs/eco2.rst, eco2-t1 and
+eco2-t2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Distance (um, Manhattan between centres)
+   * - input buffers
+     - ``spare_068_buf``, ``spare_068_hold0``, ``spare_068_hold1``, ``spare_029_buf``
+     - 8.2 to 8.5 from their pins
+   * - strobe OR (two NOR2 and a NAND2)
+     - ``spare_068_nor20``, ``spare_068_nor21``, ``spare_068_nand20``
+     - beside the buffers, 13.2 from group 081
+   * - ``session_enable_q``, ``guard_time_q``
+     - ``spare_081_oa21``
+     - 2.4 from ``u_axil._2183_``
+   * - descriptors
+     - ``spare_081_nand20``, ``spare_081_inv0``
+     - 2.3 from ``u_axil._1576_``, 2.3 and 2.4 from the two loads
+   * - ``staging_q``
+     - ``spare_068_nand21``, ``spare_068_inv0``
+     - 16.2 from ``u_axil._2340_``, 15.8 from the staging inverter
+   * - sequencer
+     - ``spare_081_nand21``, ``spare_081_inv1``
+     - 6.0 from ``u_axil._2096_``, 8.0 and 8.6 from its two loads
+
+Every spare lies within the fabric's 20 um reach of the logic that it changes. The strobe pins have an
+input delay of 50% of the clk_cfg period at setup and 0 at hold. The new arcs add the input buffer, the OR
+and the AND (about 100 ps at SS) to paths that had half a clk_cfg period to give, and the worst setup slack
+of the design stays on the verdict paths. Hold at FF on the new arcs is met by the input buffers, the OR
+and the route from the pins, so no hold buffer was added beyond the two used as input buffers, which stand on
+the strobe's own branch; none sits on the handshake or address nets that other paths share.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+The ECO runs on release 2.1's routed layout, rebuilt by make from the unchanged scripts. Masks are made from
+the released layout, so the checksum of release 2.1's DEF and of each layer of its GDS were recorded from a
+build of its release commit (``eco2/release21_layout.sums``, written by ``scripts/layout_sums.py`` from the
+closing build of release 2.1 at commit 42edf48), and the ECO stage stops unless the rebuilt start matches
+them (finding N3). A GDS layer's checksum is taken over the shapes of each cell on that layer and the
+placements of the cells that carry it, sorted, so that order and time stamps do not count and a moved cell
+changes every layer that it carries. The check is shown failing on a copy of the record with two
+checksums changed.
+
+The mapping is applied to the released DEF. No cell is added, removed, moved, resized or given another
+threshold, and fill, taps, macros, the power grid, the clock nets and the scan chains stay. The router
+routes only the nets that the script touched, on M2 to M7 with pin access on M1, in a scratch session in
+which every other net is held as special wiring, and their wiring is spliced into the patched DEF (as in
+ECO 1). The kit has no antenna rules, and none of the touched nets needs a diode, which would be a new cell.
+If setup or hold could not close, the fix would be another choice of spares or another route, never a base
+layer.
+
+Sign-off
+~~~~~~~~
+
+Each configuration includes its locked limits and release 2.1's settings, drops ``axil_wstrb`` from the
+unread inputs, compares the final netlist with the patched synthesis with no exception for spares, used or
+unused, and has a ``[frozen]`` table whose start is release 2.1's DEF. It keeps ports, pins, pin order,
+outline, clock tree, placement and base layers, and the supply layers above M7 (V7, M8, V8 and M9). Its
+goals are 0 cells added, removed, moved and resized, and at most 27 nets rerouted. The 27 are what the
+mapping gives, listed by name in runs/eco2.rst (finding N5): the four strobe nets, 14 new nets, the four
+decode nets whose pins changed, and the tie nets of groups 068, 081 and 029 that lost pins (five). A moved
+neighbour, a ``vd_*`` wire among them, fails the check instead of raising a ceiling taken from a trial.
+Every own check of release 2.1 runs on release 2.2, and the spare-cell check takes the mapping: it passes only
+if exactly the mapped spares are used and every other spare is still tied, open and fixed, and it reports,
+for each cell type, the standard cells that no longer have an unused spare of that type within reach.
+
+The hand-off gains the mask list: the GDS layers that differ between releases 2.1 and 2.2, from a
+layer-by-layer comparison of release 2.2's GDS with the recorded checksums of release 2.1's released GDS,
+which must hold no layer below M1 and none above M7 (V1 to V6 lie between them). The spare-cell map marks
+the spares used.
