@@ -30,6 +30,9 @@ SIM_THREADS = --threads 2 --build-threads 2
 SIM_RTL_RUN = $(call SIM_RUN,$(1),$(2),$(3)) $(SIM_THREADS)
 SIM_GATE_RUN = $(call SIM_RUN,$(1),$(2),$(3)) $(SIM_THREADS) -nospecify --timescale 1ns/1ps
 
+# the testbench's own runs, whose sources set no time unit, at the one that sign-off's design file gives
+SIM_BENCH_RUN = $(call SIM_RTL_RUN,$(1),$(2),$(3)) --timescale 1ns/1ps
+
 # every tool that the flow and the checks call, present on this machine
 .PHONY: tools-present
 tools-present:
