@@ -76,15 +76,17 @@ foreach pattern {trig_* vd_* st_* eg_* axil_* cfg_phase scan_* *_rst_n} {
 
 file mkdir $record
 
-# the AXI4-Lite ports one by one, for the run records of a change in that interface
-set channel [open $record/axil_${mode}_$corner.tsv w]
-puts $channel "port\tdirection\tsetup_ps\thold_ps"
-foreach port [lsort [lmap port [get_ports axil_*] { get_full_name $port }]] {
-  set direction [get_property [get_ports $port] direction]
-  set option [expr {$direction eq "input" ? "-from" : "-to"}]
-  puts $channel "$port\t$direction\t[port_slack $option [get_ports $port] max]\t[port_slack $option [get_ports $port] min]"
+# the AXI4-Lite ports one by one in the functional mode, for the run records of a change in that interface
+if {$mode eq "func"} {
+  set channel [open $record/axil_${mode}_$corner.tsv w]
+  puts $channel "port\tdirection\tsetup_ps\thold_ps"
+  foreach port [lsort [lmap port [get_ports axil_*] { get_full_name $port }]] {
+    set direction [get_property [get_ports $port] direction]
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    puts $channel "$port\t$direction\t[port_slack $option [get_ports $port] max]\t[port_slack $option [get_ports $port] min]"
+  }
+  close $channel
 }
-close $channel
 
 set channel [open $record/netlist_${mode}_$corner.ports w]
 puts $channel [join [lsort [lmap port [get_ports *] { get_full_name $port }]] \n]

@@ -173,9 +173,11 @@ r22-checks-grades: r22-eco
 	$(call r22_grade_make,g1100) checks-bad || status=1; \
 	exit $$status
 
-r22-floorplan-check: r22-eco
-	$(R22_MAKE) floorplan-check FLOORPLAN_STAGE=fill
-	$(R22_MAKE) floorplan-check-bad FLOORPLAN_STAGE=fill
+# The floorplan and scan check reads a placed database: release 2.2's netlist in its placement, which is
+# release 2.1's (the frozen check), is the mapping applied to release 2.1's placed database.
+r22-floorplan-check: r22-map-placed
+	$(MAKE) --no-print-directory BUILD=$(R22_PLACED) THREADS=$(R21_THREADS) -o $(R22_PLACED)/place_detail.odb \
+	  floorplan-check floorplan-check-bad
 
 r22-spare-check-final: r22-eco
 	$(R22_MAKE) spare-check SPARE_STAGE=fill
@@ -183,7 +185,10 @@ r22-spare-check-final: r22-eco
 r22-spare-check-bad: r22-eco
 	$(R22_MAKE) spare-check-bad SPARE_STAGE=fill
 
+# the chains are release 2.1's, which the ECO keeps
 r22-scan-sim-final: r22-eco
+	@mkdir -p $(R22_BUILD)/reports
+	@cp $(R21_BUILD)/reports/scan_chains.rpt $(R22_BUILD)/reports/scan_chains.rpt
 	$(R22_MAKE) scan-sim-final
 
 eco2-xcheck: eco2-src
