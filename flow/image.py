@@ -11,6 +11,15 @@ def_file, png_file = sys.argv[1], sys.argv[2]
 by_unit = "units" in sys.argv[3:]
 width_px = next((int(arg) for arg in sys.argv[3:] if arg.isdigit()), 1600)
 
+# a change's mapping (used=FILE): the spares that its join lines name are drawn apart, each in a frame
+mapping = next((arg.split("=", 1)[1] for arg in sys.argv[3:] if arg.startswith("used=")), None)
+used = set()
+if mapping:
+    for line in open(mapping):
+        words = line.split("#", 1)[0].split()
+        if words[:1] == ["join"]:
+            used.add(words[1].split("/")[0])
+
 # cell sizes from the kit's LEF
 sizes = {}
 for lef in glob.glob(os.path.join(platform, "lef", "*.lef")):
@@ -58,9 +67,10 @@ def kind(master):
 
 
 colours = {"macro": 0xc03020, "flop": 0x2050d0, "gate": 0x20a040, "buffer": 0xe0b000, "logic": 0x909090,
-           "region": 0x000000, "pin": 0xd000d0, "spare": 0x000000}
+           "region": 0x000000, "pin": 0xd000d0, "spare": 0x000000, "used": 0x00b000}
 if by_unit:
-    colours = {"macro": 0x604040, "logic": 0xd8d8d8, "region": 0x000000, "pin": 0xd000d0, "spare": 0x000000}
+    colours = {"macro": 0x604040, "logic": 0xd8d8d8, "region": 0x000000, "pin": 0xd000d0, "spare": 0x000000,
+               "used": 0x00b000}
     colours.update({f"unit{index}": colour for index, (part, colour) in enumerate(units)})
 layout = db.Layout()
 layout.dbu = 0.001
@@ -84,6 +94,12 @@ for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) 
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
+    if name in used:
+        add("used", x, y, x + width, y + height)
+        for edge in ((x - 3, y - 3, x + width + 3, y - 2.4), (x - 3, y + height + 2.4, x + width + 3, y + height + 3),
+                     (x - 3, y - 3, x - 2.4, y + height + 3), (x + width + 2.4, y - 3, x + width + 3, y + height + 3)):
+            add("used", *edge)
+        continue
     add(group, x, y, x + width, y + height)
 
 if "REGIONS" in text:

@@ -291,3 +291,8 @@ r22-early: r22-map-placed $(R22_DESIGNS)
 	signoff run signoff/$(R22)_g1100.toml --early $(R22_PLACED)/placed.def
 
 endif
+
+# the README's picture, drawn from release 2.2's routed DEF with the spares that ECO 2 uses framed
+.PHONY: r22-picture
+r22-picture: r22-eco
+	$(PYTHON_EXE) flow/image.py $(R22_BUILD)/final.def doc/layout.png 760 used=eco2/mapping.txt
