@@ -147,7 +147,7 @@ r22-views: r22-eco
 	  $(R22_MAKE) spare-map SPARE_MAP=$(R22_BUILD)/$$grade/views/ofe_top_spares.csv || exit 1; \
 	done
 
-release22: r22-eco r22-views $(R22_DESIGNS)
+release22: r22-eco r22-views $(R22_DESIGNS) eco2-synth
 
 r22-views-read: r22-views
 	@status=0; \
@@ -262,17 +262,20 @@ r22-own-checks:
 	done; \
 	exit $$status
 
-# Release 2.2: release 2.1 from the RTL to the GDS, ECO 2 on it, the views of both grades, then sign-off of both
-# configurations on the one build, the spares' power and every own check. Open items of sign-off and the own
-# checks' rows in signoff/pending do not fail it, anything else does.
+# Release 2.2: release 2.1 from the RTL to the GDS, ECO 2 on it, the patched copy's synthesis and the views of
+# both grades; then sign-off of both configurations on the one build, one after the other, with every own check
+# beside them (they only read the build), and the spares' power. Open items of sign-off and the own checks'
+# rows in signoff/pending do not fail it, anything else does.
 R22_SIGNOFF_ARGS ?=
 signoff: release22
-	@status=0; \
+	@status=0; mkdir -p $(R22_BUILD)/logs; \
+	$(MAKE) --no-print-directory r22-own-checks > $(R22_BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	for grade in $(R22_GRADES); do \
 	  signoff run signoff/$(R22)_$$grade.toml $(R22_SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory r22-spare-power || status=1; \
-	$(MAKE) --no-print-directory r22-own-checks || status=1; \
+	wait $$checks || status=1; \
+	echo "== every own check ($(R22_BUILD)/logs/own_checks.log)"; cat $(R22_BUILD)/logs/own_checks.log; \
 	exit $$status
 
 endif
@@ -296,3 +299,19 @@ endif
 .PHONY: r22-picture
 r22-picture: r22-eco
 	$(PYTHON_EXE) flow/image.py $(R22_BUILD)/final.def doc/layout.png 760 used=eco2/mapping.txt
+
+# The run record's tables of ECO 2, release 2.1 before and release 2.2 after: each vd_* endpoint group's
+# setup at SS and hold at FF from sign-off's timing tables, and each AXI4-Lite port's from the views' timing
+# reads. They need sign-off of both releases (make signoff-r21 and make signoff) and both releases' view reads.
+R21_SIGNOFF_DIR ?= build/signoff
+R22_SIGNOFF_DIR ?= build/signoff
+.PHONY: r22-run-tables
+r22-run-tables:
+	@for grade in $(R22_GRADES); do \
+	  $(CHECK_PYTHON) scripts/verdict_groups.py route-s1 $(R21_SIGNOFF_DIR)/$(R21)_$$grade/timing/func/SS/sta.tsv \
+	    $(R21_SIGNOFF_DIR)/$(R21)_$$grade/timing/func/FF/sta.tsv eco2-r1 \
+	    $(R22_SIGNOFF_DIR)/$(R22)_$$grade/timing/func/SS/sta.tsv $(R22_SIGNOFF_DIR)/$(R22)_$$grade/timing/func/FF/sta.tsv \
+	    runs/verdict_groups_r22_$$grade.rst > /dev/null || exit 1; \
+	  $(CHECK_PYTHON) scripts/axil_ports.py "AXI4-Lite ports, $$grade" route-s1 $(R21_BUILD)/$$grade/views/read \
+	    eco2-r1 $(R22_BUILD)/$$grade/views/read runs/axil_ports_$$grade.rst || exit 1; \
+	done
