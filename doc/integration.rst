@@ -405,6 +405,68 @@ the reference, and sign-off measured 329.5 ps. The clk_cfg and clk_tx means are 
 
 .. |views21| replace:: views of route-s1, ``make views`` in the closing run of release 2.1
 
+Port budgets of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's ports are read as release 2.1's were, from the netlist, parasitics and hand-off constraints of
+layout eco2-r1 (|views22|). Every group's worst slack against the 325 ps reference is 0 ps or more at both
+grades. The ``axil_*`` inputs lose up to 65 ps of setup at SS, on ``axil_awvalid`` and ``axil_wvalid``,
+whose path to the staging register now passes the staging gate 16 um away, and still keep 335.2 ps. The
+strobes, which had no load in release 2.1, meet setup at SS with 459.4 ps at 1100 MHz and hold at FF with
+79.4 ps. The hand-off parasitics come from a database read back from the spliced DEF, whose wires the
+extraction splits differently from release 2.1's routed database, so paths that the change does not touch
+read a few ps apart from release 2.1's views (``vd_*`` hold at FF 18.1 ps against 18.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, 1100 MHz
+     - Setup at SS, 1062.5 MHz
+     - Hold at FF, both grades
+   * - ``trig_*`` in
+     - 206.3 ps
+     - 223.1 ps
+     - 31.4 ps
+   * - ``vd_*`` in
+     - 61.2 ps
+     - 71.5 ps
+     - 18.1 ps
+   * - ``st_*`` out
+     - 81.4 ps
+     - 91.7 ps
+     - 34.5 ps
+   * - ``eg_*`` in
+     - 503.2 ps
+     - 503.2 ps
+     - 35.2 ps
+   * - ``eg_*`` out
+     - 597.9 ps
+     - 597.9 ps
+     - 52.9 ps
+   * - ``axil_*`` in
+     - 335.2 ps
+     - 365.3 ps
+     - 45.8 ps
+   * - ``axil_*`` out
+     - 480.3 ps
+     - 510.5 ps
+     - 78.3 ps
+   * - ``cfg_phase`` out
+     - 174.5 ps
+     - 189.6 ps
+     - 51.6 ps
+   * - ``scan_*`` in operation
+     - 155.1 ps
+     - 170.2 ps
+     - 45.3 ps
+   * - ``scan_*`` out in operation
+     - 78.1 ps
+     - 93.2 ps
+     - 62.2 ps
+
+.. |views22| replace:: views of eco2-r1, ``make views`` on the release 2.2 build
+
 Verdict and status
 ------------------
 
@@ -649,8 +711,10 @@ and one at the shared D pin.
 A fix that adds a crossing between clock domains is outside the fabric's scope, because a spare flip-flop
 on a scan chain cannot serve as the first stage of a synchronizer.
 
-The spare-cell check expects an unused fabric, so it fails on the spares that a change uses, whose
-inputs have left their ties and whose outputs are connected.
+Given the change's mapping (``SPARE_MAPPING``), the spare-cell check passes only if exactly the spares that
+the mapping joins are in use and every other spare is still tied, open and fixed. It also reports, for each
+cell type, the standard cells that no longer have an unused spare of that type within their region's reach.
+Without a mapping it expects an unused fabric.
 
 Spare-cell map
 ~~~~~~~~~~~~~~
@@ -676,6 +740,26 @@ has one line for each spare cell.
      - For a flip-flop, the clock whose root reaches its clock pin, and empty for the other cells
    * - ``chain``
      - For a flip-flop, the scan chain that holds it
+   * - ``use``
+     - From release 2.2, ``used`` for a spare that ECO 2 takes and ``unused`` for the others
+
+Release 2.2 (ECO 2)
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is release 2.1 with ECO 2, which makes a null write (every ``axil_wstrb`` bit low) have no
+effect (interface specification, section AXI4-Lite). It was built in metal alone on release 2.1's layout:
+the cells, their places and thresholds, fill, taps, macros, pins, the power grid above M7, the clock trees
+and the scan chains are release 2.1's, and the abstract is unchanged. The masks that change are the 13
+layers of M1 to M7 and V1 to V6. Every other layer, from the wells to V0 and from V7 to M9, is release 2.1's
+byte for byte in its geometry (``views/ofe_top_masks.csv``, written by ``scripts/layout_sums.py`` from the
+GDS of eco2-r1 against the recorded checksums of release 2.1's released GDS).
+
+The change takes 14 spares of groups 029, 068 and 081, all gates and buffers near the AXI4-Lite slave on the
+west edge, and no spare flip-flop (spare-cell map, column ``use``). The ``axil_wstrb`` pins now have loads:
+each enters through a spare buffer, ``axil_wstrb[2:0]`` near their pins at y 100.6 to 100.9 um and
+``axil_wstrb[3]`` near its pin at y 69.1 um. After the change, 11 standard cells have no unused NAND2, NOR2,
+buffer or hold buffer within reach (the scoreboard's ``cfg_rdata`` registers near group 068, under the 12 um
+rule), and every other cell keeps a spare of every type within its rule (spare-cell check, checks-e1).
 
 Hand-off views
 --------------

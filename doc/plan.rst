@@ -1301,3 +1301,14 @@ The hand-off gains the mask list: the GDS layers that differ between releases 2.
 layer-by-layer comparison of release 2.2's GDS with the recorded checksums of release 2.1's released GDS,
 which must hold no layer below M1 and none above M7 (V1 to V6 lie between them). The spare-cell map marks
 the spares used.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Release 2.1's open items carry over unchanged, because a metal-only change cannot move a cell: the 16 hold
+buffers within the ``vd_*`` window and the timing-model writer's rows. Release 2.1 gave power and leakage
+with the spares in; release 2.2 gives both with and without the spares that it leaves unused, counting the
+spare flip-flops' clock pins on the trees (``scripts/spare_power.py`` on each grade's sign-off run). The model
+of the testbench needs no patch, because it holds register values that the bench writes into it, and the
+bench simply writes nothing for a null write. No proof covers the AXI4-Lite slave, so the proofs are
+unchanged.

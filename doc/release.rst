@@ -1,6 +1,83 @@
 Umpqua-OFE releases
 ===================
 
+Release 2.2
+-----------
+
+Release 2.2 of ``ofe_top`` is release 2.1 with ECO 2, by which a write with every ``axil_wstrb`` bit low (a
+null write, which the chip's 64-to-32-bit width converter sends for the unused half of a host write) is
+answered OKAY and has no effect. Release 2.1's base masks are made, so ECO 2 is a change to M1 to M7 and the
+vias between them alone, on 14 spare cells of release 2.1's fabric (groups 029, 068 and 081), with no cell
+added, removed, moved or resized. It is signed off at 1100 MHz (``ofe_top_r22_g1100``) and at 1062.5 MHz
+(``ofe_top_r22_g1062``) on the same netlists, DEF and GDS, and it replaces release 2.1 as the product
+layout. Its layout is eco2-r1. The implementation plan's section Release 2.2 derives the change, the design
+review gives findings N1 to N6, and ``runs/eco2.rst`` records the runs, the failed trials too.
+
+The closing run, ``make signoff`` with ``--record`` from a clean checkout of commit 69cf752 with an empty
+build folder, rebuilt release 2.1 (its DEF and every GDS layer equal to the recorded release build), applied
+ECO 2 and ended SIGNOFF PASS for ``ofe_top_r22_g1100`` (signoff-e1100, 29 checks passed) and for
+``ofe_top_r22_g1062`` (signoff-e1062, 29 checks passed), each writing its figures to ``runs/signoff.csv``.
+Every project check on the build passed but the comparisons of the timing models, which ``signoff/pending``
+lists as tool rows. The runs are recorded in ``runs/signoff.rst`` and ``runs/eco2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1100 MHz (signoff-e1100)
+     - 1062.5 MHz (signoff-e1062)
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 27
+     - the same layout
+   * - Setup at SS, functional mode
+     - +26.2 ps
+     - +36.5 ps
+   * - Hold at SS and FF
+     - +16.5 ps, +3.4 ps
+     - +16.5 ps, +3.4 ps
+   * - Power at TT, with and without the unused spares
+     - 88.41 mW, 87.92 mW
+     - 85.52 mW, 85.04 mW
+   * - Leakage at TT, with and without the unused spares
+     - 1.440 mW, 1.424 mW
+     - 1.440 mW, 1.424 mW
+   * - Static drop on VDD
+     - 1.44%
+     - 1.39%
+
+Closed in release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The null write in the interface specification (section AXI4-Lite), with its OKAY answer when a clk_core
+  reset meets it; the plan's section on ECO 2; review findings N1 to N6.
+- The RTL patch in its own folder, applied on top of ECO 1's: the strobes' OR in the write enables of the
+  configuration and staging registers and in the sequencer's choice of the clk_core wait.
+- The testbench patch: random non-zero strobes on ordinary writes, null writes to every register class in
+  the AXI4-Lite run and in random traffic, and one at the first clk_cfg edge after ``core_rst_n`` falls. The
+  patched bench passes its twelve runs (11.4 s) on release 2.2 and fails on release 2.1's RTL, and the one
+  mutant of the new logic that sign-off drew was caught.
+- The mapping by instance pins, with the five pins that move, applied by one script that first checks the
+  strobe pins on the west edge. CI applies it to the placed database and proves the netlist equal to the
+  patched copy's synthesis, and the script refuses a mapping that gives a net two drivers.
+- The metal-only stage: a start check of the rebuilt release 2.1 against the checksums recorded from its
+  release build (shown failing on a changed record), the route of the 27 touched nets alone with every other
+  wire held, no antenna diode, and hold at FF met on the new arcs without a hold pad beyond the strobes'
+  input buffers.
+- The mask list: M1 to M7 and V1 to V6 change, no other layer.
+- Power and leakage with and without the unused spares at both grades (below), and for release 2.1 from its
+  closing run: 88.39 and 87.90 mW at 1100 MHz, 85.51 and 85.03 mW at 1062.5 MHz, leakage 1.440 and 1.424 mW.
+
+Open in release 2.2
+~~~~~~~~~~~~~~~~~~~
+
+- Release 2.1's 16 hold buffers on ``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack, which a
+  metal-only change cannot move.
+- One shift-mode arc of the timing models, 10.80 ps pessimistic at both grades, from the layout tool's model
+  writer, as in release 2.1.
+- The patched bench's check of the answer to a null write at the first clk_cfg edge after ``core_rst_n``
+  falls was seen failing on release 2.1's RTL only in a scratch run; in the project's failing run on that
+  RTL, earlier checks fail first.
+- Typical-only SRAM views and the testbench's known limits, as in release 2.1.
 Release 2.1
 -----------
 
@@ -46,6 +123,38 @@ Open in release 2.1
   writer.
 - Power and leakage include the spares and are not split.
 - Mutants 95 and 106, typical-only SRAM views and the testbench's known limits, as in release 2.0.
+
+Targets of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures come from the closing run of release 2.1, ``make signoff`` (now ``make signoff-r21``)
+from a clean checkout, whose sign-off runs signoff-s1100 and signoff-s1062 read the one build of layout
+route-s1; the other figures come from the project's own checks in the same run (checks-s1). Spare cells are
+counted apart where a figure is judged. Every run is in ``runs/``.
+
+.. csv-table::
+   :header: Target, Limit, 1100 MHz, 1062.5 MHz
+
+   "Setup at SS, every mode", 0 ps or more, "+26.2 ps (``vd_valid`` into the scoreboard state), +3.73 ns in shift (signoff-s1100)", "+36.5 ps on the same path, +3.73 ns in shift (signoff-s1062)"
+   "Hold at SS and FF, both modes", 0 ps or more, "+18.6 ps at SS, +3.4 ps at FF (signoff-s1100)", "+18.6 ps at SS, +3.4 ps at FF (signoff-s1062)"
+   "Hold buffers on ``vd_*`` paths within 30 ps of the worst", none, "16, none on the worst verdict path (route-s1, open)", the same layout
+   "Port slack against the 325 ps reference", 0 ps or more, "+58.4 ps at worst (``vd_*`` setup at SS), hold +18.8 ps at FF (views of route-s1)", "+68.7 ps at worst (``vd_*`` setup at SS), hold +18.8 ps at FF"
+   "Spare-cell fabric", "every cell within 20 um of a group, 12 um at the scoreboard and trigger register, per clock", "132 groups, 2,194 cells, 346 flip-flops; spare-cell check passes (checks-s1)", the same layout
+   "DRC and LVS", no marker beyond a stock block's, "0 DRC markers outside the stock rules, LVS clean", the same GDS
+   "Outline", "2:1, long edges north and south", "Core 265.14 x 132.57 um, die 269.46 x 136.89 um", the same
+   "Utilization at the floorplan", 54%, "54.3%, 55.1% with the spares", the same
+   "Signal routing", M1 to M7, "M2 to M7, no router violation", the same
+   "Static IR drop per rail", 3% at most, "1.44% on VDD, 1.22% on VSS at 88.39 mW (signoff-s1100)", "1.39% on VDD, 1.18% on VSS at 85.51 mW (signoff-s1062)"
+   "SLVT share of cells", 25% at most, "7.19%, 8.31% with the spares", the same
+   "Insertion delay outside scheduled offsets, SS", "300 to 350 ps, clk_core aimed at 325 ps", "clk_core mean 329.6 ps, clk_tx 313.5 ps, clk_cfg 330.4 ps (420 ps at most) (checks-s1)", the same
+   "Skew per domain outside scheduled offsets", 80 ps at most, "clk_core 70.3 ps, clk_cfg 5.4 ps, clk_tx 8.7 ps at SS", the same
+   "Skew schedule at every corner", within 25 ps of plan, "divider gate -182.1 ps (plan -170) at SS, -120.6 ps (plan -102) at FF; bank clocks -69.6 to -54.7 ps (plan -60) at SS, -49.5 to -37.8 ps (plan -36) at FF", the same
+   "Hold buffers", under 8% of standard-cell area, "1.87% (1.84% with the spares)", the same
+   "Trigger capture to first FIFO write", 5 clk_core cycles at most, 4 (3.64 ns), 4 (3.76 ns)
+   "Frame time at line rate", 16 clk_tx cycles, "16 in the workload run", 16
+   "Testbench, coverage and mutants", "every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants", "every run passes on the RTL and both netlists; 98.1% and 96.4%; 30 of 30 and 18 of 20 (signoff-s1100)", "the same, at 1062.5 MHz (signoff-s1062)"
+   "Cells after synthesis", "100,000 at most", "86,325, release 2.0's netlist byte for byte", the same netlist
+   "Scan chains", "16, one clock each, the 14 clk_core chains within 10% of each other", "435, 730 and 1,508 to 1,509 flip-flops, each shifting through the routed netlist", the same
 
 Release 2.0
 -----------

@@ -80,3 +80,11 @@ signoff-s1100,5d93680+eco,GDS and sign-off of route-s1 at 1100 MHz,26.2,,,0.0,3.
 signoff-s1062,5d93680+eco,sign-off of route-s1 at 1062.5 MHz,36.5,,,0.0,3.4,0,0,,"same run and build with the specification's limits: SIGNOFF PASS, 28 passed; 85.51 mW, static drop 1.39%"
 signoff-rel21-g1100,5d93680+eco,release sign-off of route-s1 at 1100 MHz,26.2,,,0.0,3.4,0,0,,"signoff run --release on the build of signoff-s1100: SIGNOFF PASS, 29 passed, record equal; nothing open"
 signoff-rel21-g1062,5d93680+eco,release sign-off of route-s1 at 1062.5 MHz,36.5,,,0.0,3.4,0,0,,"signoff run --release on the same build: SIGNOFF PASS, 29 passed, record equal; nothing open"
+eco2-synth,5d93680+eco+eco2,synthesis of ECO 2's patched copy at 1100 MHz,0,,,,,,,,"86,009 cells, 18,954.2 um2; the reference of equivalence only, the layout keeps release 2.1's cells"
+eco2-t1,5d93680+eco+eco2,ECO 2 route on route-s1,,,,,,0,3,,"9 spares, 21 nets; 3 M2 end-of-line violations between the AO21's A2 net and its tied B, left after three router calls; dropped"
+eco2-t2,5d93680+eco+eco2,ECO 2 route on route-s1,,,,,,0,3,,"AO21 inputs swapped; the same 3 violations; dropped"
+eco2-t3,5d93680+eco+eco2,ECO 2 route on route-s1,26.2,,,0.0,3.8,0,0,,"no used cell keeps a tied input; 10 spares, 22 nets, clean route; signoff-r22-try1 (timing and frozen): new arcs' hold at FF 56.8 ps or more, port_buffers failed on axil_wstrb[3:0]"
+eco2-r1,5d93680+eco+eco2,ECO 2 route on route-s1 and GDS,26.2,,,0.0,3.4,0,0,54.3,"14 spares with an input buffer on each strobe pin, 27 nets, clean route; signoff-r22-try2 (logic, layout, decks, timing) passed, frozen 0 cells changed, 27 nets rerouted, 88.41 mW; 13 mask layers M1 to M7 and V1 to V6"
+signoff-e1100,5d93680+eco+eco2,GDS and sign-off of eco2-r1 at 1100 MHz,26.2,,,0.0,3.4,0,0,54.3,"closing run: make signoff from a clean checkout of 69cf752 with --record; release 2.1 rebuilt and start check passed; eco2-r1 rebuilt byte for byte; SIGNOFF PASS, 29 passed; 0 cells changed, 27 nets rerouted; 88.41 mW (87.92 without the unused spares), static drop 1.44%"
+signoff-e1062,5d93680+eco+eco2,sign-off of eco2-r1 at 1062.5 MHz,36.5,,,0.0,3.4,0,0,,"same run and build with the specification's limits: SIGNOFF PASS, 29 passed; 85.52 mW (85.04 without the unused spares), static drop 1.39%"
+checks-e1,5d93680+eco+eco2,own checks on eco2-r1,,,,,,,,54.3,"every own check passed but the timing-model comparison (pending tool rows); clk_core mean 335.2 ps, skew 72.0 ps at SS by the layout's own extraction; spare-cell check with the mapping: 14 in use, 11 cells without an unused NAND2, NOR2, buffer or hold buffer in reach"

@@ -542,3 +542,59 @@ nothing open::
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS ofe_top_r21_g1062: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+signoff-e1100 and signoff-e1062, the closing run of release 2.2
+---------------------------------------------------------------
+
+``make signoff R22_SIGNOFF_ARGS=--record`` in a clean checkout of commit 69cf752, with an empty build folder
+and a copy of the locked files beside it, built release 2.1 from the RTL to the GDS in 10 minutes, passed the
+start check against the recorded checksums of release 2.1's released layout, applied ECO 2's mapping and
+routed its 27 nets, synthesized the patched copy, wrote the views, spare-cell maps and mask list of both
+grades, and then ran the sign-off command on ``ofe_top_r22_g1100`` and on ``ofe_top_r22_g1062`` with every
+own check beside them. The final DEF equals that of eco2-r1 in the working tree byte for byte. A first attempt
+on commit 17d25b6 was stopped: its sign-off could not run the size, equivalence and gate-level checks,
+because the target did not yet synthesize the patched copy (runs/eco2.rst).
+
+signoff-e1100 ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 450 s
+    PASS  frozen       11 of 11 items passed, 595 s
+    PASS  slack        39 of 39 items passed, 844 s
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top_r22_g1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +26.2 ps (``vd_valid`` into ``u_sb.state_q[86]``) and +3.73 ns in shift, hold +16.5 ps at SS
+and +3.4 ps at FF, as in release 2.1. The frozen check found 0 cells added, removed, moved or resized and 27
+nets rerouted, the mapping's count. Power is 88.41 mW at TT and the static drop 1.44% on VDD and 1.23% on VSS.
+
+signoff-e1062 followed on the same build::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 421 s
+    PASS  frozen       11 of 11 items passed, 596 s
+    PASS  slack        39 of 39 items passed, 856 s
+    PASS  gatesim      24 of 24 items passed, 1439 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top_r22_g1062: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +36.5 ps on the same path, hold as at 1100 MHz, power 85.52 mW and the static drop 1.39% on VDD
+and 1.18% on VSS. The figures in ``runs/signoff.csv`` for both configurations are these runs'.
+
+The own checks on the build (checks-e1), run beside the two sign-off runs, passed: the start check and its
+changed record, the mask list (13 of 45 layers changed, all within M1 to M7 and V1 to V6) and its small bad
+cases, the broken mapping refused, the clock-tree checks in both modes at SS and FF at both grades, hold
+buffers 1.87%, SLVT 7.19% and utilization 54.3% with their bad cases, the floorplan and scan check on the
+mapped placed database with its two broken layouts, the spare-cell check with the mapping (14 spares in use)
+and its four broken inputs, all 16 chains shifting through the routed netlist, 11 of 11 reads of each grade's
+views with their bad cases, the patched bench's 12 runs on release 2.2 and its failure on release 2.1's RTL,
+the four-state simulation (0 of 1,187 samples unknown), every proof and cover with each broken copy failing,
+and the FIFO test at both clocks. The comparison of each grade's timing models failed on the one shift arc
+that ``signoff/pending`` lists, which the target counted open. The clock-tree check reads clk_core at a mean
+of 335.2 ps with 72.0 ps of skew at SS, against 329.6 ps and 70.3 ps on route-s1: the layout's own
+extraction of the database read back from the spliced DEF splits the wires differently, while sign-off, which
+extracts both releases from their DEFs, measured the clk_core mean at 329.5 ps in both. The divider gate stands
+at -186.8 ps (plan -170) and the bank clocks at -70.8 to -56.1 ps (plan -60) at SS.
