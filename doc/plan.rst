@@ -1256,11 +1256,13 @@ eco2-t2).
      - 6.0 from ``u_axil._2096_``, 8.0 and 8.6 from its two loads
 
 Every spare lies within the fabric's 20 um reach of the logic that it changes. The strobe pins have an
-input delay of 50% of the clk_cfg period at setup and 0 at hold. The new arcs add the input buffer, the OR
-and the AND (about 100 ps at SS) to paths that had half a clk_cfg period to give, and the worst setup slack
-of the design stays on the verdict paths. Hold at FF on the new arcs is met by the input buffers, the OR
-and the route from the pins, so no hold buffer was added beyond the two used as input buffers, which stand on
-the strobe's own branch; none sits on the handshake or address nets that other paths share.
+input delay of 50% of the clk_cfg period at setup and 0 at hold. Against the 325 ps reference the strobes
+meet setup at SS with 459.4 ps to spare at 1100 MHz, and the worst setup slack of the design stays on the
+verdict paths (signoff-e1100). The staging gate, 16 um from its decode, costs ``axil_awvalid`` and
+``axil_wvalid`` 65 ps of their setup slack, which leaves 335.2 ps. Hold at FF on the new arcs is met with
+79.4 ps or more by the input buffers, the OR and the route from the pins, so no hold buffer was added beyond
+the two used as input buffers, which stand on the strobe's own branch; none sits on the handshake or address
+nets that other paths share (runs/eco2.rst).
 
 Metal-only rules
 ~~~~~~~~~~~~~~~~
