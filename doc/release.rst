@@ -18,7 +18,10 @@ build folder, rebuilt release 2.1 (its DEF and every GDS layer equal to the reco
 ECO 2 and ended SIGNOFF PASS for ``ofe_top_r22_g1100`` (signoff-e1100, 29 checks passed) and for
 ``ofe_top_r22_g1062`` (signoff-e1062, 29 checks passed), each writing its figures to ``runs/signoff.csv``.
 Every project check on the build passed but the comparisons of the timing models, which ``signoff/pending``
-lists as tool rows. The runs are recorded in ``runs/signoff.rst`` and ``runs/eco2.rst``.
+lists as tool rows. The release runs, ``signoff run`` with ``--release`` on each configuration and the same
+build, ended SIGNOFF PASS with 30 checks passed, their record checks equal to the closing run's figures and
+nothing open (signoff-rel22-g1100 and signoff-rel22-g1062). The runs are recorded in ``runs/signoff.rst``
+and ``runs/eco2.rst``.
 
 .. list-table::
    :header-rows: 1

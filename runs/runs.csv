@@ -88,3 +88,5 @@ eco2-r1,5d93680+eco+eco2,ECO 2 route on route-s1 and GDS,26.2,,,0.0,3.4,0,0,54.3
 signoff-e1100,5d93680+eco+eco2,GDS and sign-off of eco2-r1 at 1100 MHz,26.2,,,0.0,3.4,0,0,54.3,"closing run: make signoff from a clean checkout of 69cf752 with --record; release 2.1 rebuilt and start check passed; eco2-r1 rebuilt byte for byte; SIGNOFF PASS, 29 passed; 0 cells changed, 27 nets rerouted; 88.41 mW (87.92 without the unused spares), static drop 1.44%"
 signoff-e1062,5d93680+eco+eco2,sign-off of eco2-r1 at 1062.5 MHz,36.5,,,0.0,3.4,0,0,,"same run and build with the specification's limits: SIGNOFF PASS, 29 passed; 85.52 mW (85.04 without the unused spares), static drop 1.39%"
 checks-e1,5d93680+eco+eco2,own checks on eco2-r1,,,,,,,,54.3,"every own check passed but the timing-model comparison (pending tool rows); clk_core mean 335.2 ps, skew 72.0 ps at SS by the layout's own extraction; spare-cell check with the mapping: 14 in use, 11 cells without an unused NAND2, NOR2, buffer or hold buffer in reach"
+signoff-rel22-g1100,5d93680+eco+eco2,release sign-off of eco2-r1 at 1100 MHz,26.2,,,0.0,3.4,0,0,,"signoff run --release on the build of signoff-e1100: SIGNOFF PASS, 30 passed, record equal; nothing open"
+signoff-rel22-g1062,5d93680+eco+eco2,release sign-off of eco2-r1 at 1062.5 MHz,36.5,,,0.0,3.4,0,0,,"signoff run --release on the same build: SIGNOFF PASS, 30 passed, record equal; nothing open"

@@ -598,3 +598,32 @@ of 335.2 ps with 72.0 ps of skew at SS, against 329.6 ps and 70.3 ps on route-s1
 extraction of the database read back from the spliced DEF splits the wires differently, while sign-off, which
 extracts both releases from their DEFs, measured the clk_core mean at 329.5 ps in both. The divider gate stands
 at -186.8 ps (plan -170) and the bank clocks at -70.8 to -56.1 ps (plan -60) at SS.
+
+signoff-rel22-g1100 and signoff-rel22-g1062, the release runs of release 2.2
+----------------------------------------------------------------------------
+
+``signoff run`` with ``--release`` on each configuration, in the checkout and on the build of the closing
+run, once both had written their figures, one after the other and each in a folder of its own.
+signoff-rel22-g1100 ran for 46 minutes, beside CI's check of a clean clone of commit 56e3bbb (19 of 19
+steps in 25.6 minutes), and ended with its record check equal to signoff-e1100's figures and nothing open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 647 s
+    PASS  slack        39 of 39 items passed, 773 s
+    PASS  gatesim      24 of 24 items passed, 1370 s
+    PASS  mutants      2 of 2 items passed, 1521 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ofe_top_r22_g1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+signoff-rel22-g1062 followed, once signoff-rel22-g1100 had ended, for 43 minutes, and ended with its record
+check equal to signoff-e1062's figures and nothing open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 624 s
+    PASS  mutants      2 of 2 items passed, 727 s
+    PASS  slack        39 of 39 items passed, 865 s
+    PASS  gatesim      24 of 24 items passed, 1333 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ofe_top_r22_g1062: 30 passed; not applicable: antenna, rebuilt, levels, faults
