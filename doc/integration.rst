@@ -515,8 +515,11 @@ and overlap.
        the memories are kept.
    * - ``cfg_rst_n``
      - The AXI4-Lite slave and the configuration registers return to their reset values, so
-       ``SESSION_ENABLE`` becomes 0. clk_cfg stops low and ``cfg_phase`` stays low while the reset lasts,
-       and both restart after it. Traffic already accepted continues.
+       ``SESSION_ENABLE`` becomes 0. ``cfg_phase`` is low from the third clk_core edge after
+       ``cfg_rst_n`` falls, and clk_cfg stops low with it, so the master can see up to two more rising
+       edges of clk_cfg. The slave accepts no address at them, and a response that was pending when the
+       reset fell can still be taken at the first. Both stay low until the reset ends and restart together
+       after it. Traffic already accepted continues.
    * - ``tx_rst_n``
      - ``eg_tvalid`` falls at once and ``eg_tready`` is ignored. Every egress FIFO is emptied and every
        frame in progress or queued is abandoned, and triggers to a port are dropped until its egress side

@@ -175,7 +175,7 @@ is high only on a beat 15 whose session was not committed.
 
 The frame is the session's template with patched fields. Template t of session s is the 16 words at
 addresses ``{s mod 4, t, b}`` (bits 7:6, 5:4 and 3:0) of the template bank of port s/4, word b giving
-beat b. Templates hold untagged Ethernet II, a 20-byte IPv4 header and a 20-byte TCP header, followed
+beat b bit for bit, so frame byte 8b+i is bits 8i+7:8i of the word. Templates hold untagged Ethernet II, a 20-byte IPv4 header and a 20-byte TCP header, followed
 by the TCP payload from byte 54. Every patched byte is zero in the template, and the template's IPv4
 and TCP checksums are computed over that image. Multi-byte fields are written most significant byte
 first.
@@ -241,8 +241,10 @@ Frame order
 
 A port sends one frame at a time. It finishes the sessions accepted at an earlier edge before those of a
 later one, and takes the sessions accepted at one edge in ascending order. A session that is KILLED in the
-cycle in which its frame would start is skipped: nothing is sent for it, and it is released as not sent
-without delay, unless the port's previous record is still pending (see Commit record). Every other
+cycle in which its frame would start is skipped: nothing is sent for it, and it is released as not sent.
+A queued frame's turn comes in the cycle after the previous frame's beat 15 is read or the previous frame
+is skipped. It starts then, or once the FIFO has room, and a skipped frame is released then, but not before
+the port's previous record has been taken (see Commit record). Every other
 session is started, including one that a kill has left EXPIRED before its start (release 1.1), whose
 frame is then sent poisoned.
 
@@ -272,8 +274,7 @@ and 3.64 ns at 1100 MHz in release 2.0), against a limit of 5. Beats 1 to 15 fol
 the FIFO has room, except that beat 15 is held until the session has left QUEUED and WAITING, by a
 verdict, an expiry, a clk_tx reset or a kill (release 1.1). A held beat 15 is written at most three
 clk_core edges after the edge at which the session left those states, provided the FIFO has room. A
-session is released at the edge that writes its beat 15. The next queued frame of the port starts at the
-earliest in the cycle after the previous frame's beat 15 has been read from its bank.
+session is released at the edge that writes its beat 15.
 
 Egress
 ~~~~~~
@@ -411,7 +412,8 @@ than the risk gate's longest latency from a rise of ``st_inflight`` to its verdi
 or a kill can expire a session in the cycle in which its status rises, and the same bound protects new
 frames after a clk_core reset. Because ``GUARD_TIME`` counts clk_core cycles, its reset value of 1024
 lasts 963.8 ns at 1062.5 MHz and 930.9 ns at 1100 MHz (release 2.0), and a setting derived from a
-risk-gate latency given in time must use the period of the grade.
+risk-gate latency given in time must use the period of the grade. A write of ``GUARD_TIME`` also applies to
+guard times already running, and to the trigger guard after a clk_core reset.
 
 A frame is released at the edge that writes its beat 15, or when it is skipped or abandoned. A port
 releases at most one session at an edge. The release of a committed frame that was sent advances its
@@ -471,7 +473,7 @@ Session kill
 
 From release 1.1 software can end the frames of sessions whose verdict is still pending. A write of
 ``SESSION_KILL`` is taken by the scoreboard at one clk_core edge, the kill's edge, which is the edge at
-which a write of ``SEQ`` would load: the second clk_core edge after the edge at which the write's address
+which a write of ``SEQ`` or ``IPID`` loads: the second clk_core edge after the edge at which the write's address
 and data are both accepted. It is answered after that edge. At the kill's edge every session whose bit is
 set and that is QUEUED or WAITING moves to EXPIRED, and its timer is cleared, unless a verdict, a release
 or the clk_tx reset acts on it at that edge (see the table below). Sessions in
@@ -582,18 +584,24 @@ The resets may be applied alone or together, in any order and overlap.
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Every session returns to IDLE and ``st_inflight`` falls, without any record. Frames in progress,
+     - Every session returns to IDLE and ``st_inflight`` falls at the first clk_core edge after
+       ``core_rst_n`` falls, without any record. Frames in progress,
        queued sessions, ``DROP_COUNT`` and ``IGNORED_VERDICTS`` are cleared. The egress FIFO pointers are
        kept. Each port's output stage closes a frame whose first beat it has presented with beats of zero
-       data, the last with ``eg_tlast`` and ``eg_tuser``, and discards every other beat in the FIFO. Writes
-       resume only after the output stage has reported this flush back. Triggers are dropped until
+       data, the last with ``eg_tlast`` and ``eg_tuser``, and discards every other beat in the FIFO. The
+       output stage sees the reset through a clk_tx synchronizer, so beats that it loads at the first two
+       clk_tx edges after ``core_rst_n`` falls are still real ones, and a frame that starts there is closed
+       the same way. Writes resume only after the output stage has reported this flush back. Triggers are dropped until
        ``GUARD_TIME`` cycles after the release, so that a verdict still owed for a forgotten frame cannot
        land on a new one. ``clk_cfg``, ``cfg_phase``, the configuration registers, ``SEQ``, ``IPID`` and
        the memories are not affected.
    * - ``cfg_rst_n``
      - The AXI4-Lite slave and the configuration registers return to their reset values, so
-       ``SESSION_ENABLE`` becomes 0. clk_cfg stops low and ``cfg_phase`` stays low while the reset lasts,
-       and restart together after it. Traffic already accepted continues.
+       ``SESSION_ENABLE`` becomes 0. ``cfg_phase`` is low from the third clk_core edge after
+       ``cfg_rst_n`` falls, and clk_cfg stops low with it, so the master can see up to two more rising
+       edges of clk_cfg. The slave accepts no address at them, and a response that was pending when the
+       reset fell can still be taken at the first. Both stay low until the reset ends and restart together
+       after it. Traffic already accepted continues.
    * - ``tx_rst_n``
      - ``eg_tvalid`` falls at once. Every egress FIFO is emptied and every frame in progress or queued is
        abandoned: its session is released with outcome 4 and without advance. A session that was QUEUED or
@@ -603,7 +611,10 @@ The resets may be applied alone or together, in any order and overlap.
 
 During ``cfg_rst_n`` the AXI4-Lite slave accepts no address. It sees ``core_rst_n`` at clk_cfg edges, so
 it accepts no address from the second clk_cfg edge after ``core_rst_n`` falls until the reset ends, and an
-access accepted at the first that has a part in clk_core is answered SLVERR. From release 2.2 a null write
+access accepted at the first that has a part in clk_core is answered SLVERR. These are reads of
+``PORT_STATUS``, the counters, ``SESSION_STATE``, ``SEQ``, ``IPID``, session words and template words, and
+writes with a strobe set of ``SESSION_KILL``, ``SEQ``, ``IPID``, session word 0 and a template word's high
+half. Every other access is served in clk_cfg alone. From release 2.2 a null write
 has no such part (section AXI4-Lite). ``vd_*`` is ignored
 during ``core_rst_n``. ``eg_tready`` is ignored during ``tx_rst_n``.
 
@@ -627,8 +638,10 @@ in either order, and answers it on ``axil_b*``. It accepts a read on ``axil_ar*`
 bits up to release 2.1, and has no effect from release 2.2 (below). Every response is OKAY (0), except
 that an access accepted before a clk_core reset and cut by it is answered SLVERR (2), with read data zero;
 whether such a write took effect is not specified. A write to a read-only or unused address is ignored,
-and a read of an unused address returns zero. A write takes effect in clk_core before its response, and a
-read samples after its address is accepted.
+and a read of an unused address returns zero. A write takes effect in clk_core before its response. A read
+of ``PORT_STATUS``, ``DROP_COUNT``, ``IGNORED_VERDICTS``, ``SESSION_STATE``, ``SEQ`` or ``IPID`` returns the
+register as it stands after the first clk_core edge that follows the edge at which the read's address is
+accepted.
 
 From release 2.2 a null write is accepted and answered OKAY like any other write, and does nothing else. It
 writes no register or memory word, not even the template staging register, and sends no request to
@@ -648,6 +661,8 @@ and ``SESSION_KILL`` pair with read-only or unused words, but the rule holds at 
 single bytes are not honoured, because the converter sends only whole 32-bit halves. ``BLOCK_ID`` is the
 same in every release, and software tells release 2.2 from release 2.1 by the chip's revision register
 outside the block.
+
+Bits outside the fields that the table gives read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -681,12 +696,12 @@ outside the block.
      - ``DROP_COUNT``
      - RO
      - 0 (core)
-     - Dropped session selections, wrapping at 2^32, counted three edges after the drop
+     - Dropped session selections, wrapping at 2^32, counted at the second edge after the drop (E1 + 2)
    * - 0x0014
      - ``IGNORED_VERDICTS``
      - RO
      - 0 (core)
-     - Ignored verdict selections, wrapping at 2^32, counted four edges after the verdict
+     - Ignored verdict selections, wrapping at 2^32, counted at the third edge after the verdict's capture edge
    * - 0x0018
      - ``SESSION_KILL``
      - WO
@@ -751,7 +766,8 @@ Where requests meet
    * - Session bank write port
      - Commit records of the four ports and AXI4-Lite writes of word 0
      - Records first, one record of three words for each port in turn, then AXI4-Lite, which waits while
-       records are pending.
+       records are pending. While the bank's ports skip or abandon frames back to back, this wait has no
+       bound.
    * - Session word
      - Read and write of one word in one cycle
      - The read returns the word as it was before the write.

@@ -138,7 +138,7 @@ With depth D the write must land one setup time before R plus D - 2 clk_tx cycle
 depth is therefore 4, and the depth is never set below it.
 
 At depth 4 the 0.41 ns must also hold both pointer crossings and the arrival difference of the two
-clocks at the FIFO. Each pointer crossing (clock to output and wire) is bounded to 120 ps, and with
+clocks at the FIFO. Each pointer crossing (clock to output and wire) is bounded to 150 ps, and with
 two synchronizer setup times and up to 80 ps between the clk_core and clk_tx arrivals the loop closes.
 At depth 5 and above the loop has at least one more clk_tx cycle.
 
