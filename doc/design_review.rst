@@ -10,7 +10,9 @@ except that of E3, which stands in the ECO stage of the flow. G1 to G3 come from
 for release 2.0's fast speed grade, read in the same way, and their fixes stand in that plan. S1 to S4
 come from the review of the plan for release 2.1's spare-cell fabric, read in the same way, and their
 fixes stand in that plan, the spare-cell check and the integration notes. N1 to N6 come from the review of
-the plan for ECO 2, release 2.2, read in the same way, and are given in section Release 2.2 (ECO 2). High
+the plan for ECO 2, release 2.2, read in the same way, and are given in section Release 2.2 (ECO 2). T1 to
+T5 come from the review of the plan for release 2.3, read in the same way, and are given in section Release
+2.3. High
 marks a wrong frame, a hung session or a missed target, medium a fault that costs function or margin in
 some cases, and low an inconvenience with a simple rule.
 
@@ -415,3 +417,61 @@ branch, in acceptance around the resets, or in the supply of spare cells near th
        takes over or the old driver's output, which moves onto the gate's input. The script moves them,
        and the derived ceiling on rerouted nets counts them.
      - Equivalence of the mapping in CI, sign-off's equivalence and LVS at both grades
+
+Release 2.3
+-----------
+
+Release 2.3 requests a template bank only for a new beat, keeps the pending beat in the bank wrapper, and
+keeps every reset out of the enables of the registers that it keeps. The review found no fault in line rate
+or trigger latency, which the fire unit's issue logic sets unchanged, in the bound on an access's wait, or
+in the memories' pin registers, which write a word whole or not at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The wrapper gives the fire unit its hold register from the edge at which the macro reads for the
+       access until the next frame read. An access's read data, captured two edges after its issue, would
+       then take the held frame beat instead of the word that it reads.
+     - High
+     - The access's read data are captured from the macro's output, and only the fire unit sees the hold
+       register.
+     - Patched testbench: template reads during frames, each checked against the word written
+   * - T2
+     - With the write pointer free of the clk_core reset, the beat 15 of a committed frame that is in the
+       write stage at the first edge after ``core_rst_n`` falls is written, while the advance of its
+       session, ANDed with ``core_rst``, is lost. The next frame of the session would reuse its sequence
+       number.
+     - High
+     - The advance and the register writes of ``SEQ`` and ``IPID`` are free of the reset as well, since
+       both registers keep their values through it.
+     - Proof of the advance at the first edge of a reset, clk_core reset runs of the testbench
+   * - T3
+     - The proof of the sequence number advance expected no advance at an edge of a clk_core reset, so it
+       fails on the mend and would pass a design that lost the advance.
+     - Low
+     - The proof expects the advance at every sent release of a committed session.
+     - Scoreboard proofs on the patched copy
+   * - T4
+     - The descriptors and the template staging register have no reset and were loaded by the handshake,
+       which contains ``cfg_rst`` through the ready outputs. A handshake that meets the fall of
+       ``cfg_rst_n`` can leave a descriptor part old and part new.
+     - Medium
+     - They are loaded by the handshake's terms with the ready registers in place of the outputs. A write
+       whose acceptance the fall cuts can then load its register whole, which the interface specification
+       states.
+     - Sign-off's crossing check does not judge reset crossings, and no test drives a reset inside a cycle;
+       the rule stands in the RTL review alone
+   * - T5
+     - A clk_core reset between the three writes of a commit record leaves that record with some words of
+       the new record and some of the old one.
+     - Low
+     - None in release 2.3. The interface specification states it in its clk_core reset row.
+     - Not covered
+

@@ -8,7 +8,7 @@ last beat, so the MAC poisons its FCS. This document gives everything that can b
 ports and registers, to the cycle where the ports allow it. The structure behind it is in the
 implementation plan.
 
-This document describes releases 1.1 to 2.2. Release 1.1 differs from release 1.0 only by the
+This document describes releases 1.1 to 2.3. Release 1.1 differs from release 1.0 only by the
 write-only register ``SESSION_KILL``, through which software kills sessions whose verdict is still
 pending, and by the transition from QUEUED or WAITING to EXPIRED that a kill causes. Both are marked
 "release 1.1" below, and everything else holds for release 1.0 as well.
@@ -20,6 +20,11 @@ clk_core period, its value at 1100 MHz is given beside the one at 1062.5 MHz and
 Release 2.1 is release 2.0 in a new layout, with the same behaviour at every port and register. Release 2.2
 differs from release 2.1 only in that an AXI4-Lite write with every byte strobe low has no effect. That rule
 is marked "release 2.2" in section AXI4-Lite, and everything else holds for releases 2.0 and 2.1 as well.
+
+Release 2.3 is release 2.2 in a new layout with two rules added, each marked "release 2.3": an AXI4-Lite
+access to a template bank waits a bounded time for the frame reads (section Where requests meet), and a
+reset asserted near a clock edge leaves every register and memory word that it keeps whole (section Clocks
+and resets).
 
 Ports
 -----
@@ -593,7 +598,8 @@ The resets may be applied alone or together, in any order and overlap.
        clk_tx edges after ``core_rst_n`` falls are still real ones, and a frame that starts there is closed
        the same way. Writes resume only after the output stage has reported this flush back. Triggers are dropped until
        ``GUARD_TIME`` cycles after the release, so that a verdict still owed for a forgotten frame cannot
-       land on a new one. ``clk_cfg``, ``cfg_phase``, the configuration registers, ``SEQ``, ``IPID`` and
+       land on a new one. A commit record that the session bank is writing when the reset falls is cut, and
+       can be left with its first words new and the others old. ``clk_cfg``, ``cfg_phase``, the configuration registers, ``SEQ``, ``IPID`` and
        the memories are not affected.
    * - ``cfg_rst_n``
      - The AXI4-Lite slave and the configuration registers return to their reset values, so
@@ -623,6 +629,14 @@ empties the FIFOs and a clk_core reset discards the beats that the output stage 
 can lose a committed frame whose session has already advanced, and its record then says outcome 1.
 After a clk_core or clk_tx reset, software must therefore load ``SEQ`` and ``IPID`` of every session again
 before it enables sessions.
+
+From release 2.3 a reset asserted near a clock edge leaves every register and memory word that it keeps
+whole. The egress FIFO pointers, ``SEQ``, ``IPID``, the descriptors, the template staging register and the
+memories each keep their old value or take their new one, never a mix of the two. A write of ``SEQ`` or
+``IPID`` that a clk_core reset cuts takes effect whole or not at all, and a beat 15 written at the first
+clk_core edge after ``core_rst_n`` falls advances its session as any written beat 15 does. A write of a
+descriptor or of a template word's low half whose acceptance the fall of ``cfg_rst_n`` cuts can still load
+its register, whole, at the first clk_cfg edge after the fall, although the slave does not accept it.
 
 The clk_tx reset reaches the clk_core logic through one synchronizer, asserted and released in step with
 clk_core, and that one registered copy drives acceptance, abandonment, release and the write pointers, so
@@ -758,8 +772,10 @@ Where requests meet
      - Outcome
    * - Template bank
      - Frame read and AXI4-Lite access in one cycle
-     - The frame read goes first, and the access waits for a cycle without one. A template word written
-       while a frame that uses it is being read may appear in that frame old or new.
+     - The frame read goes first, and the access waits for a cycle without one. A port reads its bank once
+       for each beat, so the access waits at most ``EGRESS_FIFO_DEPTH`` + 1 clk_core cycles for it, and
+       not at all while the FIFO is full or beat 15 is held (release 2.3). A template word written while a
+       frame that uses it is being read may appear in that frame old or new.
    * - Session bank read port
      - Frame starts of the bank's four ports and AXI4-Lite reads
      - Frame starts first, in ascending port order, then AXI4-Lite.

@@ -1314,3 +1314,93 @@ spare flip-flops' clock pins on the trees (``scripts/spare_power.py`` on each gr
 of the testbench needs no patch, because it holds register values that the bench writes into it, and the
 bench simply writes nothing for a null write. No proof covers the AXI4-Lite slave, so the proofs are
 unchanged.
+
+Release 2.3: template bank access and reset assertion, a new layout
+---------------------------------------------------------------------
+
+Release 2.3 mends two faults of the RTL of release 2.2, present at every FIFO depth and at both grades. Both
+change registers, so the release is a new layout of the patched RTL with the spare-cell fabric of release
+2.1, built for the fast grade and signed off at both grades like release 2.1. The change is a patch set of
+its own (``eco3/``) that make applies to ECO 2's patched copy, and the sources of releases 1.0 to 2.2 stay as
+they are. ECO 2's mapping, start check and route scripts are no longer part of the build.
+
+Template bank access
+~~~~~~~~~~~~~~~~~~~~
+
+The fire unit requested its bank in every cycle of a frame, including the cycles in which it issued no beat,
+because the repeated read kept the pending beat at the macro's output. The bank gives an AXI4-Lite access a
+cycle only when the frame does not request it, so an access waited for as long as the port kept sending,
+and for as long as its MAC held ``eg_tready`` low with a frame in the FIFO. The slave serves one access at a
+time, so the whole port stopped with it.
+
+The fire unit now requests the bank only for a new beat: at the cycle in which it takes a new frame and at
+each beat that it issues. The bank wrapper keeps the pending beat when an access takes the macro. At the
+edge at which the macro reads for an access, the wrapper copies the macro's output, which is the pending
+beat, into a 64-bit hold register and gives that register to the fire unit until the next frame read. The
+access's own read data are taken from the macro's output. Each bank gains 66 registers and a 64-bit 2:1
+multiplexer, whose select is a register, in the read path to the crossbar.
+
+A port's frame reads come in runs. The longest starts in an idle port: the cycle that takes the frame and
+then one issue a cycle while the FIFO has room, which is at most ``EGRESS_FIFO_DEPTH`` issues, because the
+first slot that the MAC frees reaches clk_core about twelve cycles after the first issue. At line rate a
+slot frees once in 2.7 clk_core cycles, so later issues leave at least one cycle free between them. While
+the FIFO is full or beat 15 is held, the port reads nothing. An access therefore waits at most
+``EGRESS_FIFO_DEPTH`` + 1 cycles for the bank, and line rate and the four-cycle trigger latency are
+unchanged, since the fire unit issues exactly as before.
+
+Registers that a reset keeps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset is asserted asynchronously. A register that the reset clears may see the assertion at one edge
+or the next, and every such register is cleared one edge later in any case. A register that the reset keeps
+must not see it at all, or only through a register of its own clock, because its bits can otherwise see the
+assertion at different edges and keep a value that is part old and part new. Release 2.2 broke this rule in
+three places, which release 2.3 mends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers kept
+     - Reset
+     - Release 2.2
+     - Release 2.3
+   * - Egress FIFO write pointer (count, Gray code, slot)
+     - clk_core
+     - Write enable ANDed with the synchronizer's output ``core_rst``
+     - Write enable from the fire unit's second write stage alone, which the reset clears at the first edge
+   * - ``SEQ[s]``, ``IPID[s]``
+     - clk_core
+     - Register write and advance ANDed with ``core_rst``
+     - Neither sees the reset. A write pending at the first edge takes effect, and a beat 15 written at that
+       edge advances its session, as every written beat 15 does
+   * - Descriptors, template staging register, held access
+     - clk_cfg
+     - Loaded by the handshake, which contains ``cfg_rst`` through the ready outputs
+     - Loaded by the same terms with the ready registers in place of the ready outputs
+
+The ready outputs still fall at once when ``cfg_rst_n`` falls, so the slave accepts no address at the edges
+of clk_cfg that follow (interface specification, section Clocks and resets). A write of a descriptor or of
+a template word's low half whose acceptance the fall cuts can still load its register, whole, at the first
+of them.
+
+The other registers that a reset keeps were checked and stay as they are:
+
+- The egress FIFO storage is written by the write stage and the slot register, both registers.
+- The issue pointer is loaded from the write count at every edge of a clk_core reset, so a value torn at
+  the first edge is overwritten, and the reset is released at an edge.
+- The read pointer and the output stage see the clk_core reset only through their clk_tx synchronizer.
+- The template and session banks see a reset only through their pin registers. Address, data and mask are
+  loaded without reset, and the enables are single registers, so a word is written whole or not at all.
+- Trigger slots, frame fields and record contents are loaded without reset, and a reset returns every
+  session that uses them to IDLE. A clk_core reset between the three writes of a commit record can leave
+  that record with some words of the new record and some of the old one.
+
+The clk_tx reset was mended the same way in release 1.0 (design review F4), through one synchronized copy in
+clk_core.
+
+Tests and proofs
+~~~~~~~~~~~~~~~~
+
+The bench patch of release 2.3 adds a run of template accesses and a FIFO reset case, and both fail on
+release 2.2's RTL (``make eco3-bench-r22``, ``make eco3-fifo-reset-r22``). The proof of the sequence number
+advance now expects an advance also at the first edge of a clk_core reset. The model needs no patch.
