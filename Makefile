@@ -40,11 +40,10 @@ help:
 	@echo "  skew-table RUN=name  the measured skew schedule in doc/skew_schedule.rst, from make checks"
 	@echo "  formal, formal-bad   the SBY proofs and covers, and the proofs on broken copies, which must fail"
 	@echo "  views-compare        the timing models against flat timing; views-compare-bad must fail"
-	@echo "  eco-src, eco         ECO 1: the patched copy of the sources, and the ECO on the routed database (mk/eco.mk)"
+	@echo "  eco-src              ECO 1: the patched copy of the sources (mk/eco.mk); its layout on release 1.0's"
+	@echo "                       routed database is no longer built (eco/release11.mk, at commit 13ce53f)"
 	@echo "  eco-function-checks  sign-off's function checks on the patched copy"
-	@echo "  eco-signoff          sign-off and every own check on the ECO database"
-	@echo "  signoff-r11          every stage to the GDS and views, then sign-off and every own check, for release"
-	@echo "                       1.0 and then for ECO 1 (release 1.1)"
+	@echo "  signoff-r10          every stage to the GDS and views, then sign-off and every own check, for release 1.0"
 	@echo "  r2-TARGET            any target above on the release 2.0 build, $(R2_BUILD) (mk/release2.mk)"
 	@echo "  release2, views-r20  release 2.0 to the GDS, and its hand-off views for both grades"
 	@echo "  r2-own-checks        every own check on the release 2.0 database"
@@ -55,12 +54,15 @@ help:
 	@echo "  r21-function-checks  sign-off's function checks on release 2.1's sources at the fast grade"
 	@echo "  r21-own-checks       every own check on the release 2.1 database"
 	@echo "  signoff-r21          release 2.1 from the RTL, sign-off of both grades and every own check"
-	@echo "  eco2-src, eco2-synth ECO 2: the patched copy of the sources and its synthesis at the fast grade (mk/eco2.mk)"
-	@echo "  r22-map-placed       ECO 2's mapping on release 2.1's placed database; r22-equivalence proves it"
-	@echo "  r22-eco              release 2.1's layout, the start check, and ECO 2 on its routed database"
-	@echo "  release22, views     release 2.2 to the GDS, and its views, spare-cell map and mask list for both grades"
-	@echo "  r22-own-checks       every own check on the release 2.2 database and sources"
-	@echo "  signoff              release 2.2 from the RTL, sign-off of both grades, the spares' power and every own check"
+	@echo "  eco2-src             ECO 2: the patched copy of the sources (mk/eco2.mk); its metal-only layout is"
+	@echo "                       no longer built (eco2/release22.mk, at commit 13ce53f)"
+	@echo "  eco3-src             release 2.3: the patched copy of the sources (mk/release23.mk)"
+	@echo "  r23-TARGET           any target above on the release 2.3 build, $(R23_BUILD)"
+	@echo "  release23, views     release 2.3 to the GDS, and its views and spare-cell map for both grades"
+	@echo "  eco3-bench           release 2.3's bench runs; eco3-bench-r22 runs them on release 2.2's RTL, where they must fail"
+	@echo "  eco3-fifo-reset      the FIFO reset case with a late pointer register; eco3-fifo-reset-r22 must fail"
+	@echo "  r23-own-checks       every own check on the release 2.3 database and sources"
+	@echo "  signoff              release 2.3 from the RTL, sign-off of both grades and every own check"
 	@echo "  ci                   the README's test command: the steps that CI runs"
 	@echo "Variables: THREADS=$(THREADS) (threads of each tool run)"
 
@@ -217,11 +219,11 @@ function-checks:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The README's test command. Every step runs even after a failure, and the closing line counts them.
-# Release 2.2's sources are checked on ECO 2's patched copy, and its mapping on release 2.1's placed database;
-# the route, the ECO and sign-off of the layout are left to make signoff.
-CI_STEPS := validate-all r22-function-checks eco2-bench-r21 eco2-fifo-test r21-synth-constraints r21-synth-constraints-bad \
-  r21-ci-flow r21-flow-check-bad r21-place r21-floorplan-check r21-floorplan-check-bad r21-spare-check r21-spare-check-bad \
-  r22-map-placed r22-equivalence r22-map-bad r22-spare-check-placed r22-masks-bad r22-early
+# Release 2.3's sources are checked on their patched copy and its flow is run through placement; the clock
+# tree, routing and sign-off of the layout are left to make signoff.
+CI_STEPS := validate-all r23-function-checks eco3-bench-r22 eco3-fifo-reset eco3-fifo-reset-r22 r23-fifo-test \
+  r23-synth-constraints r23-synth-constraints-bad r23-ci-flow r23-flow-check-bad r23-place r23-floorplan-check \
+  r23-floorplan-check-bad r23-spare-check r23-spare-check-bad r23-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -5,7 +5,7 @@ OWN_CHECK := scripts/own_check.sh
 EXPECT_FAILURE := scripts/expect_failure.sh
 CHECK_PYTHON ?= python3
 
-.PHONY: cts repair route eco fill final gds views views-r10 views-read views-read-bad skew-table checks checks-bad signoff-r11 routed-reports
+.PHONY: cts repair route eco fill final gds views views-r10 views-read views-read-bad skew-table checks checks-bad signoff-r10 routed-reports
 
 # stages after placement, each a database of its own
 BACKEND_STAGES := cts repair route eco fill
@@ -156,10 +156,9 @@ checks-bad: $(BUILD)/final.def $(BUILD)/floorplan.odb
 	$(EXPECT_FAILURE) $(BAD)/utilization.log tests/cases/utilization_bad/expected \
 	  env STAGE=floorplan CHECK_CASE=tests/cases/utilization_bad $(LAYOUT) scripts/utilization.tcl
 
-# Releases 1.0 and 1.1: every stage from the RTL to the GDS, then sign-off and the own checks; then the same
-# for ECO 1 on that database (mk/eco.mk). Sign-off's open items and the own checks' rows in signoff/pending
-# do not fail it, anything else does.
-signoff-r11: $(BUILD)/final.gds $(VIEWS)
+# Release 1.0: every stage from the RTL to the GDS, then sign-off and the own checks. Sign-off's open items
+# and the own checks' rows in signoff/pending do not fail it, anything else does.
+signoff-r10: $(BUILD)/final.gds $(VIEWS)
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -173,5 +172,4 @@ signoff-r11: $(BUILD)/final.gds $(VIEWS)
 	$(MAKE) --no-print-directory formal || status=1; \
 	$(MAKE) --no-print-directory formal-bad || status=1; \
 	$(MAKE) --no-print-directory fifo-test || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
