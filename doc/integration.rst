@@ -467,6 +467,67 @@ read a few ps apart from release 2.1's views (``vd_*`` hold at FF 18.1 ps agains
 
 .. |views22| replace:: views of eco2-r1, ``make views`` on the release 2.2 build
 
+Port budgets of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 is a new layout, and its ports are read in the same way from the netlist, parasitics and
+hand-off constraints of layout route-t1 (|views23|). Every group's worst slack against the 325 ps reference
+is 0 ps or more at both grades. The ``vd_*`` inputs keep the least setup margin, 50.9 ps at 1100 MHz, and
+every hold at FF is 28.4 ps or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, 1100 MHz
+     - Setup at SS, 1062.5 MHz
+     - Hold at FF, both grades
+   * - ``trig_*`` in
+     - 197.1 ps
+     - 213.9 ps
+     - 34.5 ps
+   * - ``vd_*`` in
+     - 50.9 ps
+     - 61.2 ps
+     - 28.4 ps
+   * - ``st_*`` out
+     - 74.1 ps
+     - 84.4 ps
+     - 34.6 ps
+   * - ``eg_*`` in
+     - 634.4 ps
+     - 634.4 ps
+     - 31.6 ps
+   * - ``eg_*`` out
+     - 545.8 ps
+     - 545.8 ps
+     - 49.8 ps
+   * - ``axil_*`` in
+     - 388.2 ps
+     - 418.4 ps
+     - 44.9 ps
+   * - ``axil_*`` out
+     - 498.7 ps
+     - 528.8 ps
+     - 73.7 ps
+   * - ``cfg_phase`` out
+     - 160.6 ps
+     - 175.7 ps
+     - 70.5 ps
+   * - ``scan_*`` in operation
+     - 150.7 ps
+     - 165.9 ps
+     - 46.4 ps
+   * - ``scan_*`` out in operation
+     - 119.2 ps
+     - 134.3 ps
+     - 68.5 ps
+
+The clk_core mean of release 2.3 is 330.8 ps at SS by the layout's own extraction (checks-t1), 5.8 ps after
+the 325 ps aim, within the 300 to 350 ps window.
+
+.. |views23| replace:: views of route-t1, ``make views`` on the release 2.3 build
+
 Verdict and status
 ------------------
 
@@ -763,6 +824,19 @@ each enters through a spare buffer, ``axil_wstrb[2:0]`` near their pins at y 100
 ``axil_wstrb[3]`` near its pin at y 69.1 um. After the change, 11 standard cells have no unused NAND2, NOR2,
 buffer or hold buffer within reach (the scoreboard's ``cfg_rdata`` registers near group 068, under the 12 um
 rule), and every other cell keeps a spare of every type within its rule (spare-cell check, checks-e1).
+
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 is a new layout of release 2.2's function with two faults mended (interface specification,
+sections Where requests meet and Clocks and resets). Outline, pins, macros, power grid, scan architecture,
+the skew schedule's groups and the spare-cell fabric are release 2.1's, but every cell is placed again, so
+every mask changes and release 2.2's spare-cell map does not apply. Its own map, in each grade's views, lists
+132 groups with every spare unused. Software sees two changes: a template access is answered within a few
+cycles while its port sends or is paused, and a reset that falls near a clock edge leaves ``SEQ``,
+``IPID``, the descriptors and the egress FIFO pointers whole. A write of a descriptor or of a template word's
+low half that the fall of ``cfg_rst_n`` cuts can still take effect at the first clk_cfg edge after the fall,
+so software that writes one around a clk_cfg reset writes it again after the reset.
 
 Hand-off views
 --------------

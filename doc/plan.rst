@@ -602,7 +602,8 @@ take under 40 seconds together.
        short enough to end under traffic and verdicts placed around their end
    * - ``test=axil``
      - Every register, template loads and readback, SLVERR after a clk_core reset, and clk_core reset
-       during AXI4-Lite traffic
+       during AXI4-Lite traffic; from release 2.3, template accesses timed against their bound at idle
+       ports, behind a full FIFO and during single and back-to-back frames
    * - ``test=scan_mode``
      - ``scan_mode`` high without shifting, with clk_core and clk_tx still running: one frame from trigger
        to egress on ``scan_clk`` alone, and no output change between ``scan_clk`` edges
@@ -1401,6 +1402,30 @@ clk_core.
 Tests and proofs
 ~~~~~~~~~~~~~~~~
 
-The bench patch of release 2.3 adds a run of template accesses and a FIFO reset case, and both fail on
-release 2.2's RTL (``make eco3-bench-r22``, ``make eco3-fifo-reset-r22``). The proof of the sequence number
-advance now expects an advance also at the first edge of a clk_core reset. The model needs no patch.
+The bench patch of release 2.3 adds timed template accesses to the ``axil`` run, so the bench keeps its
+twelve runs. Each access counts from its handshake to its response, which must come within 16 clk_core
+cycles at depth 4: 8 at an idle bank, ``EGRESS_FIFO_DEPTH`` + 1 for the frame reads and two of margin,
+rounded up to a clk_cfg edge. The cases are idle ports, a full FIFO behind a paused MAC, single frames
+committed late, and back-to-back frames with ``eg_tready`` high and high half the time, with read data
+checked against what was written. A FIFO bench of its own (``tests/fifo/fifo_reset_tb.sv``) cuts each write
+of three frames with a clk_core reset that reaches the slot register, or the count and Gray registers, later
+than the others, modelled by a twin FIFO whose reset falls after the edge, and checks every beat after it at
+every depth and both clocks. Both fail on release 2.2's RTL (``make eco3-bench-r22``, ``make
+eco3-fifo-reset-r22``).
+
+The FIFO test of release 1.0 took a write at the first edge of a clk_core reset as lost and checked that the
+pointer held from that edge, which only an enable that sees the reset can give. Its patch in ``eco3/``
+records that write as a beat of the frame before the reset and checks the pointer from the next edge. The
+proof of the sequence number advance now expects an advance also at the first edge of a clk_core reset. The
+model needs no patch.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The verdict window of release 2.1 is missed again on the new layout: 44 hold buffers sit on ``vd_*`` paths
+within 30 ps of the worst ``vd_*`` setup slack, 27 of them on arcs whose own branch had no other place. The
+timing-model writer's fault leaves three shift-mode arcs of ``eg_tready`` above the 5 ps bound. A clk_core
+reset between the three writes of a commit record cuts that record (T5). With ``EGRESS_FIFO_DEPTH`` at 7 or
+8 the bench finds a wrong TCP checksum in beat 6 of frames on the last port of a session bank when ports
+start together, in release 2.2 as in release 2.3. The release is built at depth 4, where every run passes,
+and the fault stays open.
