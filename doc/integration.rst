@@ -759,16 +759,17 @@ pins and the M8 and M9 straps stay, so the abstract does not change. A change is
    they are, so the flip-flop keeps its balanced clock, and scan still shifts through it and tests it.
    QN is its only output, so the fix takes the register's value inverted.
 4. Hold is padded where a new arc needs it (below).
-5. The changed layout is signed off again at both grades, 1100 MHz and 1062.5 MHz, as route-s1 was in
-   signoff-s1100 and signoff-s1062.
+5. The changed layout is signed off again at both grades, 1100 MHz and 1062.5 MHz, as route-t1 of
+   release 2.3 was in signoff-t1100 and signoff-t1062.
 
 The ``vd_*`` ports have a minimum input delay of zero, so a short new arc from them needs hold delay at
 FF. It is padded with the group's two hold buffers on the arc's own input, and not on the pin's net, the
 input buffer's trunk or a D pin that the long verdict arcs share, because those nets carry the setup
 margin of the verdict paths. Release 2.1's repair and ECO stages aim to keep every hold buffer off the
 ``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack, and pad the short arcs on their own inputs
-instead. On route-s1, 16 hold buffers still sit on such paths, on arcs whose own branch had less setup slack
-to give than a buffer takes, none of them on the worst verdict path (``runs/release21.rst``). Release 2.0's
+instead. On route-t1 of release 2.3, 44 hold buffers still sit on such paths, 27 of them on arcs whose own
+branch had no other place (``runs/release23.rst``), and route-s1 of releases 2.1 and 2.2 had 16, none of
+them on the worst verdict path (``runs/release21.rst``). Release 2.0's
 worst verdict path carried two hold buffers, 64 ps in all, one on the pin's net ahead of its input buffer
 and one at the shared D pin.
 
@@ -805,7 +806,8 @@ has one line for each spare cell.
    * - ``chain``
      - For a flip-flop, the scan chain that holds it
    * - ``use``
-     - From release 2.2, ``used`` for a spare that ECO 2 takes and ``unused`` for the others
+     - Only with a change's mapping: ``used`` for a spare that the change takes and ``unused`` for the
+       others. Release 2.2's map has it, and release 2.3's, with every spare unused, has no such column
 
 Release 2.2 (ECO 2)
 ~~~~~~~~~~~~~~~~~~~
@@ -832,7 +834,7 @@ Release 2.3 is a new layout of release 2.2's function with two faults mended (in
 sections Where requests meet and Clocks and resets). Outline, pins, macros, power grid, scan architecture,
 the skew schedule's groups and the spare-cell fabric are release 2.1's, but every cell is placed again, so
 every mask changes and release 2.2's spare-cell map does not apply. Its own map, in each grade's views, lists
-132 groups with every spare unused. Software sees two changes: a template access is answered within a few
+the 2,194 spares of the 132 groups, none of them in use. Software sees two changes: a template access is answered within a few
 cycles while its port sends or is paused, and a reset that falls near a clock edge leaves ``SEQ``,
 ``IPID``, the descriptors and the egress FIFO pointers whole. A write of a descriptor or of a template word's
 low half that the fall of ``cfg_rst_n`` cuts can still take effect at the first clk_cfg edge after the fall,
