@@ -53,7 +53,9 @@ $(VIEW_DIR)/skew_schedule.rst: $(BUILD)/fill.odb $(BUILD)/ofe_top.spef scripts/c
 	@mkdir -p $(@D) $(BUILD)/logs
 	@for corner in $(CORNERS); do \
 	  rm -f $(BUILD)/reports/clock_tree_func_$$corner.tsv; \
-	  env STAGE=fill CORNER=$$corner MODE=func $(LAYOUT) scripts/clock_tree.tcl > $(BUILD)/logs/skew_schedule_$$corner.log 2>&1; \
+	  env STAGE=fill CORNER=$$corner MODE=func $(LAYOUT) scripts/clock_tree.tcl > $(BUILD)/logs/skew_schedule_$$corner.log 2>&1 \
+	    || test -s $(BUILD)/reports/clock_tree_func_$$corner.tsv \
+	    || { echo "skew schedule: no clock-tree table at $$corner (see $(BUILD)/logs/skew_schedule_$$corner.log)"; exit 1; }; \
 	done
 	$(CHECK_PYTHON) scripts/skew_table.py $(LAYOUT_NAME) $(BUILD)/reports/clock_tree_func_slow.tsv \
 	  $(BUILD)/reports/clock_tree_func_fast.tsv $@
