@@ -29,7 +29,7 @@ R23_GRADES := g1100 g1062
 R23_DESIGNS := $(foreach grade,$(R23_GRADES),$(R23_BUILD)/design_$(grade).json)
 
 # the layout of release 2.3, as runs/ names it, for the measured skew schedule of the views
-R23_LAYOUT := route-t3
+R23_LAYOUT := route-v3
 
 # Layout runs repeat exactly only at one thread count, so release 2.3 is always built with this one.
 R23_THREADS := 8
