@@ -446,17 +446,18 @@ in the memories' pin registers, which write a word whole or not at all.
    * - T2
      - With the write pointer free of the clk_core reset, the beat 15 of a committed frame that is in the
        write stage at the first edge after ``core_rst_n`` falls is written, while the advance of its
-       session, ANDed with ``core_rst``, is lost. The next frame of the session would reuse its sequence
-       number.
-     - High
-     - The advance and the register writes of ``SEQ`` and ``IPID`` are free of the reset as well, since
-       both registers keep their values through it.
-     - Proof of the advance at the first edge of a reset, clk_core reset runs of the testbench
+       session, ANDed with ``core_rst``, is lost or torn. Freeing the advance of the reset as well would
+       advance such a session, which the reference model does not allow.
+     - Medium
+     - The advance takes the reset through one register of clk_core and is dropped whole at that edge. The
+       interface specification states that such a frame can leave without its advance, and software
+       loads ``SEQ`` and ``IPID`` again after the reset in any case.
+     - Proof of the advance, ``all_resets`` and ``core_reset`` runs at both grades
    * - T3
-     - The proof of the sequence number advance expected no advance at an edge of a clk_core reset, so it
-       fails on the mend and would pass a design that lost the advance.
+     - The proof of the sequence number advance takes the advance from the copied operands' register. With
+       the reset's register after it, the proof would fail on the mend at the first edge of a reset.
      - Low
-     - The proof expects the advance at every sent release of a committed session.
+     - The proof reads the advance after the reset's register and keeps its property.
      - Scoreboard proofs on the patched copy
    * - T4
      - The descriptors and the template staging register have no reset and were loaded by the handshake,

@@ -471,9 +471,9 @@ Port budgets of release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.3 is a new layout, and its ports are read in the same way from the netlist, parasitics and
-hand-off constraints of layout route-t1 (|views23|). Every group's worst slack against the 325 ps reference
-is 0 ps or more at both grades. The ``vd_*`` inputs keep the least setup margin, 50.9 ps at 1100 MHz, and
-every hold at FF is 28.4 ps or more.
+hand-off constraints of layout route-v3 (|views23|). Every group's worst slack against the 325 ps reference
+is 0 ps or more at both grades. The ``vd_*`` inputs keep the least setup margin, 46.0 ps at 1100 MHz, and
+every hold at FF is 23.4 ps or more.
 
 .. list-table::
    :header-rows: 1
@@ -483,50 +483,50 @@ every hold at FF is 28.4 ps or more.
      - Setup at SS, 1062.5 MHz
      - Hold at FF, both grades
    * - ``trig_*`` in
-     - 197.1 ps
-     - 213.9 ps
-     - 34.5 ps
+     - 149.4 ps
+     - 166.1 ps
+     - 32.4 ps
    * - ``vd_*`` in
-     - 50.9 ps
-     - 61.2 ps
-     - 28.4 ps
+     - 46.0 ps
+     - 56.3 ps
+     - 23.4 ps
    * - ``st_*`` out
-     - 74.1 ps
-     - 84.4 ps
-     - 34.6 ps
+     - 69.5 ps
+     - 79.8 ps
+     - 33.7 ps
    * - ``eg_*`` in
-     - 634.4 ps
-     - 634.4 ps
-     - 31.6 ps
+     - 623.7 ps
+     - 623.7 ps
+     - 35.4 ps
    * - ``eg_*`` out
-     - 545.8 ps
-     - 545.8 ps
-     - 49.8 ps
+     - 693.8 ps
+     - 693.8 ps
+     - 52.0 ps
    * - ``axil_*`` in
-     - 388.2 ps
-     - 418.4 ps
-     - 44.9 ps
+     - 298.0 ps
+     - 328.2 ps
+     - 45.7 ps
    * - ``axil_*`` out
-     - 498.7 ps
-     - 528.8 ps
-     - 73.7 ps
+     - 394.1 ps
+     - 424.3 ps
+     - 71.3 ps
    * - ``cfg_phase`` out
-     - 160.6 ps
-     - 175.7 ps
-     - 70.5 ps
+     - 154.3 ps
+     - 169.4 ps
+     - 59.9 ps
    * - ``scan_*`` in operation
-     - 150.7 ps
-     - 165.9 ps
-     - 46.4 ps
+     - 121.6 ps
+     - 136.7 ps
+     - 47.5 ps
    * - ``scan_*`` out in operation
-     - 119.2 ps
-     - 134.3 ps
-     - 68.5 ps
+     - 113.7 ps
+     - 128.8 ps
+     - 56.0 ps
 
-The clk_core mean of release 2.3 is 330.8 ps at SS by the layout's own extraction (checks-t1), 5.8 ps after
+The clk_core mean of release 2.3 is 335.4 ps at SS by the layout's own extraction (checks-v3), 10.4 ps after
 the 325 ps aim, within the 300 to 350 ps window.
 
-.. |views23| replace:: views of route-t1, ``make views`` on the release 2.3 build
+.. |views23| replace:: views of route-v3, ``make views`` in the closing run of release 2.3
 
 Verdict and status
 ------------------
@@ -759,15 +759,15 @@ pins and the M8 and M9 straps stay, so the abstract does not change. A change is
    they are, so the flip-flop keeps its balanced clock, and scan still shifts through it and tests it.
    QN is its only output, so the fix takes the register's value inverted.
 4. Hold is padded where a new arc needs it (below).
-5. The changed layout is signed off again at both grades, 1100 MHz and 1062.5 MHz, as route-t1 of
-   release 2.3 was in signoff-t1100 and signoff-t1062.
+5. The changed layout is signed off again at both grades, 1100 MHz and 1062.5 MHz, as route-v3 of
+   release 2.3 was in signoff-v1100 and signoff-v1062.
 
 The ``vd_*`` ports have a minimum input delay of zero, so a short new arc from them needs hold delay at
 FF. It is padded with the group's two hold buffers on the arc's own input, and not on the pin's net, the
 input buffer's trunk or a D pin that the long verdict arcs share, because those nets carry the setup
 margin of the verdict paths. Release 2.1's repair and ECO stages aim to keep every hold buffer off the
 ``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack, and pad the short arcs on their own inputs
-instead. On route-t1 of release 2.3, 44 hold buffers still sit on such paths, 27 of them on arcs whose own
+instead. On route-v3 of release 2.3, 18 hold buffers still sit on such paths, 12 of them on arcs whose own
 branch had no other place (``runs/release23.rst``), and route-s1 of releases 2.1 and 2.2 had 16, none of
 them on the worst verdict path (``runs/release21.rst``). Release 2.0's
 worst verdict path carried two hold buffers, 64 ps in all, one on the pin's net ahead of its input buffer

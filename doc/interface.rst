@@ -624,7 +624,8 @@ half. Every other access is served in clk_cfg alone. From release 2.2 a null wri
 has no such part (section AXI4-Lite). ``vd_*`` is ignored
 during ``core_rst_n``. ``eg_tready`` is ignored during ``tx_rst_n``.
 
-A session advances when its beat 15 is written into the FIFO, not when the MAC takes it. A clk_tx reset
+A session advances when its beat 15 is written into the FIFO, not when the MAC takes it, except at the
+first clk_core edge of a clk_core reset (release 2.3, below). A clk_tx reset
 empties the FIFOs and a clk_core reset discards the beats that the output stage has not started, so either
 can lose a committed frame whose session has already advanced, and its record then says outcome 1.
 After a clk_core or clk_tx reset, software must therefore load ``SEQ`` and ``IPID`` of every session again
@@ -633,8 +634,9 @@ before it enables sessions.
 From release 2.3 a reset asserted near a clock edge leaves every register and memory word that it keeps
 whole. The egress FIFO pointers, ``SEQ``, ``IPID``, the descriptors, the template staging register and the
 memories each keep their old value or take their new one, never a mix of the two. A write of ``SEQ`` or
-``IPID`` that a clk_core reset cuts takes effect whole or not at all, and a beat 15 written at the first
-clk_core edge after ``core_rst_n`` falls advances its session as any written beat 15 does. A write of a
+``IPID`` that a clk_core reset cuts takes effect whole or not at all. The egress FIFO takes the beat that is
+written at the first clk_core edge after ``core_rst_n`` falls, but a beat 15 written at that edge does not
+advance its session, so its frame can still leave whole without the advance. A write of a
 descriptor or of a template word's low half whose acceptance the fall of ``cfg_rst_n`` cuts can still load
 its register, whole, at the first clk_cfg edge after the fall, although the slave does not accept it.
 

@@ -1372,8 +1372,9 @@ three places, which release 2.3 mends:
    * - ``SEQ[s]``, ``IPID[s]``
      - clk_core
      - Register write and advance ANDed with ``core_rst``
-     - Neither sees the reset. A write pending at the first edge takes effect, and a beat 15 written at that
-       edge advances its session, as every written beat 15 does
+     - The write does not see the reset, so a write pending at the first edge takes effect whole. The
+       advance sees it through one register of clk_core, so the advance of a release at the first edge is
+       dropped whole, as in release 2.2
    * - Descriptors, template staging register, held access
      - clk_cfg
      - Loaded by the handshake, which contains ``cfg_rst`` through the ready outputs
@@ -1416,15 +1417,20 @@ eco3-fifo-reset-r22``).
 The FIFO test of release 1.0 took a write at the first edge of a clk_core reset as lost and checked that the
 pointer held from that edge, which only an enable that sees the reset can give. Its patch in ``eco3/``
 records that write as a beat of the frame before the reset and checks the pointer from the next edge. The
-proof of the sequence number advance now expects an advance also at the first edge of a clk_core reset. The
-model needs no patch.
+reference model drops the advance of a release at the first edge of a clk_core reset, and the RTL keeps
+that rule, so a beat 15 that the FIFO takes at that edge can leave in a whole frame whose session has not
+advanced. Software loads ``SEQ`` and ``IPID`` again after every clk_core reset, so no sequence number is
+used twice. The proof of the advance reads it after the new register and keeps its property. The model needs
+no patch. The ``core_reset`` run also cuts a frame on each port after its first beats have left and checks
+that the output stage closes it.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-The verdict window of release 2.1 is missed again on the new layout: 44 hold buffers sit on ``vd_*`` paths
-within 30 ps of the worst ``vd_*`` setup slack, 27 of them on arcs whose own branch had no other place. The
-timing-model writer's fault leaves three shift-mode arcs of ``eg_tready`` above the 5 ps bound. A clk_core
+The verdict window of release 2.1 is missed again on the new layout: 18 hold buffers sit on ``vd_*`` paths
+within 30 ps of the worst ``vd_*`` setup slack, 12 of them on arcs whose own branch had no other place. The
+timing-model writer leaves four arcs above the 5 ps bound, the hold of ``axil_awaddr[3]`` in both modes and
+the hold and setup of ``eg_tready[6]`` in shift mode. A clk_core
 reset between the three writes of a commit record cuts that record (T5). With ``EGRESS_FIFO_DEPTH`` at 7 or
 8 the bench finds a wrong TCP checksum in beat 6 of frames on the last port of a session bank when ports
 start together, in release 2.2 as in release 2.3. The release is built at depth 4, where every run passes,

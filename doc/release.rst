@@ -1,6 +1,79 @@
 Umpqua-OFE releases
 ===================
 
+Release 2.3
+-----------
+
+Release 2.3 of ``ofe_top`` mends two faults of release 2.2 in a new layout (route-v3) with release 2.1's
+floorplan, scan architecture and spare-cell fabric. An AXI4-Lite access to a template bank waited for as long
+as its port kept reading the bank, and a reset that fell near a clock edge could leave an egress FIFO's write
+pointer, ``SEQ``, ``IPID``, a descriptor or the template staging register part old and part new. Each port
+now reads its bank once for each beat and holds the pending beat while an access takes the macro, and no
+register that a reset keeps sees that reset in its enable. It is signed off at 1100 MHz
+(``ofe_top_r23_g1100``) and at 1062.5 MHz (``ofe_top_r23_g1062``) on the same netlists, DEF and GDS, and it
+replaces release 2.2 as the product layout. The implementation plan's section Release 2.3 derives the
+change, the design review gives findings T1 to T5, and ``runs/release23.rst`` records the runs.
+
+The closing run, ``make signoff`` with ``--record`` from a clean checkout of commit 37f0831 with an empty
+build folder, built route-v3 and ended SIGNOFF PASS for ``ofe_top_r23_g1100`` (signoff-v1100, 28 checks
+passed) and for ``ofe_top_r23_g1062`` (signoff-v1062, 28 checks passed), each writing its figures to
+``runs/signoff.csv``. Every project check on the build passed but the comparisons of the timing models,
+which ``signoff/pending`` lists as tool rows, and the proofs, whose miter lacked the scoreboard's new
+register in that run and passed on a clean checkout of commit 519ba08, which adds it. No release run
+(``signoff run --release``) was made for release 2.3. The runs are recorded in ``runs/signoff.rst`` and
+``runs/release23.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1100 MHz (signoff-v1100)
+     - 1062.5 MHz (signoff-v1062)
+   * - Setup at SS, functional mode
+     - +10.3 ps
+     - +20.6 ps
+   * - Hold at SS and FF
+     - +22.9 ps, +7.0 ps
+     - +22.9 ps, +7.0 ps
+   * - Power and leakage at TT
+     - 90.97 mW, 1.462 mW
+     - 88.00 mW, 1.461 mW
+   * - Static drop on VDD
+     - 1.35%
+     - 1.31%
+   * - Template access, worst from handshake to response
+     - 14 clk_core cycles at depth 4 (bound 16)
+     - the same runs
+
+Closed in release 2.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- The bound on a template access and the rule for registers that a reset keeps, in the interface
+  specification; the plan's section on release 2.3; review findings T1 to T4.
+- The RTL patch in its own folder, applied on top of ECO 2's: the fire unit's bank request for new beats
+  alone, the bank wrapper's hold register, and enables that see no asynchronously asserted reset at the
+  FIFO write pointers, ``SEQ``, ``IPID``, the descriptors, the staging register and the held access; the
+  advance of ``SEQ`` and ``IPID`` takes the clk_core reset through a register of its own clock. The proof
+  of the advance follows the mend.
+- The bench patch, whose ``axil`` run times template accesses in five cases and whose ``core_reset`` run cuts
+  a frame on each port, and the FIFO reset case with one pointer register late. The access checks and the
+  FIFO reset case fail on release 2.2 and pass on release 2.3, and the mutant of the new logic that sign-off
+  drew without them is caught. The FIFO test of release 1.0 follows the FIFO's write at the first edge of a
+  clk_core reset.
+- ECO 1's and ECO 2's layout rules leave the build, and run at commit 13ce53f.
+
+Open in release 2.3
+~~~~~~~~~~~~~~~~~~~
+
+- 18 hold buffers on ``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack (16 in releases 2.1 and
+  2.2), against none in the plan.
+- Four arcs of the timing models, 5.37 to 6.68 ps pessimistic at both grades, from the layout
+  tool's model writer.
+- Wrong TCP checksums in beat 6 on the last port of a session bank at ``EGRESS_FIFO_DEPTH`` 7 and 8, found in
+  release 2.2 and 2.3 alike; the release is built at depth 4.
+- A commit record cut by a clk_core reset (T5), stated in the interface specification.
+- Typical-only SRAM views and the testbench's known limits, as in release 2.2.
+
 Release 2.2
 -----------
 
@@ -81,6 +154,36 @@ Open in release 2.2
   falls was seen failing on release 2.1's RTL only in a scratch run; in the project's failing run on that
   RTL, earlier checks fail first.
 - Typical-only SRAM views and the testbench's known limits, as in release 2.1.
+
+Targets of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures come from the closing run of release 2.2, ``make signoff`` at commit 69cf752, whose
+sign-off runs signoff-e1100 and signoff-e1062 read the one build of layout eco2-r1; the other figures come
+from the project's own checks in the same run (checks-e1). Every run is in ``runs/``.
+
+.. csv-table::
+   :header: Target, Limit, 1100 MHz, 1062.5 MHz
+
+   "Metal-only change", "0 cells added, removed, moved or resized; no layer below M1 or above M7", "0, 0, 0, 0; 27 nets rerouted, the mapping's count; masks M1 to M7 and V1 to V6 (signoff-e1100)", the same GDS
+   "Null write", "answered OKAY, no effect", "every register class, in the bench's runs on the RTL and both netlists (signoff-e1100)", "the same (signoff-e1062)"
+   "Setup at SS, every mode", 0 ps or more, "+26.2 ps (``vd_valid`` into the scoreboard state), +3.73 ns in shift (signoff-e1100)", "+36.5 ps on the same path, +3.73 ns in shift (signoff-e1062)"
+   "Hold at SS and FF, both modes", 0 ps or more, "+16.5 ps at SS, +3.4 ps at FF (signoff-e1100)", "+16.5 ps at SS, +3.4 ps at FF (signoff-e1062)"
+   "Port slack against the 325 ps reference", 0 ps or more, "+61.2 ps at worst (``vd_*`` setup at SS), hold +18.1 ps at FF; strobes +459.4 and +79.4 ps (views of eco2-r1)", "+71.5 ps at worst (``vd_*`` setup at SS), hold +18.1 ps at FF"
+   "Power at TT on the workload", "none; spares apart", "88.41 mW, 87.92 mW without the unused spares; leakage 1.440 and 1.424 mW (signoff-e1100)", "85.52 mW, 85.04 mW without the unused spares; leakage 1.440 and 1.424 mW (signoff-e1062)"
+   "DRC and LVS", no marker beyond a stock block's, "0 DRC markers outside the stock rules, LVS clean", the same GDS
+   "Static IR drop per rail", 3% at most, "1.44% on VDD at 88.41 mW (signoff-e1100)", "1.39% on VDD at 85.52 mW (signoff-e1062)"
+   "Spare cells left", "a spare of each type within reach of every cell", "2,180 unused; 11 scoreboard cells lost their last NAND2, NOR2, buffer and hold buffer in reach (spare-cell check, checks-e1)", the same layout
+   "Hold buffers on ``vd_*`` paths within 30 ps of the worst", none, "16, none on the worst verdict path (route-s1, open; a metal-only change cannot move them)", the same layout
+   "Outline, pins, placement, clock trees, chains", release 2.1's, "unchanged (frozen check, signoff-e1100)", the same
+   "Testbench, coverage and mutants", "every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants", "every run passes on the RTL and both netlists; 98.1% and 96.7%; 28 of 30 and 18 of 20 (signoff-e1100)", "the same runs; 98.1% and 96.4%; 30 of 30 and 17 of 20 (signoff-e1062)"
+   "Trigger capture to first FIFO write", 5 clk_core cycles at most, 4 (3.64 ns), 4 (3.76 ns)
+
+Release 2.1's other targets (outline, utilization, routing layers, SLVT share, clock insertion and skew, the
+skew schedule, hold-buffer area, scan chains) hold unchanged in release 2.2, because the change moves no cell
+and keeps the clock trees; the own checks on eco2-r1 give the same figures, but for clock means and skews that
+the layout's own extraction of the spliced database reads up to 5.6 ps later (``runs/signoff.rst``).
+
 Release 2.1
 -----------
 

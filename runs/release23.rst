@@ -31,24 +31,65 @@ and ``IPID`` and in the clk_cfg handshake that loads the descriptors and the tem
 The implementation plan's section Release 2.3 tables them with the mends, and the design review gives
 T1 to T5.
 
-Synthesis (synth-t1)
---------------------
+First layout (synth-v1, route-v1)
+---------------------------------
 
-From the synthesis log::
+The first RTL freed the FIFO write enable, the ``SEQ`` and ``IPID`` writes and their advance of the reset
+altogether. Synthesis gave 87,178 cells, 22,537 registers and 19,191.3 um2, 1,169 cells and 237.1 um2 more
+than ECO 2's synthesis, most of them the eight banks' hold registers and multiplexers (528 registers). The
+stages ran from synthesis to the GDS in 8.3 minutes with a clean route, and every sign-off check at
+1100 MHz passed but ``record``, which no run had yet written (signoff-r23-try2: setup +20.1 ps, hold
++7.8 ps, 90.58 mW, static drop 1.74% on VDD). Its mutant draw left mutant 98 of the new logic alive::
 
-    Note: [FLOW-040] 87178 cells, 22537 of them registers, area 19191.3; the clock of 909 ps is met with 3 ps
+    note: survivor 98 (control): ofe_tmpl_bank.sv:80: g_port[4].u_tmpl.ce_q inverted in
+    'ce_q && !frame_pins_q', in the logic of g_port[4].u_tmpl.hold_data_q
+
+That run had no test of template accesses during frames. With the patched bench, whose ``axil`` run gained
+them, the same draw (signoff-r23-mut) caught mutant 98.
+
+Its own checks found the FIFO test of release 1.0 failing on the new FIFO (1,058 errors at 1062.5 MHz,
+"write pointer moved during a core reset"), because the test took the write at the first edge of a clk_core
+reset as lost. Its patch in ``eco3/`` records that write as a beat of the frame before the reset. A closing
+run on route-v1 (closing-v1, ``make signoff`` with ``--record`` from a clean checkout of c845c22) then passed
+both sign-offs (28 checks each; setup +20.1 ps at 1100 MHz and +30.4 ps at 1062.5 MHz) and every own check,
+but its mutant draw at 1062.5 MHz left control mutant 109 alive, the output stage's beat count after a taken
+last beat, which matters only when a clk_core reset closes a presented frame::
+
+    note: survivor 109 (control): ofe_tx.sv:45: g_port[4].u_tx.last_q stuck at 1 as the condition of
+    'beat_next = 4'd0;', in the logic of g_port[4].u_tx.beat_next
+
+The ``core_reset`` run now cuts a frame on each port after its first beats have left and checks that it is
+closed.
+
+Running the locked runs in the simulator at 1062.5 MHz then showed route-v1's RTL failing ``all_resets``,
+which sign-off's bench had passed::
+
+    ERROR 29438000 ps edge 31250: port 5 session 21 beat 2 is 064000407f1b7200, expected 064000407e1b7200
+    BENCH FAIL port 5 session 21 beat 2 is 064000407f1b7200, expected 064000407e1b7200
+
+The frame's IPv4 identification is one ahead: a release at the first edge of a clk_core reset advanced its
+session, which the reference model drops. The advance now takes the reset through one register of clk_core,
+so it is dropped whole at that edge, and every locked run passes at both grades.
+
+Second layout (route-v2)
+------------------------
+
+With the reset's register ANDed into each session's advance, synthesis grew to 88,114 cells and 19,280.2
+um2. The layout missed two plan targets: utilization at the floorplan was 55.2% against 54% within one
+point (CI's floorplan check), and the divider gate's clock offset at FF was -129.0 ps against -102 ps within
+25 ps. The layout tool kept no hold buffer in the verdict window, and its worst ``vd_*`` setup was 0.1 ps.
+The layout was dropped before its sign-off ended.
+
+Final layout (synth-v3, route-v3)
+---------------------------------
+
+The same function with the reset's register applied once for each port gave 87,328 cells and 19,199.4 um2::
+
+    Note: [FLOW-040] 87328 cells, 22538 of them registers, area 19199.4; the clock of 909 ps is met with 4 ps
     to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
 
-Against the synthesis of ECO 2's patched copy (eco2-synth, 86,009 cells and 18,954.2 um2) the netlist has
-1,169 cells and 237.1 um2 more, most of them the eight banks' hold registers and multiplexers (528
-registers).
-
-Layout (route-t1)
------------------
-
-The stages ran from synthesis to the GDS in 8.3 minutes. The fabric is release 2.1's, 132 groups
-with 2,194 cells and 346 flip-flops, and the spare-cell check passes on the placed and the routed design.
-The route left no violation. The layout tool's timing after its ECO stage, with its own extraction:
+The stages ran from synthesis to the GDS with a clean route. The layout tool's timing after its stages, with
+its own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -58,45 +99,29 @@ The route left no violation. The layout tool's timing after its ECO stage, with 
      - Hold at SS
      - Hold at FF
    * - Repair, before routing
-     - +25.9 ps
-     - +9.8 ps
-     - +3.9 ps
+     - +18.2 ps
+     - +17.3 ps
+     - +3.0 ps
    * - Detailed route
-     - +13.0 ps
-     - +19.2 ps
-     - +5.7 ps
+     - +5.6 ps
+     - +16.8 ps
+     - -4.7 ps
    * - ECO stage (final)
-     - +26.2 ps
-     - +18.1 ps
-     - +2.9 ps
+     - +18.7 ps
+     - +19.5 ps
+     - +2.5 ps
 
-The repair inserted 1,403 hold buffers at its ECO stage. The verdict window kept 44 hold buffers on
-``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack (36.6 ps by the layout tool), 27 of them on
-arcs whose own branch had no other place, against 16 on route-s1. This is the open item of releases 2.1 and
-2.2, now on a new layout, and ``signoff/pending`` gives it.
+The verdict window kept 18 hold buffers on ``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack
+(20.4 ps by the layout tool), 12 of them on arcs whose own branch had no other place, against 44 on route-v1
+and 16 on route-s1; ``signoff/pending`` keeps the open item.
 
-The own checks on route-t1 (working build, the same DEF as the closing run's): clk_core mean 330.8 ps and
-skew 76.0 ps at SS, clk_tx 323.8 and 13.3 ps, clk_cfg 330.4 and 5.8 ps; hold buffers 2.24% of the standard
-cell area (2.21% with the spares); SLVT 10.37% (11.40% with the spares); utilization at the floorplan
-55.0% against 54% within one point; 16 chains shift through the routed netlist. The timing models differ
-from flat timing by 5.36 to 5.83 ps on three shift-mode arcs of ``eg_tready`` at SS at both grades, the
-layout tool's writer fault of the earlier releases, now tool rows in ``signoff/pending``.
-
-Sign-off trials
----------------
-
-signoff-r23-try1 (``--only slack,electrical`` at 1100 MHz on route-t1) passed both, with setup +20.1 ps and
-hold +7.8 ps. signoff-r23-try2, every check at 1100 MHz on the same build before the bench patch, passed 28
-checks and failed only ``record``, since no run had yet written release 2.3's row. Its mutant draw left
-mutant 98 of the new logic alive::
-
-    note: survivor 98 (control): ofe_tmpl_bank.sv:80: g_port[4].u_tmpl.ce_q inverted in
-    'ce_q && !frame_pins_q', in the logic of g_port[4].u_tmpl.hold_data_q
-
-That run had no test of template accesses during frames. With the patched bench, whose ``axil`` run gained
-them, the same draw (signoff-r23-mut) caught mutant 98 and kept the four survivors of the earlier releases,
-two in the scoreboard's kill logic and mutants 95 and 106 of the fire unit, which the proofs show
-equivalent.
+The own checks of the closing run on route-v3 (checks-v3): clk_core mean 335.4 ps and skew 57.3 ps at SS,
+clk_tx 314.8 and 15.2 ps, clk_cfg 328.3 and 7.1 ps; the divider gate at -182.7 ps (plan -170) at SS and
+-125.0 ps (plan -102) at FF, the bank clocks at -77.3 to -48.8 ps (plan -60) at SS and -55.7 to -30.4 ps
+(plan -36) at FF; hold buffers 2.48% of the standard-cell area (2.44% with the spares); SLVT 8.17% (9.23%
+with the spares); utilization at the floorplan 55.0% against 54% within one point. The timing models
+differ from flat timing by 5.37 to 6.68 ps on four arcs at SS at both grades (the hold of ``axil_awaddr[3]``
+in both modes, the hold and setup of ``eg_tready[6]`` in shift mode), tool rows in ``signoff/pending``.
 
 Tests of the mends
 ------------------

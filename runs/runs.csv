@@ -90,3 +90,15 @@ signoff-e1062,5d93680+eco+eco2,sign-off of eco2-r1 at 1062.5 MHz,36.5,,,0.0,3.4,
 checks-e1,5d93680+eco+eco2,own checks on eco2-r1,,,,,,,,54.3,"every own check passed but the timing-model comparison (pending tool rows); clk_core mean 335.2 ps, skew 72.0 ps at SS by the layout's own extraction; spare-cell check with the mapping: 14 in use, 11 cells without an unused NAND2, NOR2, buffer or hold buffer in reach"
 signoff-rel22-g1100,5d93680+eco+eco2,release sign-off of eco2-r1 at 1100 MHz,26.2,,,0.0,3.4,0,0,,"signoff run --release on the build of signoff-e1100: SIGNOFF PASS, 30 passed, record equal; nothing open"
 signoff-rel22-g1062,5d93680+eco+eco2,release sign-off of eco2-r1 at 1062.5 MHz,36.5,,,0.0,3.4,0,0,,"signoff run --release on the same build: SIGNOFF PASS, 30 passed, record equal; nothing open"
+synth-v1,5d93680+eco+eco2+eco3,synthesis of release 2.3 at 1100 MHz,,,,,,,,,"first RTL (advance free of the reset): 87,178 cells, 22,537 registers, 19,191.3 um2; 1,169 cells and 237.1 um2 over ECO 2's synthesis, mostly the banks' hold registers and multiplexers"
+route-v1,5d93680+eco+eco2+eco3,GDS,26.2,,,0.0,2.9,0,0 (router),55.0,"8.3 minutes from synthesis to GDS; layout tool's timing after its ECO stage; 44 hold buffers on vd_* paths within 30 ps of the worst (27 with no other place)"
+signoff-r23-try1,5d93680+eco+eco2+eco3,slack and electrical of route-v1 at 1100 MHz,20.1,,,0.0,7.8,,,,"--only slack,electrical: both pass"
+signoff-r23-try2,5d93680+eco+eco2+eco3,every sign-off check of route-v1 at 1100 MHz,20.1,,,0.0,7.8,0,0,55.0,"before the bench patch: 28 passed, record failed (no row yet); 90.58 mW, static drop 1.74% on VDD; mutant 98 of the new logic survived"
+signoff-r23-mut,5d93680+eco+eco2+eco3,coverage and mutants with the patched bench at 1100 MHz,,,,,,,,,"mutant 98 caught; survivors 20 and 24 (scoreboard kill logic) and 95 and 106 (fire unit, proved equivalent) as in earlier releases"
+closing-v1,5d93680+eco+eco2+eco3,make signoff on route-v1 from a clean checkout of c845c22,20.1,,,0.0,7.8,0,0,55.0,"both sign-offs SIGNOFF PASS (28 each; +30.4 ps at 1062.5 MHz) and every own check; control mutant 109 (ofe_tx beat count) survived at 1062.5 MHz; later the locked all_resets run failed in the simulator at 1062.5 MHz (advance at the reset's first edge), so the RTL changed"
+route-v2,5d93680+eco+eco2+eco3,GDS,18.5,,,0.0,4.8,0,0 (router),55.2,"advance gated by the reset's register in each session: 88,114 cells; floorplan utilization 55.2% and divider gate offset -129.0 ps at FF (plan -102) missed; dropped before sign-off ended"
+synth-v3,5d93680+eco+eco2+eco3,synthesis of release 2.3 at 1100 MHz,,,,,,,,,"final RTL (the reset's register gates the advance once a port): 87,328 cells, 22,538 registers, 19,199.4 um2"
+route-v3,5d93680+eco+eco2+eco3,GDS,18.7,,,0.0,2.5,0,0 (router),55.0,"final layout; 18 hold buffers on vd_* paths within 30 ps of the worst (12 with no other place); clock-tree and floorplan checks pass"
+signoff-v1100,5d93680+eco+eco2+eco3,GDS and sign-off of route-v3 at 1100 MHz,10.3,,,0.0,7.0,0,0,55.0,"closing run: make signoff from a clean checkout of 37f0831 with --record; SIGNOFF PASS, 28 passed; 90.97 mW, leakage 1.462 mW, static drop 1.35% on VDD; coverage 98.2/96.7%; mutants 28/30, 18/20"
+signoff-v1062,5d93680+eco+eco2+eco3,sign-off of route-v3 at 1062.5 MHz,20.6,,,0.0,7.0,0,0,,"same run and build with the specification's limits: SIGNOFF PASS, 28 passed; 88.00 mW, static drop 1.31% on VDD; mutants 30/30, 18/20 (mutant 109 caught)"
+checks-v3,5d93680+eco+eco2+eco3,own checks on route-v3,,,,,,,,55.0,"every own check passed but the model comparison (tool rows) and the proofs' miter, which lacked the reset register (fixed in 519ba08, passed on a clean checkout); clk_core mean 335.4 ps, skew 57.3 ps at SS; hold buffers 2.48%, SLVT 8.17%"

@@ -627,3 +627,67 @@ check equal to signoff-e1062's figures and nothing open::
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS ofe_top_r22_g1062: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+signoff-v1100 and signoff-v1062, the closing run of release 2.3
+----------------------------------------------------------------
+
+``make signoff R23_SIGNOFF_ARGS=--record`` from a clean checkout of commit 37f0831 with an empty build
+folder and the locked files beside it. The build (synth-v3, route-v3 to the GDS, and the views of both
+grades) gave the same DEF as the working build's route-v3. signoff-v1100 then wrote its figures and ended::
+
+    PASS  bench        17 of 17 items passed, 195 s
+    PASS  coverage     3 of 3 items passed, 282 s
+    PASS  lvs          7 of 7 items passed, 602 s
+    PASS  slack        39 of 39 items passed, 775 s
+    PASS  drc          3 of 3 items passed, 1219 s
+    PASS  gatesim      24 of 24 items passed, 1228 s
+    PASS  mutants      2 of 2 items passed, 1304 s
+    PASS  ir           2 of 2 items passed, 1355 s
+    PASS  clocks       16 of 16 items passed, 2153 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top_r23_g1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +10.3 ps (``vd_kill`` into ``u_sb.state_q[80]``) in the functional mode and +3.84 ns in
+shift, hold +22.9 ps at SS and +7.0 ps at FF (shift mode, ``vd_mask[15]`` into ``u_sb.state_q[46]``),
++8.1 ps at FF in the functional mode. Power is 90.97 mW at TT on the workload, leakage 1.462 mW, and the
+static drop 1.35% on VDD and 1.22% on VSS. Coverage is 98.2% of lines and 96.7% of branches, and the mutant
+draw caught 28 of 30 and 18 of 20, the survivors being the four of the earlier releases.
+
+signoff-v1062 then read the same build at 1062.5 MHz with the specification's limits and ended::
+
+    PASS  bench        17 of 17 items passed, 167 s
+    PASS  coverage     3 of 3 items passed, 266 s
+    PASS  lvs          7 of 7 items passed, 486 s
+    PASS  slack        39 of 39 items passed, 618 s
+    PASS  gatesim      24 of 24 items passed, 1003 s
+    PASS  drc          3 of 3 items passed, 1030 s
+    PASS  mutants      2 of 2 items passed, 1108 s
+    PASS  ir           2 of 2 items passed, 1163 s
+    PASS  clocks       16 of 16 items passed, 1990 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ofe_top_r23_g1062: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +20.6 ps on the same verdict path and +3.84 ns in shift, hold as at 1100 MHz, power 88.00 mW
+and leakage 1.461 mW at TT, and the static drop 1.31% on VDD and 1.18% on VSS. Its mutant draw caught 30 of
+30, and 18 of 20 in control logic, among them mutant 109, which survived this draw on route-v1 before the
+``core_reset`` run cut a frame on each port; the two survivors are mutants 95 and 106 of the fire unit,
+which the proofs show equivalent. The closing run took 82 minutes, and ``make signoff`` ended with exit 1
+on the failed proof below.
+
+The own checks (checks-v3), run beside the two sign-off runs, passed but one: the clock-tree check in both
+modes at SS and FF, hold buffers 2.48%, SLVT 8.17% and utilization 55.0% at both grades with their bad cases,
+the floorplan and scan check with its two broken layouts, the spare-cell check (every spare unused) and its
+four broken inputs, all 16 chains shifting through the routed netlist, the reads of each grade's views with
+their bad cases, the patched bench's 12 runs on release 2.3 and its failure on release 2.2's RTL, the FIFO
+reset case on release 2.3 and its failure on release 2.2's FIFO, the four-state simulation (0 of 1,187
+samples unknown), the broken proof copies, and the patched FIFO test at both clocks. The comparison of each
+grade's timing models failed on the four arcs that ``signoff/pending`` lists, which the target counted open.
+The proofs failed in the fire unit's miter of mutant beat0 at its first step::
+
+    Assert failed in ofe_fire_miter: a_same_outputs
+    Assert failed in ofe_fire_miter: a_same_scoreboard
+
+The miter holds the two copies equal register by register, and its list lacked the scoreboard's new reset
+register, so the copies could start apart. Commit 519ba08 adds it, and ``make eco3-formal eco3-formal-bad``
+on a clean checkout of that commit then passed every proof and cover, with each broken copy failing. The
+clock-tree check reads clk_core at a mean of 335.4 ps with 57.3 ps of skew at SS.
