@@ -33,6 +33,9 @@ SIM_GATE_RUN = $(call SIM_RUN,$(1),$(2),$(3)) $(SIM_THREADS) -nospecify --timesc
 # the testbench's own runs, whose sources set no time unit, at the one that sign-off's design file gives
 SIM_BENCH_RUN = $(call SIM_RTL_RUN,$(1),$(2),$(3)) --timescale 1ns/1ps
 
+# options of a bench run that simulates the design top in two states, every register starting at zero
+SIM_TWO_STATE = --two-state=0 --two-state-module $(TOP)
+
 # every tool that the flow and the checks call, present on this machine
 .PHONY: tools-present
 tools-present:
