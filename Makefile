@@ -56,13 +56,18 @@ help:
 	@echo "  signoff-r21          release 2.1 from the RTL, sign-off of both grades and every own check"
 	@echo "  eco2-src             ECO 2: the patched copy of the sources (mk/eco2.mk); its metal-only layout is"
 	@echo "                       no longer built (eco2/release22.mk, at commit 13ce53f)"
-	@echo "  eco3-src             release 2.3: the patched copy of the sources (mk/release23.mk)"
-	@echo "  r23-TARGET           any target above on the release 2.3 build, $(R23_BUILD)"
-	@echo "  release23, views     release 2.3 to the GDS, and its views and spare-cell map for both grades"
-	@echo "  eco3-bench           release 2.3's bench runs; eco3-bench-r22 runs them on release 2.2's RTL, where they must fail"
-	@echo "  eco3-fifo-reset      the FIFO reset case with a late pointer register; eco3-fifo-reset-r22 must fail"
-	@echo "  r23-own-checks       every own check on the release 2.3 database and sources"
-	@echo "  signoff              release 2.3 from the RTL, sign-off of both grades and every own check"
+	@echo "  eco3-src             release 2.3: the patched copy of the sources (mk/release23.mk); its layout and"
+	@echo "                       sign-off are no longer built (eco3/release23.mk, at commit 536fe7e)"
+	@echo "  eco3-bench-r22       release 2.3's bench on release 2.2's RTL, where its template access checks must fail"
+	@echo "  eco3-fifo-reset-r22  the FIFO reset case with a late pointer register on release 2.2's FIFO, which must fail"
+	@echo "  eco4-src             release 2.4: the patched copy of the sources (mk/release24.mk)"
+	@echo "  r24-TARGET           any target above on the release 2.4 build, $(R24_BUILD)"
+	@echo "  release24, views     release 2.4 to the GDS, and its views and spare-cell map for both grades"
+	@echo "  eco4-bench           release 2.4's bench runs; eco4-bench-depth at FIFO depths 7 and 8"
+	@echo "  eco4-bench-r23       the runs new in release 2.4 on release 2.3's RTL, where they must fail (-depth: at 8)"
+	@echo "  r24-fifo-reset       the FIFO reset case with a late pointer register, at every depth and both clocks"
+	@echo "  r24-own-checks       every own check on the release 2.4 database and sources"
+	@echo "  signoff              release 2.4 from the RTL, sign-off of both grades and every own check"
 	@echo "  ci                   the README's test command: the steps that CI runs"
 	@echo "Variables: THREADS=$(THREADS) (threads of each tool run)"
 
@@ -221,9 +226,9 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # The README's test command. Every step runs even after a failure, and the closing line counts them.
 # Release 2.3's sources are checked on their patched copy and its flow is run through placement; the clock
 # tree, routing and sign-off of the layout are left to make signoff.
-CI_STEPS := validate-all r23-function-checks eco3-bench-r22 eco3-fifo-reset eco3-fifo-reset-r22 r23-fifo-test \
-  r23-synth-constraints r23-synth-constraints-bad r23-ci-flow r23-flow-check-bad r23-place r23-floorplan-check \
-  r23-floorplan-check-bad r23-spare-check r23-spare-check-bad r23-early
+CI_STEPS := validate-all r24-function-checks eco4-bench-r23 eco4-bench-r23-depth eco4-bench-depth eco3-bench-r22 \
+  r24-fifo-reset eco3-fifo-reset-r22 r24-fifo-test r24-synth-constraints r24-synth-constraints-bad r24-ci-flow \
+  r24-flow-check-bad r24-place r24-floorplan-check r24-floorplan-check-bad r24-spare-check r24-spare-check-bad r24-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

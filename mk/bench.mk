@@ -23,9 +23,12 @@ bench-sim:
 
 # Every run of a design file's bench in the simulator, with +period_ns of its first clock last, as sign-off
 # runs them. A run passes on a BENCH PASS line without BENCH FAIL, and a design file without runs fails.
+# BENCH_ONLY keeps the runs whose arguments match it (grep -E), and BENCH_SIM_OPTIONS adds simulator options.
 BENCH_DESIGN ?=
 BENCH_MODELS ?=
 BENCH_OUT ?=
+BENCH_ONLY ?= .
+BENCH_SIM_OPTIONS ?=
 bench-run:
 	@test -f "$(BENCH_DESIGN)" && test -d "$(BENCH_MODELS)" && test -n "$(BENCH_OUT)" \
 	  || { echo "FAIL: bench-run needs a design file, a model folder and an output folder"; exit 1; }
@@ -35,12 +38,12 @@ bench-run:
 	@ls $(BENCH_MODELS)/*.v >> $(BENCH_OUT)/files.f
 	@$(CHECK_PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); period = d["clocks"][0]["period_ns"]; \
 	  print("\n".join(f"{args} +period_ns={period}" for args in d["bench"]["plusargs"]))' $(BENCH_DESIGN) \
-	  > $(BENCH_OUT)/runs.txt
+	  | { grep -E -- '$(BENCH_ONLY)' || true; } > $(BENCH_OUT)/runs.txt
 	@passed=0; failed=0; n=0; \
 	while read -r args; do \
 	  test -n "$$args" || continue; \
 	  n=$$((n + 1)); log=$(BENCH_OUT)/run$$n.log; \
-	  if $(call SIM_BENCH_RUN,$(BENCH_OUT)/files.f,ofe_tb,1) $$args > $$log 2>&1 \
+	  if $(call SIM_BENCH_RUN,$(BENCH_OUT)/files.f,ofe_tb,1) $(BENCH_SIM_OPTIONS) $$args > $$log 2>&1 \
 	      && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "pass: $$args"; \
 	  else \
