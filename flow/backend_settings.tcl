@@ -42,7 +42,8 @@ set eco_hold_margin 0.0
 # routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# fill
+# fill, from the ECO's database unless a variant adds a stage after it
+set fill_from eco
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # A layout variant's own settings come last and override these.

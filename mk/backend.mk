@@ -5,21 +5,26 @@ OWN_CHECK := scripts/own_check.sh
 EXPECT_FAILURE := scripts/expect_failure.sh
 CHECK_PYTHON ?= python3
 
-.PHONY: cts repair route eco fill final gds views views-r10 views-read views-read-bad skew-table checks checks-bad signoff-r10 routed-reports
+.PHONY: cts repair route eco hold fill final gds views views-r10 views-read views-read-bad skew-table checks checks-bad signoff-r10 routed-reports
 
-# stages after placement, each a database of its own
-BACKEND_STAGES := cts repair route eco fill
+# stages after placement, each a database of its own; the layout variants named here time hold with the
+# fast corner alone after the ECO (flow/hold.tcl), and their settings fill from that stage
+FAST_HOLD_VARIANTS := r24
+FILL_FROM := $(if $(filter $(FAST_HOLD_VARIANTS),$(LAYOUT_VARIANT)),hold,eco)
+BACKEND_STAGES := cts repair route eco $(filter hold,$(FILL_FROM)) fill
 cts_INPUTS := $(BUILD)/place_detail.odb flow/cts.tcl flow/clock_procs.tcl signoff/skew_schedule.tcl $(BACKEND_COMMON)
 repair_INPUTS := $(BUILD)/cts.odb flow/repair.tcl flow/verdict_procs.tcl $(BACKEND_COMMON)
 route_INPUTS := $(BUILD)/repair.odb flow/route.tcl $(BACKEND_COMMON)
 eco_INPUTS := $(BUILD)/route.odb flow/eco.tcl flow/eco_procs.tcl flow/verdict_procs.tcl $(BACKEND_COMMON)
-fill_INPUTS := $(BUILD)/eco.odb flow/fill.tcl $(BACKEND_COMMON)
+hold_INPUTS := $(BUILD)/eco.odb flow/hold.tcl flow/eco_procs.tcl flow/verdict_procs.tcl $(BACKEND_COMMON)
+fill_INPUTS := $(BUILD)/$(FILL_FROM).odb flow/fill.tcl $(BACKEND_COMMON)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call layout_stage,$(stage))))
 
 cts: $(BUILD)/cts.odb
 repair: $(BUILD)/repair.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+hold: $(BUILD)/hold.odb
 fill: $(BUILD)/fill.odb
 
 # hand-off: DEF, netlists and parasitics, then the GDS
