@@ -473,6 +473,7 @@ in the memories' pin registers, which write a word whole or not at all.
      - A clk_core reset between the three writes of a commit record leaves that record with some words of
        the new record and some of the old one.
      - Low
-     - None in release 2.3. The interface specification states it in its clk_core reset row.
-     - Not covered
+     - None in release 2.3, whose interface specification states it. Release 2.4 finishes a record that
+       the bank has begun and writes none that it has not (implementation plan, section Release 2.4).
+     - The ``record_reset`` run of release 2.4's bench, which fails on release 2.3's RTL
 

@@ -528,6 +528,15 @@ the 325 ps aim, within the 300 to 350 ps window.
 
 .. |views23| replace:: views of route-v3, ``make views`` in the closing run of release 2.3
 
+Port budgets of release 2.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.4's ports are read in the same way from the views of route-v8 (``make views`` in its closing run).
+Every group's worst slack against the 325 ps reference is 0 ps or more at both grades. The ``vd_*`` inputs
+keep the least setup margin, 31.9 ps at 1100 MHz and 42.2 ps at 1062.5 MHz; ``trig_*`` inputs have 211.4 and
+228.1 ps, ``st_*`` outputs 40.5 and 50.8 ps. Every hold at FF is 28.6 ps or more (``eg_*`` inputs). The
+clk_core mean is 333.4 ps at SS (checks-v8).
+
 Verdict and status
 ------------------
 
@@ -839,6 +848,17 @@ cycles while its port sends or is paused, and a reset that falls near a clock ed
 ``IPID``, the descriptors and the egress FIFO pointers whole. A write of a descriptor or of a template word's
 low half that the fall of ``cfg_rst_n`` cuts can still take effect at the first clk_cfg edge after the fall,
 so software that writes one around a clk_cfg reset writes it again after the reset.
+
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4 is a new layout of release 2.3's function with two faults mended (interface specification,
+sections Frames and Clocks and resets). Outline, pins, macros, power grid, scan architecture, the skew
+schedule's groups and the spare-cell fabric are release 2.1's, every cell is placed again, and release 2.4's
+own spare-cell map, in each grade's views, lists the 2,194 spares of the 132 groups, none of them in use.
+Software sees one change: after a clk_core reset each commit record is whole, the record from before the
+reset or the new one. A block built with ``EGRESS_FIFO_DEPTH`` 7 or 8 now sends the TCP checksum of section
+Frames on every port; the delivered block is built at depth 4, as before.
 
 Hand-off views
 --------------

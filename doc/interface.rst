@@ -8,7 +8,7 @@ last beat, so the MAC poisons its FCS. This document gives everything that can b
 ports and registers, to the cycle where the ports allow it. The structure behind it is in the
 implementation plan.
 
-This document describes releases 1.1 to 2.3. Release 1.1 differs from release 1.0 only by the
+This document describes releases 1.1 to 2.4. Release 1.1 differs from release 1.0 only by the
 write-only register ``SESSION_KILL``, through which software kills sessions whose verdict is still
 pending, and by the transition from QUEUED or WAITING to EXPIRED that a kill causes. Both are marked
 "release 1.1" below, and everything else holds for release 1.0 as well.
@@ -25,6 +25,9 @@ Release 2.3 is release 2.2 in a new layout with two rules added, each marked "re
 access to a template bank waits a bounded time for the frame reads (section Where requests meet), and a
 reset asserted near a clock edge leaves every register and memory word that it keeps whole (section Clocks
 and resets).
+
+Release 2.4 is release 2.3 in a new layout with one rule changed, marked "release 2.4": a commit record that
+a clk_core reset meets is left whole (section Clocks and resets).
 
 Ports
 -----
@@ -598,8 +601,11 @@ The resets may be applied alone or together, in any order and overlap.
        clk_tx edges after ``core_rst_n`` falls are still real ones, and a frame that starts there is closed
        the same way. Writes resume only after the output stage has reported this flush back. Triggers are dropped until
        ``GUARD_TIME`` cycles after the release, so that a verdict still owed for a forgotten frame cannot
-       land on a new one. A commit record that the session bank is writing when the reset falls is cut, and
-       can be left with its first words new and the others old. ``clk_cfg``, ``cfg_phase``, the configuration registers, ``SEQ``, ``IPID`` and
+       land on a new one. A commit record whose first word the session bank has taken when the reset
+       falls is finished in the next two clk_core cycles; a record not yet begun is not written, and the
+       session keeps its previous record. Each record is therefore
+       whole, the old one or the new one (release 2.4). Up to release 2.3 a record that the bank was
+       writing when the reset fell could be left with its first words new and the others old. ``clk_cfg``, ``cfg_phase``, the configuration registers, ``SEQ``, ``IPID`` and
        the memories are not affected.
    * - ``cfg_rst_n``
      - The AXI4-Lite slave and the configuration registers return to their reset values, so

@@ -1394,8 +1394,9 @@ The other registers that a reset keeps were checked and stay as they are:
 - The template and session banks see a reset only through their pin registers. Address, data and mask are
   loaded without reset, and the enables are single registers, so a word is written whole or not at all.
 - Trigger slots, frame fields and record contents are loaded without reset, and a reset returns every
-  session that uses them to IDLE. A clk_core reset between the three writes of a commit record can leave
-  that record with some words of the new record and some of the old one.
+  session that uses them to IDLE. In this release a clk_core reset between the three writes of a commit
+  record can leave that record with some words of the new record and some of the old one; release 2.4
+  finishes such a record (section Release 2.4).
 
 The clk_tx reset was mended the same way in release 1.0 (design review F4), through one synchronized copy in
 clk_core.
@@ -1430,8 +1431,105 @@ What stays open
 The verdict window of release 2.1 is missed again on the new layout: 18 hold buffers sit on ``vd_*`` paths
 within 30 ps of the worst ``vd_*`` setup slack, 12 of them on arcs whose own branch had no other place. The
 timing-model writer leaves four arcs above the 5 ps bound, the hold of ``axil_awaddr[3]`` in both modes and
-the hold and setup of ``eg_tready[6]`` in shift mode. A clk_core
-reset between the three writes of a commit record cuts that record (T5). With ``EGRESS_FIFO_DEPTH`` at 7 or
-8 the bench finds a wrong TCP checksum in beat 6 of frames on the last port of a session bank when ports
-start together, in release 2.2 as in release 2.3. The release is built at depth 4, where every run passes,
-and the fault stays open.
+the hold and setup of ``eg_tready[6]`` in shift mode. Release 2.4 mends the commit record that a
+clk_core reset could cut, and the TCP checksum at FIFO depths 7 and 8.
+
+Release 2.4: whole commit records and the TCP zero flag, a new layout
+----------------------------------------------------------------------
+
+Release 2.4 mends two faults of the RTL of release 2.3. A clk_core reset could leave a commit record with
+its first words from the new release and the others from the one before, at any FIFO depth and either
+grade, and at ``EGRESS_FIFO_DEPTH`` 7 or 8 the last port of a session bank could send the template's TCP
+checksum unchanged. Both change registers, so the release is a new layout of the patched RTL with the
+spare-cell fabric of release 2.1, built for the fast grade and signed off at both grades like release 2.3.
+The change is a patch set of its own (``eco4/``) that make applies to release 2.3's patched copy, and the
+sources of releases 1.0 to 2.3 stay as they are. Release 2.3's layout rules are no longer part of the build.
+
+Whole commit records
+~~~~~~~~~~~~~~~~~~~~
+
+A session bank writes a record at three grants in a row, and its turn and lock registers, with the port's
+record buffer in the fire unit, keep the record between them. The clk_core reset cleared all of them at its
+first edge, so a record whose first word had been written lost the others, while the write enable register
+still wrote a word granted at that edge.
+
+The bank now sees the clk_core reset only through a register of its own clock (``rst_q``), as ``SEQ`` and
+``IPID`` do since release 2.3, and the record path is cleared by that register delayed two more edges. The
+bank gives both registers to the record buffers of its four ports, so a bank and its ports act on the same
+edges:
+
+- the bank grants a record that has not begun only while ``rst_q`` is low, and keeps granting the locked
+  port, so a record begun before the reset reaches the register takes its last two words in the next two
+  cycles;
+- a fire unit loads its record buffer at a release only while the bank's ``rst_q`` is low;
+- the turn, lock and write enable registers and the record buffers are cleared by the delayed copy, one edge
+  after the last word of a begun record has reached the pin registers, which the macro writes at that edge;
+- an AXI4-Lite write of session word 0 is issued only while ``rst_q`` is low, since the write enable no
+  longer clears at the reset's first edge, and the bank's other registers clear with ``rst_q``.
+
+A record buffered but not begun when the reset comes is dropped, so the session keeps its previous record.
+The advance of ``SEQ`` and ``IPID`` keeps its own rule, so a session can have advanced while its record is
+the previous one; software loads both again after every clk_core reset. At power-up the record path holds
+unknown values for three edges after the reset register first sets, which the reset of at least 24 cycles
+covers. The change adds three registers to each bank and none to the fire units.
+
+TCP zero flag
+~~~~~~~~~~~~~
+
+The checksum unit gives the crossbar the TCP addend and the flag for a zero sum from one register each. The
+crossbar registered the flag with the beat a cycle before it wrote beat 6, while the addend entered the sum
+at the write. The acknowledgment and window reach the checksum unit from the session word, which the bank
+reads for the four ports of a bank in ascending order, so the last port's word arrives at the fifth edge
+after its frame starts when all four start together. The sum then reaches the addend register at the
+seventh edge, and beat 6, issued at the sixth edge at depth 7 or 8, is written at the eighth. The flag,
+taken at the seventh edge, still belonged to the previous frame.
+
+The crossbar now registers only the beat and applies the flag in the cycle of the write, as it does the
+addend, for the IP checksum as well, whose flag comes from the identification captured at the frame's start.
+The session bank asserts that each port's session word arrives by the fifth edge after its request, which
+the order of reads gives and the timing above needs (``word0_in_time``). The other fields of a frame were
+checked for the same pattern: the field bytes and their select are registered together, the acknowledgment
+and window bytes are taken in the cycle after their beat's read from registers loaded by the fifth edge,
+and the record contents are copied at the beat 15 read by design.
+
+Tests
+~~~~~
+
+The bench patch of release 2.4 extends two runs, so the bench keeps its twelve. The ``core_reset`` run ends
+with a sweep of 48 clk_core resets: each round sends one committed frame on every port, so that each bank
+writes four records in a row, and drops the reset one edge later than the round before, from E0 + 14 to
+E0 + 61 after the trigger, for the minimum 24 cycles. Every round starts at one clk_tx phase, so the offsets
+meet the same steps of the record writes, and each port's record is cut once after its first word and once
+after its second. After each reset every half of session words 1 to 3 of all 32 sessions is read, and each
+record must be the one from before the round or the new one, whole; the run also fails if no reset fell
+between two words of a record. The ``latency`` run ends with 24 rounds on one session of each port, whose
+frames start at one edge: rounds with every patched TCP field and session word 0 at zero alternate with
+rounds with a non-zero acknowledgment, window or both.
+
+Both extensions fail on release 2.3's RTL: the record sweep at every depth (``make eco4-bench-r23``), and the
+zero-sum rounds at ``EGRESS_FIFO_DEPTH`` 8, in two-state simulation (``make eco4-bench-r23-depth``), and in
+four states, where the flag is unknown from power-up. Every run of the bench passes on release 2.4's RTL at
+the built depth 4 and in copies at depths 7 and 8, and the latency run at depth 8 in two states
+(``make eco4-bench-depth``). The proofs need no new property; the fire unit's miter lists the new registers.
+
+Layout closure
+~~~~~~~~~~~~~~
+
+The layout is release 2.1's floorplan and fabric. The layout tool's hold at FF on ``vd_*`` arcs differs
+from sign-off's by several ps either way: sign-off takes an input's reference at the register of the clock
+that its tree reaches first, which need not be the one that the layout tool takes, and with both corners in
+one session the layout tool read some arcs up to 12 ps kinder than with the fast corner alone. The ECO
+therefore pads arcs without another place to 7 ps, and a stage after it, which times hold with the fast
+corner alone, pads every ``vd_*`` arc below 10 ps on its own branch. Those pads cost the ``vd_*`` paths setup
+margin, and the verdict window on the final layout holds 67 hold buffers, 64 of them such pads, against 18 in
+release 2.3.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The verdict window is missed by more than in release 2.3, and the ``vd_*`` paths keep the least setup
+margin of the block at 1100 MHz. A flow whose input references follow sign-off's would need fewer pads.
+The divider gate's clock offset at FF is -127.4 ps against the plan's -102 ps within 25 ps, 0.4 ps outside. A record buffered but not yet
+begun when a clk_core reset comes is dropped, so a session can have advanced while its record is the previous
+one; the specification states it. No test drives a reset inside a cycle at the record path; the sweep moves
+it by whole edges.

@@ -1,6 +1,40 @@
 Umpqua-OFE releases
 ===================
 
+Release 2.4
+-----------
+
+Release 2.4 of ``ofe_top`` mends two faults of release 2.3 in a new layout (route-v8) with release 2.1's
+floorplan, scan architecture and spare-cell fabric. A clk_core reset between the three writes of a commit
+record left it part new and part old, and at ``EGRESS_FIFO_DEPTH`` 7 or 8 the last port of a session bank
+could send the template's TCP checksum unchanged. The session bank now finishes a record that it has begun
+and writes none that it has not, and the crossbar reads the zero flags with their addends. It is signed off
+at 1100 MHz (``ofe_top_r24_g1100``) and at 1062.5 MHz (``ofe_top_r24_g1062``) on the same netlists, DEF and
+GDS, and it replaces release 2.3 as the product layout. The implementation plan's section Release 2.4
+derives the change, and ``runs/release24.rst`` records the runs. Its targets are in the README.
+
+The closing run, ``make signoff`` with ``--record`` from a clean checkout of commit 10bb0ad with an empty
+build folder, ended SIGNOFF PASS for both configurations (signoff-w1100 and signoff-w1062, 27 checks passed
+each). No release run (``signoff run --release``) was made for release 2.4.
+
+Closed in release 2.4
+~~~~~~~~~~~~~~~~~~~~~
+
+- Whole commit records across a clk_core reset (T5), in the RTL, the interface specification and the plan.
+- The TCP checksum at every FIFO depth; the bench runs at depths 7 and 8, and in two states at depth 8.
+- The bench's ``core_reset`` and ``latency`` runs extend to both faults, and fail on release 2.3's RTL.
+- Release 2.3's layout rules leave the build, and run at commit 536fe7e.
+
+Open in release 2.4
+~~~~~~~~~~~~~~~~~~~
+
+- 67 hold buffers on ``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack, against none in the plan,
+  and a worst setup of +0.2 ps at 1100 MHz on a ``vd_*`` path.
+- The divider gate's clock offset at FF, -127.4 ps against -102 ps within 25 ps.
+- Two arcs of the timing models, 5.37 and 5.43 ps pessimistic at both grades, from the layout tool's model
+  writer.
+- Typical-only SRAM views and the testbench's known limits, as in release 2.3.
+
 Release 2.3
 -----------
 
@@ -70,9 +104,43 @@ Open in release 2.3
 - Four arcs of the timing models, 5.37 to 6.68 ps pessimistic at both grades, from the layout
   tool's model writer.
 - Wrong TCP checksums in beat 6 on the last port of a session bank at ``EGRESS_FIFO_DEPTH`` 7 and 8, found in
-  release 2.2 and 2.3 alike; the release is built at depth 4.
-- A commit record cut by a clk_core reset (T5), stated in the interface specification.
+  release 2.2 and 2.3 alike; the release is built at depth 4. Mended in release 2.4.
+- A commit record cut by a clk_core reset (T5), stated in the interface specification. Mended in release 2.4.
 - Typical-only SRAM views and the testbench's known limits, as in release 2.2.
+
+Targets of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures come from the closing run of release 2.3, ``make signoff`` from a clean checkout of
+commit 37f0831, whose sign-off runs signoff-v1100 and signoff-v1062 read the one build of layout route-v3; the
+other figures come from the project's own checks in the same run (checks-v3). Every run is in ``runs/``.
+
+.. csv-table::
+   :header: Target, Limit, 1100 MHz, 1062.5 MHz
+
+   "Template bank access", "waits a few cycles at most for the frame reads", "at most 14 clk_core cycles from handshake to response at depth 4 in every case of the axil run, against 8 at an idle bank (the axil run, checks-v3)", "measured at the fast grade only"
+   "Registers that a reset keeps", "never part old and part new", "FIFO reset case: 0 of 96 pointers torn at each depth from 4 to 8, both clocks (checks-v3)", the same
+   "Setup at SS, every mode", 0 ps or more, "+10.3 ps (``vd_kill`` into the scoreboard state), +3.84 ns in shift (signoff-v1100)", "+20.6 ps on the same path, +3.84 ns in shift (signoff-v1062)"
+   "Hold at SS and FF, both modes", 0 ps or more, "+22.9 ps at SS, +7.0 ps at FF (signoff-v1100)", "+22.9 ps at SS, +7.0 ps at FF (signoff-v1062)"
+   "Port slack against the 325 ps reference", 0 ps or more, "+46.0 ps at worst (``vd_*`` setup at SS), hold +23.4 ps at FF (views of route-v3)", "+56.3 ps at worst (``vd_*`` setup at SS), hold +23.4 ps at FF"
+   "Power at TT on the workload", none, "90.97 mW, leakage 1.462 mW (signoff-v1100)", "88.00 mW, leakage 1.461 mW (signoff-v1062)"
+   "DRC and LVS", no marker beyond a stock block's, "0 DRC markers outside the stock rules, LVS clean", the same GDS
+   "Static IR drop per rail", 3% at most, "1.35% on VDD, 1.22% on VSS at 90.97 mW (signoff-v1100)", "1.31% on VDD, 1.18% on VSS at 88.00 mW (signoff-v1062)"
+   "Spare-cell fabric", "every cell within 20 um of a group, 12 um at the scoreboard and trigger register, per clock", "132 groups, 2,194 cells, 346 flip-flops, all unused; spare-cell check passes (checks-v3)", the same layout
+   "Hold buffers on ``vd_*`` paths within 30 ps of the worst", none, "18, 12 of them where the arc's own branch had no other place (route-v3, open)", the same layout
+   "Utilization at the floorplan", 54%, "55.0% (checks-v3)", the same
+   "SLVT share of cells", 25% at most, "8.17%, 9.23% with the spares (checks-v3)", the same
+   "Insertion delay outside scheduled offsets, SS", "300 to 350 ps, clk_core aimed at 325 ps", "clk_core mean 335.4 ps, clk_tx 314.8 ps, clk_cfg 328.3 ps (checks-v3)", the same
+   "Skew per domain outside scheduled offsets", 80 ps at most, "clk_core 57.3 ps, clk_cfg 7.1 ps, clk_tx 15.2 ps at SS", the same
+   "Skew schedule at every corner", within 25 ps of plan, "divider gate -182.7 ps (plan -170) at SS, -125.0 ps (plan -102) at FF; bank clocks -77.3 to -48.8 ps (plan -60) at SS, -55.7 to -30.4 ps (plan -36) at FF", the same
+   "Hold buffers", under 8% of standard-cell area, "2.48% (2.44% with the spares)", the same
+   "Testbench, coverage and mutants", "every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants", "every run passes on the RTL and both netlists; 98.2% and 96.7%; 28 of 30 and 18 of 20 (signoff-v1100)", "the same runs; 98.2% and 96.4%; 30 of 30 and 18 of 20 (signoff-v1062)"
+   "Trigger capture to first FIFO write", 5 clk_core cycles at most, 4 (3.64 ns), 4 (3.76 ns)
+   "Frame time at line rate", 16 clk_tx cycles, "16 in the workload and axil runs", 16
+   "Cells after synthesis", "100,000 at most", "87,328 (synth-v3)", the same netlist
+
+Outline, pins, macros, power grid, routing layers, scan architecture and the skew schedule's groups are
+release 2.1's. The measured skew schedule of route-v3 goes with each grade's views.
 
 Release 2.2
 -----------

@@ -174,7 +174,8 @@ What the tests leave out
 - With ``EGRESS_FIFO_DEPTH`` at 7 or 8 the bench fails its workload, latency, reset and reconfiguration runs
   on releases 2.2 and 2.3 alike, before any template access: beat 6 of a frame on port 3 or 7, the last port
   of each session bank, carries a wrong TCP checksum when ports start together. Found while the access bound
-  was checked at depth 8, and open; the release is built at depth 4, where every run passes::
+  was checked at depth 8, and open in release 2.3, which is built at depth 4, where every run passes (mended
+  in release 2.4, ``runs/release24.rst``)::
 
       FAIL: +test=workload +seed=1 +period_ns=0.941176: port 3 session 12 beat 6 is 11750000b30365e8,
       expected 11750000c33065e8

@@ -102,3 +102,13 @@ route-v3,5d93680+eco+eco2+eco3,GDS,18.7,,,0.0,2.5,0,0 (router),55.0,"final layou
 signoff-v1100,5d93680+eco+eco2+eco3,GDS and sign-off of route-v3 at 1100 MHz,10.3,,,0.0,7.0,0,0,55.0,"closing run: make signoff from a clean checkout of 37f0831 with --record; SIGNOFF PASS, 28 passed; 90.97 mW, leakage 1.462 mW, static drop 1.35% on VDD; coverage 98.2/96.7%; mutants 28/30, 18/20"
 signoff-v1062,5d93680+eco+eco2+eco3,sign-off of route-v3 at 1062.5 MHz,20.6,,,0.0,7.0,0,0,,"same run and build with the specification's limits: SIGNOFF PASS, 28 passed; 88.00 mW, static drop 1.31% on VDD; mutants 30/30, 18/20 (mutant 109 caught)"
 checks-v3,5d93680+eco+eco2+eco3,own checks on route-v3,,,,,,,,55.0,"every own check passed but the model comparison (tool rows) and the proofs' miter, which lacked the reset register (fixed in 519ba08, passed on a clean checkout); clk_core mean 335.4 ps, skew 57.3 ps at SS; hold buffers 2.48%, SLVT 8.17%"
+synth-v4,536fe7e+eco+eco2+eco3+eco4,synthesis,,,,,,,,,"release 2.4's first RTL, fire units with their own reset registers; 87,535 cells, 19,214.8 um2; utilization 55.02% at the floorplan, over 54 +- 1"
+route-v4,536fe7e+eco+eco2+eco3+eco4,GDS and sign-off slack at 1100 MHz,24.8,,,0.0,-1.3,0,0 (router),55.0,"release 2.1's settings; hold at FF fails on vd_mask[13] into u_sb.state_q[40] (-1.3 ps in shift); flow read +3.6 ps"
+route-v5,536fe7e+eco+eco2+eco3+eco4,GDS and sign-off slack at both grades,25.5,,,0.0,-0.9,0,0 (router),55.0,"ECO floor 7 ps; hold at FF fails on vd_mask[16] into u_sb.verdict_q[16]; sign-off's input reference 3.1 ps earlier and capture 3.2 ps later than the flow's"
+route-v6,536fe7e+eco+eco2+eco3+eco4,hold stage,,,,,,0,0 (router),55.0,"hold stage with the fast corner alone at a 4 ps floor read +6.2 ps and added nothing; same layout as route-v5"
+route-v7,536fe7e+eco+eco2+eco3+eco4,GDS and sign-off slack at both grades,25.5,,,0.0,3.2,0,0 (router),55.0,"hold stage at a 10 ps floor, 12 buffers; slack passes; its closing run (7923b7a) failed the floorplan check on utilization and the design check on the bench's inside reads; stopped"
+synth-v5,dfea478,synthesis,,,,,,,,55.0,"fire units take the bank's reset registers; 87,437 cells, 22,544 registers, 19,200.9 um2; 54.98% at the floorplan"
+route-v8,dfea478,GDS,0.2,,,0.0,9.3,0,0 (router),55.0,"final layout; hold stage added 136 buffers (fast corner alone read -4.8 ps before); 67 hold buffers on vd_* paths within 30 ps of the worst (64 pads)"
+signoff-w1100,10bb0ad,GDS and sign-off of route-v8 at 1100 MHz,0.2,,,0.0,9.3,0,0,55.0,"closing run: make signoff from a clean checkout of 10bb0ad with --record; SIGNOFF PASS, 27 passed; 89.06 mW, leakage 1.445 mW, static drop 1.64%; coverage 98.2/96.8%; mutants 28/30, 18/20"
+signoff-w1062,10bb0ad,sign-off of route-v8 at 1062.5 MHz,10.5,,,0.0,9.3,0,0,,"same run and build: SIGNOFF PASS, 27 passed; 86.15 mW, static drop 1.58%; mutants 30/30, 18/20"
+checks-v8,10bb0ad,own checks on route-v8,,,,,,,,55.0,"every own check passed but the model comparison (two arcs, tool rows) and the clock-tree check's divider gate at FF (-127.4 ps against -102 +- 25); clk_core mean 333.4 ps, skew 70.9 ps at SS; hold buffers 2.08%, SLVT 7.49%"

@@ -691,3 +691,22 @@ The miter holds the two copies equal register by register, and its list lacked t
 register, so the copies could start apart. Commit 519ba08 adds it, and ``make eco3-formal eco3-formal-bad``
 on a clean checkout of that commit then passed every proof and cover, with each broken copy failing. The
 clock-tree check reads clk_core at a mean of 335.4 ps with 57.3 ps of skew at SS.
+
+Release 2.4's closing run (signoff-w1100, signoff-w1062)
+--------------------------------------------------------
+
+``make signoff`` with ``--record`` from a clean checkout of commit 10bb0ad with an empty build folder, 101
+minutes. It built route-v8, whose ``final.def`` equals the working build's, and ran both configurations on it::
+
+    SIGNOFF PASS ofe_top_r24_g1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ofe_top_r24_g1062: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``record`` wrote 17 figures a configuration to ``runs/signoff.csv``, and ``lock`` found no locked files beside
+the clean checkout; ``signoff lock`` in the working tree passes. The make command ended with status 2, for
+the own checks that ``signoff/pending`` lists: the clock-tree check on the divider gate at FF (-127.4 ps
+against -102 ps within 25 ps) and the timing-model comparison (two arcs 5.37 and 5.43 ps over the bound).
+Every other own check passed, and each bad input failed. Figures are in ``runs/release24.rst``.
+
+An earlier closing run, from a clean checkout of 7923b7a on route-v7, was stopped: its bench read two nets
+inside the design, which the design check refused and the netlist, mutant and power builds could not resolve,
+and its floorplan check failed on utilization (55.02%).
