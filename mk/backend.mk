@@ -5,18 +5,20 @@ OWN_CHECK := scripts/own_check.sh
 EXPECT_FAILURE := scripts/expect_failure.sh
 CHECK_PYTHON ?= python3
 
-.PHONY: cts repair route eco hold fill final gds views views-r10 views-read views-read-bad skew-table checks checks-bad signoff-r10 routed-reports
+.PHONY: cts repair route eco hold schedule fill final gds views views-r10 views-read views-read-bad skew-table checks checks-bad signoff-r10 routed-reports verdict-window
 
 # stages after placement, each a database of its own; the layout variants named here time hold with the
-# fast corner alone after the ECO (flow/hold.tcl), and their settings fill from that stage
+# fast corner alone after the ECO (flow/hold.tcl), then move the divider gate's clock by a clock ECO
+# (flow/schedule.tcl), and their settings fill from that stage
 FAST_HOLD_VARIANTS := r24
-FILL_FROM := $(if $(filter $(FAST_HOLD_VARIANTS),$(LAYOUT_VARIANT)),hold,eco)
-BACKEND_STAGES := cts repair route eco $(filter hold,$(FILL_FROM)) fill
+FILL_FROM := $(if $(filter $(FAST_HOLD_VARIANTS),$(LAYOUT_VARIANT)),schedule,eco)
+BACKEND_STAGES := cts repair route eco $(if $(filter schedule,$(FILL_FROM)),hold schedule) fill
 cts_INPUTS := $(BUILD)/place_detail.odb flow/cts.tcl flow/clock_procs.tcl signoff/skew_schedule.tcl $(BACKEND_COMMON)
 repair_INPUTS := $(BUILD)/cts.odb flow/repair.tcl flow/verdict_procs.tcl $(BACKEND_COMMON)
 route_INPUTS := $(BUILD)/repair.odb flow/route.tcl $(BACKEND_COMMON)
 eco_INPUTS := $(BUILD)/route.odb flow/eco.tcl flow/eco_procs.tcl flow/verdict_procs.tcl $(BACKEND_COMMON)
 hold_INPUTS := $(BUILD)/eco.odb flow/hold.tcl flow/eco_procs.tcl flow/verdict_procs.tcl $(BACKEND_COMMON)
+schedule_INPUTS := $(BUILD)/hold.odb flow/schedule.tcl flow/eco_procs.tcl flow/clock_procs.tcl signoff/skew_schedule.tcl $(BACKEND_COMMON)
 fill_INPUTS := $(BUILD)/$(FILL_FROM).odb flow/fill.tcl $(BACKEND_COMMON)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call layout_stage,$(stage))))
 
@@ -25,6 +27,7 @@ repair: $(BUILD)/repair.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 hold: $(BUILD)/hold.odb
+schedule: $(BUILD)/schedule.odb
 fill: $(BUILD)/fill.odb
 
 # hand-off: DEF, netlists and parasitics, then the GDS
@@ -133,6 +136,10 @@ skew-table:
 # worst endpoints of each clock on the routed layout's extraction, for the run records
 routed-reports: $(BUILD)/eco.odb
 	$(call run_logged,report_routed,$(LAYOUT) flow/report_routed.tcl)
+
+# the verdict window on the final layout, for the run records
+verdict-window: $(BUILD)/fill.odb $(BUILD)/ofe_top.spef scripts/verdict_window.tcl
+	$(call run_logged,verdict_window,$(LAYOUT) scripts/verdict_window.tcl)
 
 # own checks on the routed layout, one corner a session
 CHECK_LOGS := $(BUILD)/logs/checks

@@ -34,7 +34,7 @@ R24_GRADES := g1100 g1062
 R24_DESIGNS := $(foreach grade,$(R24_GRADES),$(R24_BUILD)/design_$(grade).json)
 
 # the layout of release 2.4, as runs/ names it, for the measured skew schedule of the views
-R24_LAYOUT := route-v8
+R24_LAYOUT := route-v9
 
 # Layout runs repeat exactly only at one thread count, so release 2.4 is always built with this one.
 R24_THREADS := 8
