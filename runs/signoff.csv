@@ -172,7 +172,7 @@ ofe_top_r24_g1062,bench_cycles,45644
 ofe_top_r24_g1062,bench_frame_tx_cycles,16
 ofe_top_r24_g1062,bench_kill_tail_tx_cycles,61
 ofe_top_r24_g1062,bench_trigger_latency_cycles,4
-ofe_top_r24_g1062,cell_area_um2,16480.2
+ofe_top_r24_g1062,cell_area_um2,16480.3
 ofe_top_r24_g1062,core_area_um2,35149.6
 ofe_top_r24_g1062,die_area_um2,36886.4
 ofe_top_r24_g1062,excepted_endpoints,1290
@@ -180,16 +180,16 @@ ofe_top_r24_g1062,exceptions,15
 ofe_top_r24_g1062,hold_slack_ns,0.009323
 ofe_top_r24_g1062,max_delays_ns,1.09118
 ofe_top_r24_g1062,period_ns,0.941176
-ofe_top_r24_g1062,power_mw,86.147
-ofe_top_r24_g1062,setup_slack_ns,0.010452
+ofe_top_r24_g1062,power_mw,86.149
+ofe_top_r24_g1062,setup_slack_ns,0.012623
 ofe_top_r24_g1062,synth_cells,87427
 ofe_top_r24_g1062,timed_endpoints,95617
-ofe_top_r24_g1062,wire_length_um,1.08874e+06
+ofe_top_r24_g1062,wire_length_um,1.08875e+06
 ofe_top_r24_g1100,bench_cycles,45620
 ofe_top_r24_g1100,bench_frame_tx_cycles,16
 ofe_top_r24_g1100,bench_kill_tail_tx_cycles,62
 ofe_top_r24_g1100,bench_trigger_latency_cycles,4
-ofe_top_r24_g1100,cell_area_um2,16480.2
+ofe_top_r24_g1100,cell_area_um2,16480.3
 ofe_top_r24_g1100,core_area_um2,35149.6
 ofe_top_r24_g1100,die_area_um2,36886.4
 ofe_top_r24_g1100,excepted_endpoints,1290
@@ -197,8 +197,8 @@ ofe_top_r24_g1100,exceptions,15
 ofe_top_r24_g1100,hold_slack_ns,0.009323
 ofe_top_r24_g1100,max_delays_ns,1.05909
 ofe_top_r24_g1100,period_ns,0.909091
-ofe_top_r24_g1100,power_mw,89.0559
-ofe_top_r24_g1100,setup_slack_ns,0.000162
+ofe_top_r24_g1100,power_mw,89.0579
+ofe_top_r24_g1100,setup_slack_ns,0.002333
 ofe_top_r24_g1100,synth_cells,87427
 ofe_top_r24_g1100,timed_endpoints,95617
-ofe_top_r24_g1100,wire_length_um,1.08874e+06
+ofe_top_r24_g1100,wire_length_um,1.08875e+06
