@@ -531,11 +531,11 @@ the 325 ps aim, within the 300 to 350 ps window.
 Port budgets of release 2.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.4's ports are read in the same way from the views of route-v8 (``make views`` in its closing run).
+Release 2.4's ports are read in the same way from the views of route-v9 (``make views`` in its closing run).
 Every group's worst slack against the 325 ps reference is 0 ps or more at both grades. The ``vd_*`` inputs
-keep the least setup margin, 31.9 ps at 1100 MHz and 42.2 ps at 1062.5 MHz; ``trig_*`` inputs have 211.4 and
-228.1 ps, ``st_*`` outputs 40.5 and 50.8 ps. Every hold at FF is 28.6 ps or more (``eg_*`` inputs). The
-clk_core mean is 333.4 ps at SS (checks-v8).
+keep the least setup margin, 33.9 ps at 1100 MHz and 44.2 ps at 1062.5 MHz; ``trig_*`` inputs have 211.5 and
+228.2 ps, ``st_*`` outputs 40.5 and 50.8 ps. Every hold at FF is 28.6 ps or more (``eg_*`` inputs). The
+clk_core mean is 333.4 ps at SS (checks-v9).
 
 Verdict and status
 ------------------

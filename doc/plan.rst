@@ -1521,15 +1521,25 @@ that its tree reaches first, which need not be the one that the layout tool take
 one session the layout tool read some arcs up to 12 ps kinder than with the fast corner alone. The ECO
 therefore pads arcs without another place to 7 ps, and a stage after it, which times hold with the fast
 corner alone, pads every ``vd_*`` arc below 10 ps on its own branch. Those pads cost the ``vd_*`` paths setup
-margin, and the verdict window on the final layout holds 67 hold buffers, 64 of them such pads, against 18 in
-release 2.3.
+margin, and the verdict window on the final layout holds 114 hold buffers by the layout tool's timing, 108 of
+them such pads, against 18 in release 2.3.
+
+The tree stage sets the divider gate's branch by its offset at SS alone. That branch is mostly low-Vt
+buffers (two clk_core root pads and an offset buffer of its own), whose delay falls more from SS to FF than
+the super-low-Vt tree's does: the gate arrives at 0.58 of its SS time at FF, the registers' mean at 0.63. A
+gate placed near -190 ps at SS therefore lands more than 25 ps early at FF. A clock ECO after the hold stage
+(``flow/schedule.tcl``) puts a BUFx4 (LVT) in front of the gate's clock pin and takes the last of the three
+clk_cfg root pads out of the tree behind the gate, so that clk_cfg stays within a few ps of where the tree
+put it; a BUFx2 in front of the cfg mux's scan input stands in for that pad in shift mode. The gate lands
+at -168.0 ps at SS and -113.1 ps at FF. The ECO's new wires cost the worst ``vd_*`` path 0.04 ps at 1100 MHz;
+a regular-Vt gate on that path goes to low Vt after the route, and the worst setup at 1100 MHz is then +2.3 ps
+on another ``vd_*`` path (signoff-x1100).
 
 What stays open
 ~~~~~~~~~~~~~~~
 
 The verdict window is missed by more than in release 2.3, and the ``vd_*`` paths keep the least setup
-margin of the block at 1100 MHz. A flow whose input references follow sign-off's would need fewer pads.
-The divider gate's clock offset at FF is -127.4 ps against the plan's -102 ps within 25 ps, 0.4 ps outside. A record buffered but not yet
-begun when a clk_core reset comes is dropped, so a session can have advanced while its record is the previous
-one; the specification states it. No test drives a reset inside a cycle at the record path; the sweep moves
-it by whole edges.
+margin of the block at 1100 MHz. A flow whose input references follow sign-off's would need fewer pads. A
+record buffered but not yet begun when a clk_core reset comes is dropped, so a session can have advanced
+while its record is the previous one; the specification states it. No test drives a reset inside a cycle at
+the record path; the sweep moves it by whole edges.

@@ -4,7 +4,7 @@ Umpqua-OFE releases
 Release 2.4
 -----------
 
-Release 2.4 of ``ofe_top`` mends two faults of release 2.3 in a new layout (route-v8) with release 2.1's
+Release 2.4 of ``ofe_top`` mends two faults of release 2.3 in a new layout (route-v9) with release 2.1's
 floorplan, scan architecture and spare-cell fabric. A clk_core reset between the three writes of a commit
 record left it part new and part old, and at ``EGRESS_FIFO_DEPTH`` 7 or 8 the last port of a session bank
 could send the template's TCP checksum unchanged. The session bank now finishes a record that it has begun
@@ -13,9 +13,10 @@ at 1100 MHz (``ofe_top_r24_g1100``) and at 1062.5 MHz (``ofe_top_r24_g1062``) on
 GDS, and it replaces release 2.3 as the product layout. The implementation plan's section Release 2.4
 derives the change, and ``runs/release24.rst`` records the runs. Its targets are in the README.
 
-The closing run, ``make signoff`` with ``--record`` from a clean checkout of commit 10bb0ad with an empty
-build folder, ended SIGNOFF PASS for both configurations (signoff-w1100 and signoff-w1062, 27 checks passed
-each). No release run (``signoff run --release``) was made for release 2.4.
+The closing run, ``make signoff`` with ``--record`` from a clean checkout of commit ceec817 with an empty
+build folder, ended SIGNOFF PASS for both configurations on layout route-v9 (signoff-x1100 and signoff-x1062,
+27 checks passed each), and every own check of a target passed. No release run (``signoff run --release``)
+was made for release 2.4.
 
 Closed in release 2.4
 ~~~~~~~~~~~~~~~~~~~~~
@@ -24,15 +25,16 @@ Closed in release 2.4
 - The TCP checksum at every FIFO depth; the bench runs at depths 7 and 8, and in two states at depth 8.
 - The bench's ``core_reset`` and ``latency`` runs extend to both faults, and fail on release 2.3's RTL.
 - Release 2.3's layout rules leave the build, and run at commit 536fe7e.
+- The skew schedule at every corner: the divider gate's clock at -168.0 ps at SS and -113.1 ps at FF (plan
+  -170 and -102), set by a clock ECO on the routed database.
 
 Open in release 2.4
 ~~~~~~~~~~~~~~~~~~~
 
-- 67 hold buffers on ``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack, against none in the plan,
-  and a worst setup of +0.2 ps at 1100 MHz on a ``vd_*`` path.
-- The divider gate's clock offset at FF, -127.4 ps against -102 ps within 25 ps.
+- 114 hold buffers on ``vd_*`` paths within 30 ps of the worst ``vd_*`` setup slack, against none in the
+  plan.
 - Two arcs of the timing models, 5.37 and 5.43 ps pessimistic at both grades, from the layout tool's model
-  writer.
+  writer (traced to two gates whose inputs carry one port through two branches).
 - Typical-only SRAM views and the testbench's known limits, as in release 2.3.
 
 Release 2.3

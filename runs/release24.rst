@@ -109,8 +109,8 @@ the bench, which then read the bank's grants inside the design, so that the benc
 mutants, the netlists and the power run (design FAIL; mutants, gatesim, power and ir ERROR); it was stopped
 before the standard grade's sign-off.
 
-Final layout (route-v8)
------------------------
+Layout of synth-v5 (route-v8)
+-----------------------------
 
 synth-v5 with the settings of route-v7. It routed with no violation. The layout tool's timing after its
 stages, with its own extraction:
@@ -147,8 +147,8 @@ timing with both corners, 67 hold buffers sit on ``vd_*`` paths within 30 ps of 
 slack (6.7 ps), 64 of them padding arcs on their own branches, against 18 on route-v3: the verdict window is
 missed by more than in release 2.3, and the ``vd_*`` paths keep the least setup margin of the block.
 
-Closing run
------------
+Closing run of route-v8
+-----------------------
 
 ``make signoff`` with ``--record`` from a clean checkout of commit 10bb0ad, with an empty
 build folder, built route-v8 (the same ``final.def`` as the working build) and ran both sign-offs on it, with
@@ -173,3 +173,109 @@ cycles at depth 4; the FIFO reset case 0 of 96 torn at each depth; port slack at
 (``vd_*``, 1100 MHz) and +42.2 ps at 1062.5 MHz, hold at FF +28.6 ps at worst. The bench at depths 7 and 8,
 the latency run in two states, the extended runs on release 2.3 and the proofs with their broken copies gave
 the results above.
+
+The skew schedule at FF (route-v9)
+----------------------------------
+
+The clock-tree check of checks-v8 failed on the divider gate at FF, and the README called release 2.4
+signed off although the requirements make the schedule a condition of sign-off. The gate's clock path on
+route-v8, by the layout tool at SS with route-v8's parasitics (late arrival, ps): the clock port's buffer
+26.0, the clk_core mux 48.8, two clk_core root pads (BUFx3 and BUFx4, LVT) 68.2 and 96.1, the tree's root
+buffer 115.9 and the gate's own offset buffer (BUFx4, LVT) 150.1, at the gate 150.7. The gate's mean arrival
+is 140.8 ps at SS and 81.6 ps at FF, 0.58 of its SS time, while the clk_core registers' mean is 333.4 and
+209.0 ps, 0.63: the low-Vt buffers that make most of the gate's branch lose more delay from SS to FF than
+the super-low-Vt tree. The tree stage sets the gate by its SS offset alone (-176.2 ps there, -192.6 ps
+after routing), so it lands early at FF. The gate comes within 25 ps of its plan at both corners if it
+arrives 0.4 to 50.4 ps later at FF and no more than 47.6 ps later at SS, which a delay ahead of the gate gives;
+that delay moves clk_cfg behind the gate as well, so a clk_cfg root pad comes out with it, and a buffer in
+front of the cfg mux's scan input stands in for the pad in shift mode.
+
+Trials on route-v8's routed database, the edits applied as a case of the clock-tree check, with route-v8's
+parasitics for the old nets and none for the new ones; the last clk_cfg root pad (BUFx2, LVT) out and a
+BUFx2 (LVT) at the scan input in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In front of the gate
+     - Gate at SS
+     - Gate at FF
+     - clk_cfg, functional, SS / FF
+   * - nothing (route-v8)
+     - -192.6 ps
+     - -127.4 ps
+     - 324.5 / 191.0 ps
+   * - BUFx2 LVT
+     - -171.9 ps
+     - -116.1 ps
+     - 323.1 / 191.6 ps
+   * - BUFx4 LVT
+     - -167.7 ps
+     - -113.1 ps
+     - 327.1 / 194.6 ps
+   * - BUFx2 LVT and BUFx2 SLVT
+     - -157.7 ps
+     - -107.6 ps
+     - 337.0 / 200.2 ps
+   * - BUFx4 LVT and BUFx2 RVT
+     - -141.6 ps (outside)
+     - -100.0 ps
+     - 353.6 / 207.9 ps
+
+The BUFx4 is one cell, keeps clk_cfg within 4 ps, and leaves the gate 2.3 ps from its plan at SS and 11.1 ps
+at FF. In shift mode clk_cfg moved -3.5 and -0.3 ps with it. Paths between clk_core and clk_cfg moved by at
+most 3.7 ps, where the least slack at 1100 MHz by the layout tool was 42.4 ps (hold at FF, clk_core into
+clk_cfg) and 51.6 ps (setup at SS, clk_cfg into clk_core).
+
+route-v9, ``flow/schedule.tcl`` on route-v8's hold stage: the two buffers placed, the pad out, eight nets
+rerouted with no violation. The clock-tree check passed in both modes and at both corners: the gate at
+-168.0 ps at SS and -113.1 ps at FF; clk_cfg 324.0 and 192.3 ps, clk_core 333.4 and 209.1 ps, clk_tx 317.8
+and 198.8 ps, skews unchanged. In shift mode the scan clock's input buffer drives 2.1 ps later at SS, so
+clk_core and clk_tx moved +2.5 ps there while clk_cfg stayed at 342.1 ps. Sign-off's slack check at 1100 MHz
+then read setup +0.12 ps, against +0.16 ps on route-v8, on the same path, ``vd_mask[17]`` into
+``u_sb.state_q[51]``: the new wires had changed the capacitance of that path's clock nets by a fraction of a
+fF. Its AO32 ``u_sb._21838_`` in regular Vt goes to low Vt after the route, with the same outline and no wire
+change; the layout tool read 11.9 ps more setup at that register and the same hold. Sign-off's slack and
+electrical checks then passed at 1100 MHz with setup +2.33 ps on another ``vd_*`` path and at 1062.5 MHz with
++12.62 ps, hold +9.32 ps at both, on the working build.
+
+A count of the verdict window from the final layout (``make r24-verdict-window``, the layout tool with both
+corners at 1100 MHz): route-v9 114 hold buffers within 30 ps of the worst ``vd_*`` setup slack, 108 of them
+padding arcs, worst ``vd_*`` setup -3.72 ps; route-v8 by the same script 120 and 114, worst -3.57 ps. The 67
+that release 2.4's records gave route-v8 came from a count that was not kept, and this script does not repeat
+it.
+
+The comparison of the timing models found the same two shift-mode hold arcs as on route-v8, +5.37 and +5.43
+ps. Each path enters an OA33 gate, ``g_port[2].u_tx._0338_`` and ``g_port[4].u_tx._0333_``, at A1, and the
+gate's B1 carries the same ``eg_tready`` port through another branch. With B1 of both gates floated in a
+scratch copy, in the model's session and in the flat netlist alike, no arc of the shift model at SS was above
+the bound and the two flat arcs were unchanged: the writer fault of release 2.0's rows.
+
+Closing run of route-v9
+-----------------------
+
+``make signoff`` with ``--record`` from a clean checkout of commit ceec817, with an empty build folder, built
+route-v9 (the same ``final.def`` as the working build) and ran both sign-offs on it, with every own check
+beside them, in 84 minutes; make ended with status 0:
+
+- signoff-x1100: SIGNOFF PASS, 27 checks passed; setup +2.3 ps at SS (``vd_mask[8]`` into
+  ``u_sb.state_q[26]``), +3.76 ns in shift; hold +24.1 ps at SS, +9.3 ps at FF; 89.06 mW (89.058, against
+  89.056 on route-v8), leakage 1.445 mW; static drop 1.64%; coverage 98.2% of lines and 96.8% of branches;
+  mutants 28 of 30 and 18 of 20, the same survivors as on route-v8.
+- signoff-x1062: SIGNOFF PASS, 27 checks passed; setup +12.6 ps; hold as above; 86.15 mW (86.149, against
+  86.147); static drop 1.58%; coverage 98.2% and 96.5%; mutants 30 of 30 and 18 of 20.
+
+Own checks (checks-v9): every check passed, and every bad input failed, but the comparison of the timing
+models, which found the same two arcs as on route-v8 and stands in ``signoff/pending``. Clock trees at SS
+(functional mode): clk_core mean 333.4 ps and skew 70.9 ps, clk_tx 317.8 and 14.9 ps, clk_cfg 324.0 and
+6.3 ps; divider gate -168.0 ps at SS and -113.1 ps at FF in both modes and at both grades; bank clocks -68.4
+to -45.4 ps at SS and -48.3 to -32.3 ps at FF. Hold buffers 2.08% of the standard-cell area, SLVT 7.49%,
+utilization at the floorplan 54.98%; the worst template access 14 cycles at depth 4; the FIFO reset case 0
+of 96 torn at each depth; port slack at SS +33.9 ps at worst (``vd_*``, 1100 MHz) and +44.2 ps at 1062.5
+MHz, hold at FF +28.6 ps at worst. The bench at depths 7 and 8, the latency run in two states, the extended
+runs on release 2.3 and the proofs with their broken copies gave the results of route-v8's closing run.
+
+Against route-v8, no figure of the README's table is worse: setup, port slack and the verdict window count
+are better, the schedule is met, and the others are equal to their stated precision. clk_cfg's mean moved
+0.5 ps earlier at SS and clk_tx's 0.1 ps later, both within the insertion window.
+

@@ -108,7 +108,12 @@ route-v5,536fe7e+eco+eco2+eco3+eco4,GDS and sign-off slack at both grades,25.5,,
 route-v6,536fe7e+eco+eco2+eco3+eco4,hold stage,,,,,,0,0 (router),55.0,"hold stage with the fast corner alone at a 4 ps floor read +6.2 ps and added nothing; same layout as route-v5"
 route-v7,536fe7e+eco+eco2+eco3+eco4,GDS and sign-off slack at both grades,25.5,,,0.0,3.2,0,0 (router),55.0,"hold stage at a 10 ps floor, 12 buffers; slack passes; its closing run (7923b7a) failed the floorplan check on utilization and the design check on the bench's inside reads; stopped"
 synth-v5,dfea478,synthesis,,,,,,,,55.0,"fire units take the bank's reset registers; 87,437 cells, 22,544 registers, 19,200.9 um2; 54.98% at the floorplan"
-route-v8,dfea478,GDS,0.2,,,0.0,9.3,0,0 (router),55.0,"final layout; hold stage added 136 buffers (fast corner alone read -4.8 ps before); 67 hold buffers on vd_* paths within 30 ps of the worst (64 pads)"
+route-v8,dfea478,GDS,0.2,,,0.0,9.3,0,0 (router),55.0,"release 2.4's layout before the clock ECO of route-v9; hold stage added 136 buffers (fast corner alone read -4.8 ps before); 67 hold buffers on vd_* paths within 30 ps of the worst (64 pads)"
 signoff-w1100,10bb0ad,GDS and sign-off of route-v8 at 1100 MHz,0.2,,,0.0,9.3,0,0,55.0,"closing run: make signoff from a clean checkout of 10bb0ad with --record; SIGNOFF PASS, 27 passed; 89.06 mW, leakage 1.445 mW, static drop 1.64%; coverage 98.2/96.8%; mutants 28/30, 18/20"
 signoff-w1062,10bb0ad,sign-off of route-v8 at 1062.5 MHz,10.5,,,0.0,9.3,0,0,,"same run and build: SIGNOFF PASS, 27 passed; 86.15 mW, static drop 1.58%; mutants 30/30, 18/20"
 checks-v8,10bb0ad,own checks on route-v8,,,,,,,,55.0,"every own check passed but the model comparison (two arcs, tool rows) and the clock-tree check's divider gate at FF (-127.4 ps against -102 +- 25); clk_core mean 333.4 ps, skew 70.9 ps at SS; hold buffers 2.08%, SLVT 7.49%"
+schedule-trials,459bbd7,clock-tree check on route-v8 with edits,,,,,,,,,"delay ahead of the divider gate and the last clk_cfg root pad out, new nets without parasitics: BUFx2 LVT -171.9/-116.1 ps, BUFx4 LVT -167.7/-113.1, BUFx2 LVT+SLVT -157.7/-107.6, BUFx4+BUFx2 RVT -141.6 (outside at SS); BUFx4 chosen"
+route-v9,ceec817,GDS,2.3,,,0.0,9.3,0,0 (router),55.0,"route-v8 with the clock ECO stage: divider gate -168.0 ps at SS, -113.1 ps at FF; 8 nets rerouted; AO32 on the worst vd_* path RVT to LVT; verdict window 114 hold buffers (108 pads), route-v8 120 by the same count"
+signoff-x1100,ceec817,GDS and sign-off of route-v9 at 1100 MHz,2.3,,,0.0,9.3,0,0,55.0,"closing run: make signoff from a clean checkout of ceec817 with --record; SIGNOFF PASS, 27 passed; 89.06 mW, leakage 1.445 mW, static drop 1.64%; coverage 98.2/96.8%; mutants 28/30, 18/20"
+signoff-x1062,ceec817,sign-off of route-v9 at 1062.5 MHz,12.6,,,0.0,9.3,0,0,,"same run and build: SIGNOFF PASS, 27 passed; 86.15 mW, static drop 1.58%; mutants 30/30, 18/20"
+checks-v9,ceec817,own checks on route-v9,,,,,,,,55.0,"every own check passed but the model comparison (two arcs, tool rows, traced to two OA33 gates); divider gate -168.0/-113.1 ps; clk_core mean 333.4 ps, skew 70.9 ps at SS; hold buffers 2.08%, SLVT 7.49%"

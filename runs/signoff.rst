@@ -710,3 +710,18 @@ Every other own check passed, and each bad input failed. Figures are in ``runs/r
 An earlier closing run, from a clean checkout of 7923b7a on route-v7, was stopped: its bench read two nets
 inside the design, which the design check refused and the netlist, mutant and power builds could not resolve,
 and its floorplan check failed on utilization (55.02%).
+
+Release 2.4's closing run on route-v9 (signoff-x1100, signoff-x1062)
+--------------------------------------------------------------------
+
+``make signoff`` with ``--record`` from a clean checkout of commit ceec817 with an empty build folder, 84
+minutes. It built route-v9, route-v8 with the clock ECO stage, whose ``final.def`` equals the working build's,
+and ran both configurations on it::
+
+    SIGNOFF PASS ofe_top_r24_g1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ofe_top_r24_g1062: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``record`` wrote the figures of both configurations to ``runs/signoff.csv``, in place of route-v8's. The make
+command ended with status 0: the clock-tree check passed in both modes, at both corners and grades, and the
+only own check that failed, the comparison of the timing models (two arcs 5.37 and 5.43 ps over the bound),
+is listed in ``signoff/pending``. Every bad input failed. Figures are in ``runs/release24.rst``.
